@@ -1,0 +1,430 @@
+Interface
+=========
+
+The cache has one core clock (``clk``) and one register ring clock
+(``ring_clk``), asynchronous to each other. Every port except the ring,
+``ring_clk`` and ``ring_rst_n`` belongs to ``clk``. All transfers are
+sampled at the rising edge. Bit 0 is the least significant bit of every
+field.
+
+Ports of ``tex_l1``
+-------------------
+
+================  =====  ==========  ==========================================
+Port              Dir    Width       Use
+================  =====  ==========  ==========================================
+``clk``           in     1           core clock, 909 ps
+``rst_n``         in     1           core reset, active low, asynchronous assert
+``ring_clk``      in     1           ring clock, 5 ns
+``ring_rst_n``    in     1           ring reset, active low, asynchronous assert
+``scan_en``       in     1           scan shift enable
+``test_mode``     in     1           test mode, bypasses reset synchronizers
+``scan_in``       in     30          scan chain inputs
+``scan_out``      out    30          scan chain outputs
+``req_valid``     in     1           request valid
+``req_ready``     out    1           request ready (registered)
+``req_u``         in     25          signed 16.8 texel coordinate, x axis
+``req_v``         in     25          signed 16.8 texel coordinate, y axis
+``req_layer``     in     12          array layer
+``req_face``      in     3           cube face
+``req_mip``       in     4           mip level
+``req_desc``      in     7           descriptor index
+``req_mask``      in     4           texels wanted, one bit per texel slot
+``req_tag``       in     18          request tag, returned unchanged
+``ret_valid``     out    1           return valid
+``ret_ready``     in     1           return ready
+``ret_texel``     out    256         four 64-bit texel slots
+``ret_tag``       out    18          tag of the request
+``miss_valid``    out    1           miss request valid
+``miss_ready``    in     1           miss request ready
+``miss_addr``     out    36          block address of the missed 64-byte block
+``miss_id``       out    7           ``{epoch, bank[1:0], entry[3:0]}``
+``miss_desc``     out    7           descriptor index of the lookup that missed
+``fill_valid``    in     1           fill beat valid
+``fill_id``       in     7           ``miss_id`` of the miss that the beat answers
+``fill_beat``     in     1           0 for bytes 0 to 31 of the block, 1 for 32 to 63
+``fill_data``     in     256         beat data, byte 0 in bits 7:0
+``fill_credit``   out    1           one pulse for each beat that leaves the fill queue
+``ring_in_valid`` in     1           ring word valid
+``ring_in_kind``  in     3           ring word kind
+``ring_in_addr``  in     16          ``{hop[5:0], register[9:0]}``
+``ring_in_data``  in     64          write data or read data
+``ring_out_*``    out    1+3+16+64   the same fields, toward the next node
+================  =====  ==========  ==========================================
+
+The request payload is 98 bits, the return payload 274, the miss payload 50
+and the fill payload 264.
+
+Scan chains 0 to 23 belong to the banks (bank ``b`` owns chains ``6b`` to
+``6b+5``), chains 24 to 28 to the top's core clock domain, and chain 29 to the
+ring clock domain.
+
+Texture descriptor
+------------------
+
+The descriptor SRAM holds 128 descriptors of 64 bits. ``req_desc`` selects
+one.
+
+=========  ===============  ===================================================
+Bits       Field            Meaning
+=========  ===============  ===================================================
+19:0       ``base``         block address bits 35:16 of the texture
+23:20      ``width_log2``   log2 of the width of mip 0 in texels
+27:24      ``height_log2``  log2 of the height of mip 0 in texels
+29:28      ``size``         texel size: 0 = 8, 1 = 16, 2 = 32, 3 = 64 bits
+31:30      ``wrap_u``       wrap mode on x
+33:32      ``wrap_v``       wrap mode on y
+35:34      ``kind``         0 = 2D, 1 = 2D array, 2 = cube, 3 = cube array
+39:36      ``last_mip``     highest mip level stored
+44:40      ``slice_log2``   log2 of the distance between slices, in blocks
+51:45      ``border``       border color index
+63:52      ``last_layer``   highest array layer stored
+=========  ===============  ===================================================
+
+Wrap modes: 0 = repeat, 1 = mirrored repeat, 2 = clamp to edge, 3 = clamp to
+border. Cube kinds use ``width_log2`` for both axes and ignore the wrap
+modes.
+
+Texel coordinates
+-----------------
+
+The mip level is ``m = min(req_mip, last_mip)``. The level is
+``w = max(width_log2 - m, 0)`` texels wide and ``h = max(height_log2 - m, 0)``
+texels tall (as log2), so its size is ``W = 2^w`` by ``H = 2^h``.
+
+The footprint's texels are, with ``x0 = floor(req_u / 256 - 0.5)`` and
+``y0 = floor(req_v / 256 - 0.5)`` as 18-bit signed integers (``req_u`` taken as
+a signed integer of 25 bits):
+
+====  ==============
+Slot  Texel
+====  ==============
+0     ``(x0,   y0)``
+1     ``(x0+1, y0)``
+2     ``(x0,   y0+1)``
+3     ``(x0+1, y0+1)``
+====  ==============
+
+A slot whose ``req_mask`` bit is 0 makes no access and returns 0.
+
+For 2D and array kinds each coordinate ``c`` on an axis of size ``N`` is
+wrapped independently:
+
+==================  ===========================================================
+Mode                Result
+==================  ===========================================================
+repeat              ``c mod N`` (the low bits of ``c``)
+mirrored repeat     ``c mod N`` if bit ``log2 N`` of ``c`` is 0, else ``N - 1 - (c mod N)``
+clamp to edge       ``c`` limited to ``0 .. N-1``
+clamp to border     ``c`` if ``0 <= c < N``, else the texel is a border texel
+==================  ===========================================================
+
+The mirrored rule reads bit ``log2 N`` of the two's complement value, so
+``c = -1`` gives 0 and ``c = N`` gives ``N - 1``. A texel is a border texel if
+either coordinate leaves the level under clamp to border.
+
+For cube kinds each coordinate is first limited to ``-1 .. N`` (``N = W``).
+A texel that is outside ``0 .. N-1`` on one axis only moves to the neighbor
+face by the table below, where ``j`` is its coordinate along the edge. A
+texel that is outside on both axes is clamped to the nearest corner texel of
+its own face. ``req_face`` values 6 and 7 are taken as face 5. Faces are
+numbered +X, -X, +Y, -Y, +Z, -Z as 0 to 5, and the edges are left
+(``x = -1``), right (``x = N``), top (``y = -1``) and bottom (``y = N``).
+
+====  ======  ========  =========  =========
+Face  Edge    New face  New x      New y
+====  ======  ========  =========  =========
++X    left    +Z        N-1        j
++X    right   -Z        0          j
++X    top     +Y        N-1        N-1-j
++X    bottom  -Y        N-1        j
+-X    left    -Z        N-1        j
+-X    right   +Z        0          j
+-X    top     +Y        0          j
+-X    bottom  -Y        0          N-1-j
++Y    left    -X        j          0
++Y    right   +X        N-1-j      0
++Y    top     -Z        N-1-j      0
++Y    bottom  +Z        j          0
+-Y    left    -X        N-1-j      N-1
+-Y    right   +X        j          N-1
+-Y    top     +Z        j          N-1
+-Y    bottom  -Z        N-1-j      N-1
++Z    left    -X        N-1        j
++Z    right   +X        0          j
++Z    top     +Y        j          N-1
++Z    bottom  -Y        j          0
+-Z    left    +X        N-1        j
+-Z    right   -X        0          j
+-Z    top     +Y        N-1-j      0
+-Z    bottom  -Y        N-1-j      N-1
+====  ======  ========  =========  =========
+
+The table follows the usual cube map convention, in which face +X maps its
+``x`` axis to -z and its ``y`` axis to -y. A cube texel is never a border
+texel.
+
+Block address
+-------------
+
+A 64-byte block holds a tile of texels in row-major order, texel ``(tx, ty)``
+of the tile at bits ``(ty * TW + tx) * S`` upward, where ``S`` is the texel
+size in bits.
+
+====  ============  ===========
+Size  Tile (TW x TH)  log2 (bw, bh)
+====  ============  ===========
+8     8 x 8         3, 3
+16    8 x 4         3, 2
+32    4 x 4         2, 2
+64    4 x 2         2, 1
+====  ============  ===========
+
+For a texel ``(x, y)`` of level ``m``, the block position is
+``bx = x >> bw``, ``by = y >> bh`` and the tile position is the low bits. The
+level is ``lw = max(w - bw, 0)`` blocks wide and ``lh = max(h - bh, 0)``
+blocks tall (as log2). The Morton index interleaves the low
+``k = min(lw, lh)`` bits of both, x first (bit ``2i`` is ``bx[i]``, bit
+``2i+1`` is ``by[i]``), and places the remaining high bits of the longer axis
+above bit ``2k``.
+
+The level offset within a slice counts from the blocks of mip 0,
+``L0 = max(width_log2 - bw, 0) + max(height_log2 - bh, 0)`` (for cube kinds
+``2 * max(width_log2 - bw, 0)``). With ``a = L0 + 1 - m``, the offset is
+``2^(L0+1) - 2^a`` when ``a >= 0`` and ``2^(L0+1) - 1 - a`` when ``a < 0``.
+Every level then has a slot of at least its own size.
+
+The slice is 0 for 2D textures, ``min(req_layer, last_layer)`` for arrays,
+the face for cubes and ``8 * min(req_layer, last_layer) + face`` for cube
+arrays, where the face is the one after the seam remap.
+
+The 36-bit block address is the bitwise OR of ``base << 16``,
+``slice << slice_log2``, the level offset and the Morton index, truncated to
+36 bits. Software places textures so that these terms do not overlap, and a
+slice needs ``slice_log2 >= L0 + 2``. Where they do overlap, the address is
+still their OR.
+
+Bank and set
+------------
+
+With the block address ``A`` and ``fold = A[15:8] ^ A[23:16] ^ A[31:24] ^
+{4'b0, A[35:32]}``, the index is ``I = A[7:0] ^ fold``. The bank is
+``I[1:0]``, the set is ``I[7:2]`` and the tag is ``A[35:8]``. The address is
+recovered as ``{tag, I ^ fold(tag)}``.
+
+Passes
+------
+
+The texels of a footprint that are wanted and not border texels are grouped
+by block address. Texels in one block share one access. The blocks are
+ordered by the lowest slot that uses them. Pass ``p`` carries, for each bank,
+the ``p``-th block of that bank in this order. The footprint makes as many
+passes as the most blocks that fall in one bank, and at least one. A pass
+with no block for a bank is an empty entry in that bank.
+
+Return
+------
+
+``ret_texel[64*i +: 64]`` holds slot ``i``. A texel of ``S`` bits stands in
+the low ``S`` bits with the rest zero. A border texel returns the border color
+entry ``border`` of the descriptor, with the bits above ``S`` cleared. An
+unwanted slot returns 0. Footprints return in request order with their
+``req_tag``. A transfer on each valid/ready port happens at an edge where
+both are high. ``ret_valid`` and ``miss_valid`` stay high, with their
+payload unchanged, until taken.
+
+The hit latency is counted in clock edges from the edge that accepts the
+request to the edge after which ``ret_valid`` first shows it. It is 15
+with no conflict, no miss and ``ret_ready`` high.
+
+Miss and fill
+-------------
+
+A miss sends ``miss_addr``, the address of the block, with the id
+``{epoch, bank, entry}``. The L2 answers each miss exactly once with two
+beats, in either order and possibly interleaved with other misses' beats.
+Beat 0 holds bytes 0 to 31 of the block and beat 1 bytes 32 to 63.
+
+The L2 may send a beat only while it holds a fill credit. It holds 4 after
+its reset and the cache's fill queue holds 4 beats. Each beat that the cache
+receives outside its core reset returns exactly one ``fill_credit`` pulse,
+whether it is used or dropped. A beat is dropped if its epoch is not the
+current epoch, if its entry is not waiting for a fill, or if that entry
+already has that beat. Beats that arrive while the core is in reset are
+ignored and return no credit, so the L2's credit count must be reset with or
+after the cache's core reset, and it must have no beat in flight at that
+moment.
+
+The epoch is a bit of the core domain that toggles each time the core
+reset ends. It is cleared while both resets are asserted, as at power-up.
+A fill that answers a miss sent before a core reset therefore carries the
+old epoch and is dropped.
+
+Register ring
+-------------
+
+Ring words move one node per ``ring_clk`` cycle. The node passes each word
+to ``ring_out`` with a latency of exactly one cycle.
+
+====  ===================================================================
+Kind  Word
+====  ===================================================================
+0     read request
+1     write request, data in ``data``
+2     read response, data in ``data``
+3     write acknowledgment
+4     read request passed on for retry
+5     write request passed on for retry
+6, 7  reserved, passed on unchanged
+====  ===================================================================
+
+A request with ``hop`` not zero is passed on with ``hop`` one less. A request
+with ``hop`` zero is for this node. Responses, retries and reserved kinds are
+passed on unchanged. A request for this node is taken off the ring and its
+slot leaves empty (``ring_out_valid`` low) unless the node inserts a waiting
+response there. The response keeps the request's address and goes out in
+the first empty slot after the access is done, with data 0 for a write
+acknowledgment.
+
+A request for this node is passed on as a retry (kind 4 or 5, address and
+data unchanged) when:
+
+- the node is in ring reset, or its reset synchronizer has not released
+- the core is in reset, or its side of the handshake has not returned to idle
+- another access of this node is outstanding, or its response has not yet gone
+  out
+
+Registers:
+
+===========  ======================  ====  ====================================
+Address      Register                Dir   Notes
+===========  ======================  ====  ====================================
+0x000-0x07F  descriptor 0 to 127     rw    one descriptor SRAM word each
+0x080-0x0FF  border color 0 to 127   rw    one border SRAM word each
+0x100        control                 w     bit 0 = 1 invalidates every line
+other        none                    rw    write acknowledged, read returns 0
+===========  ======================  ====  ====================================
+
+The control register reads as 0.
+
+A write is acknowledged after it has been written, so a request accepted at
+``req_`` after the acknowledgment reaches the node sees it.
+
+Where requests meet
+-------------------
+
+Descriptor write against requests
+    The write takes one cycle in which ``req_ready`` is low. Requests
+    accepted before that cycle use the old descriptor and requests accepted
+    after it use the new one.
+
+Border color write against returns
+    The write takes one cycle in which no pass is popped. Passes popped
+    before that cycle use the old color, passes popped after it the new one.
+
+Invalidate against lookups and misses in flight
+    The invalidate is attached to the next pass dispatched after the write.
+    That pass and every later one see no valid line. Passes dispatched
+    earlier see the lines as before. A miss in flight completes. Its line
+    is written into the data SRAM when it reaches the FIFO head, and its
+    waiting hits return the filled data, but the line is not valid for later
+    lookups. A later miss may allocate the same way while the earlier fill
+    is pending. Lines are written in FIFO order, so each pass reads the line
+    that its own lookup found.
+
+Two texels of one footprint in one block
+    They share one lookup and return the same block's data.
+
+Two blocks of one footprint in one bank (bank conflict)
+    The footprint takes one pass for each block in that bank, in the order
+    above. It returns once, after its last pass.
+
+Two lookups for one block in flight
+    The first that misses allocates. Every later lookup of that block hits
+    the allocated way, whether its tag is still pending or already written,
+    and returns the filled data after the miss's line write.
+
+Miss with every miss entry busy
+    The bank holds the lookup until an entry frees. Passes behind it wait in
+    order and no credit returns meanwhile.
+
+Ring access during a core reset
+    Passed on as a retry, as is any access until the core's side of the
+    handshake is idle after the reset.
+
+Core reset against the ring
+    An access that the core side had started completes or is dropped as a
+    whole, and the ring side waits for the handshake to return to idle.
+
+Ring reset against the core
+    An access that the core side had started completes, its response is
+    lost and the handshake returns to idle.
+
+Fill for a miss from before a core reset
+    Dropped by its epoch, with its credit returned.
+
+Resets
+------
+
+``rst_n`` alone resets the core domain: the front end, the dispatch and
+credit counters, every bank's pipeline, valid bits, miss entries and wait
+FIFO, the miss and fill paths and the return path. The cache is empty after
+it. The descriptor and border SRAMs keep their contents. ``req_ready``,
+``ret_valid``, ``miss_valid`` and ``fill_credit`` are low during the reset,
+and ``req_ready`` stays low until every bank has left reset, which is
+at most 8 edges after ``rst_n`` rises. A request offered earlier waits.
+
+``ring_rst_n`` alone resets the ring node's own state. Words still pass
+through it, with those for this node passed on as retries.
+
+Bank ports
+----------
+
+``tex_bank`` has these ports, all on its south edge except the clock, and all
+timed to ``clk``:
+
+==================  =====  =====  =============================================
+Port                Dir    Width  Use
+==================  =====  =====  =============================================
+``clk``             in     1      core clock
+``rst_n``           in     1      synchronous reset, active low
+``scan_en``         in     1      scan shift enable
+``test_mode``       in     1      test mode
+``scan_in``         in     6      scan chain inputs
+``scan_out``        out    6      scan chain outputs
+``lookup_valid``    in     1      a pass arrives
+``lookup_block``    in     1      the pass has a block in this bank
+``lookup_inval``    in     1      clear every valid bit before this pass
+``lookup_set``      in     6      set
+``lookup_tag``      in     28     tag
+``lookup_size``     in     2      texel size code
+``lookup_mask``     in     4      slots that take texels from this block
+``lookup_offset``   in     24     texel index in the block, 6 bits per slot
+``lookup_desc``     in     7      descriptor index, for the miss request
+``lookup_credit``   out    1      a pass left the lookup queue
+``adv_ready``       out    1      the FIFO head can be popped (registered)
+``adv_pop``         in     1      pop the head
+``texel_data``      out    256    texels of the popped pass, per slot
+``miss_valid``      out    1      miss request (registered)
+``miss_ready``      in     1      the top takes the miss request
+``miss_set``        out    6      set of the miss
+``miss_tag``        out    28     tag of the miss
+``miss_entry``      out    4      miss entry
+``miss_desc``       out    7      descriptor index of the lookup
+``fill_valid``      in     1      a fill beat for this bank
+``fill_entry``      in     4      miss entry of the beat
+``fill_beat``       in     1      beat number
+``fill_data``       in     256    beat data
+==================  =====  =====  =============================================
+
+The top holds a lookup credit count for each bank, which starts at the
+bank's lookup queue depth (4) at reset. A pass is dispatched to all four
+banks at once, and only when every bank has a credit and every wait FIFO has
+space. The top counts wait-FIFO occupancy itself: one for each dispatched
+pass, less one for each pop, at most 64.
+
+``adv_pop`` is high in a cycle in which every bank's ``adv_ready`` is high and
+the return path has room. The bank pops its head at the end of that cycle.
+``texel_data`` holds the popped pass's texels during the third cycle after
+the pop cycle. A slot that the bank's block does not serve is 0, so the top
+merges the four banks' buses with an OR.
