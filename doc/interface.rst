@@ -189,8 +189,8 @@ blocks tall (as log2). The Morton index interleaves the low
 above bit ``2k``.
 
 The level offset within a slice counts from the blocks of mip 0,
-``L0 = max(width_log2 - bw, 0) + max(height_log2 - bh, 0)`` (for cube kinds
-``2 * max(width_log2 - bw, 0)``). With ``a = L0 + 1 - m``, the offset is
+``L0 = max(width_log2 - bw, 0) + max(height_log2 - bh, 0)``, with
+``width_log2`` in place of ``height_log2`` for cube kinds. With ``a = L0 + 1 - m``, the offset is
 ``2^(L0+1) - 2^a`` when ``a >= 0`` and ``2^(L0+1) - 1 - a`` when ``a < 0``.
 Every level then has a slot of at least its own size.
 
@@ -200,9 +200,16 @@ arrays, where the face is the one after the seam remap.
 
 The 36-bit block address is the bitwise OR of ``base << 16``,
 ``slice << slice_log2``, the level offset and the Morton index, truncated to
-36 bits. Software places textures so that these terms do not overlap, and a
-slice needs ``slice_log2 >= L0 + 2``. Where they do overlap, the address is
-still their OR.
+36 bits. Software places textures so that these terms do not overlap: a
+slice needs more blocks than the offset of level ``last_mip``, and the base
+must lie above the last slice. Where they do overlap, the address is still
+their OR.
+
+The coordinates are taken at the level actually used, so a request whose
+``req_mip`` exceeds ``last_mip`` reads level ``last_mip`` with its coordinates
+as given. Fields that a kind does not use are ignored: ``req_layer`` for 2D
+and cube kinds, ``req_face`` for 2D and array kinds, and both wrap modes for
+cube kinds.
 
 Bank and set
 ------------
@@ -225,7 +232,9 @@ with no block for a bank is an empty entry in that bank.
 Return
 ------
 
-``ret_texel[64*i +: 64]`` holds slot ``i``. A texel of ``S`` bits stands in
+``ret_texel[64*i +: 64]`` holds slot ``i``. The texels of a footprint's
+blocks are read when each pass is popped, and its border colors when its
+last pass is popped. A texel of ``S`` bits stands in
 the low ``S`` bits with the rest zero. A border texel returns the border color
 entry ``border`` of the descriptor, with the bits above ``S`` cleared. An
 unwanted slot returns 0. Footprints return in request order with their
@@ -375,7 +384,14 @@ and ``req_ready`` stays low until every bank has left reset, which is
 at most 8 edges after ``rst_n`` rises. A request offered earlier waits.
 
 ``ring_rst_n`` alone resets the ring node's own state. Words still pass
-through it, with those for this node passed on as retries.
+through it, with those for this node passed on as retries. The node takes
+requests again from the third ``ring_clk`` edge after ``ring_rst_n`` rises.
+A request for this node that arrives in the cycle in which ``ring_rst_n``
+falls may be taken, and its response is then lost with the rest of the
+node's state.
+
+Each reset must be held for at least 10 ``ring_clk`` cycles, so that each
+domain sees the other's reset.
 
 Bank ports
 ----------
