@@ -1,0 +1,43 @@
+# Tool commands. The Makefile and the flow name only the variables below.
+
+THREADS ?= 4
+
+# synthesis: TOP OUT_DIR SDC SOURCES...
+RUN_SYNTHESIS = gatesyn tools/synth.tcl
+
+# place and route, OpenROAD Tcl: the stage script follows
+RUN_ROUTER = laypnr -exit -no_splash -threads $(THREADS)
+
+# equivalence of a netlist with the RTL
+# $(call run_equivalence,TOP,NETLIST,STAGES_DIR,WORK_DIR,SOURCES)
+# The checker refuses inputs reached through a link or lying in its working folder, so it runs in the
+# resolved work folder with its inputs one folder below.
+EQUIVALENCE_LIBS = $(shell tclsh scripts/lib_list.tcl)
+define run_equivalence
+	rm -rf $(4)
+	mkdir -p $(4)/in
+	gatesyn ref --top $(1) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) -o $(4)/in/ref.v --findings $(4)/in/findings.txt $(5) > $(4)/ref.log 2>&1
+	cp $(2) $(4)/in/netlist.v
+	cp -r $(3) $(4)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/netlist.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: $(1)" \
+	  "verilog_design2_top: $(1)" \
+	  "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQUIVALENCE_LIBS)))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [clk]" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 1800" \
+	  "report_json: report.json" \
+	  > $(4)/job.yaml
+	cd $$(realpath $(4)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+endef
+empty :=
+space := $(empty) $(empty)
+comma := ,
