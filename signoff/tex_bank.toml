@@ -1,0 +1,94 @@
+include = "signoff/tex_bank.limits.toml"
+design = "designs/tex_bank.json"
+
+[files]
+synth = "build/tex_bank/synth.v"
+def = "build/tex_bank/detail_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tex_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tex_bank_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/tex_bank_capture.sdc"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement; the RTL ties scan_out low"
+
+# port budgets of the bank, derived from the top-level paths in doc/spec.rst
+[[timing.port]]
+name = "lookup_*"
+modes = ["func"]
+input_ns = [0.0, 0.15]
+output_ns = [0.0, 0.784]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "adv_pop"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "adv_ready"
+modes = ["func"]
+output_ns = [0.0, 0.784]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "texel_*"
+modes = ["func"]
+output_ns = [0.0, 0.784]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "miss_ready"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "miss_*"
+modes = ["func"]
+output_ns = [0.0, 0.784]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "fill_*"
+modes = ["func"]
+input_ns = [0.0, 0.15]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.15]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
