@@ -1,0 +1,87 @@
+module tex_fill_queue (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         ring_reset,
+
+  input  logic         fill_valid,
+  input  logic [6:0]   fill_id,
+  input  logic         fill_beat,
+  input  logic [255:0] fill_data,
+  output logic         fill_credit,
+
+  output logic         epoch,
+
+  output logic [3:0]   bank_fill_valid,
+  output logic [3:0]   bank_fill_entry,
+  output logic         bank_fill_beat,
+  output logic [255:0] bank_fill_data
+);
+
+  // epoch
+  logic in_reset;
+
+  always_ff @(posedge clk) begin
+    in_reset <= !rst_n;
+  end
+
+  // not cleared by the core reset, the epoch toggles once as it ends
+  always_ff @(posedge clk) begin
+    if (!rst_n && ring_reset)
+      epoch <= 1'b0;
+    else if (rst_n && in_reset)
+      epoch <= !epoch;
+  end
+
+  // pin registers
+  logic         beat_valid;
+  logic [6:0]   beat_id;
+  logic         beat_number;
+  logic [255:0] beat_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      beat_valid <= 1'b0;
+    else
+      beat_valid <= fill_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    beat_id <= fill_id;
+    beat_number <= fill_beat;
+    beat_data <= fill_data;
+  end
+
+  // epoch check and bank decode
+  logic       beat_current;
+  logic [3:0] beat_bank;
+
+  assign beat_current = beat_valid && (beat_id[6] == epoch);
+
+  always_comb begin
+    beat_bank = '0;
+    beat_bank[beat_id[5:4]] = beat_current;
+  end
+
+  // fan-out registers, one data bus tapped by every bank
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      bank_fill_valid <= '0;
+    else
+      bank_fill_valid <= beat_bank;
+  end
+
+  always_ff @(posedge clk) begin
+    bank_fill_entry <= beat_id[3:0];
+    bank_fill_beat <= beat_number;
+    bank_fill_data <= beat_data;
+  end
+
+  // credit as a beat leaves the pin register, forwarded or dropped
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      fill_credit <= 1'b0;
+    else
+      fill_credit <= beat_valid;
+  end
+
+endmodule
