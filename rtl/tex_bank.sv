@@ -1,5 +1,5 @@
 module tex_bank #(
-  parameter int MISS_ENTRIES = 8
+  parameter int MISS_ENTRIES = 13
 ) (
   input  logic         clk,
   input  logic         rst_n,
