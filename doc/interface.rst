@@ -260,14 +260,18 @@ receives outside its core reset returns exactly one ``fill_credit`` pulse,
 whether it is used or dropped. A beat is dropped if its epoch is not the
 current epoch, if its entry is not waiting for a fill, or if that entry
 already has that beat. Beats that arrive while the core is in reset are
-ignored and return no credit, so the L2's credit count must be reset with or
-after the cache's core reset, and it must have no beat in flight at that
-moment.
+ignored and return no credit. The L2 must therefore set its credit count to
+4 while the cache's core reset is asserted, have no beat in flight at that
+moment, and send no beat until the reset has ended. The cache takes beats
+again from the third edge after ``rst_n`` rises.
 
 The epoch is a bit of the core domain that toggles each time the core
 reset ends. It is cleared while both resets are asserted, as at power-up.
 A fill that answers a miss sent before a core reset therefore carries the
-old epoch and is dropped.
+old epoch and is dropped. The epoch is one bit, so it protects across one
+reset only: a core reset may begin only when the L2 has answered every miss
+sent before the previous core reset. Otherwise a miss of the same id in the
+new epoch could take the old fill.
 
 Register ring
 -------------

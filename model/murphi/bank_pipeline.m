@@ -1,0 +1,639 @@
+const
+  SETS: 2;
+  WAYS: 2;
+  TAGS: 3;
+  BLOCKS: 4;
+  ENTRIES: 2;
+  LOOKUP_DEPTH: 3;
+  RF_WORDS: 4;
+  OUT_DEPTH: 3;
+  FIFO_LIMIT: 4;
+
+type
+  Set: 0..SETS-1;
+  Way: 0..WAYS-1;
+  Tag: 0..TAGS-1;
+  TagWord: 0..TAGS;
+  Block: 0..BLOCKS-1;
+  MissIndex: 0..ENTRIES-1;
+  Age: 0..FIFO_LIMIT-1;
+  LookupIndex: 0..LOOKUP_DEPTH-1;
+  LookupCount: 0..LOOKUP_DEPTH;
+  WordIndex: 0..RF_WORDS-1;
+  WordCount: 0..RF_WORDS;
+  OutIndex: 0..OUT_DEPTH-1;
+  OutCount: 0..OUT_DEPTH;
+  FifoCount: 0..FIFO_LIMIT;
+
+  -- choices of the environment at one edge
+  Dispatch: 0..BLOCKS+1;
+  FillChoice: 0..ENTRIES;
+
+  Pass: record
+    has_block: boolean;
+    block: Block;
+    age: Age;
+  end;
+
+  Kind: enum {EmptyPass, Hit, Miss};
+
+  FifoEntry: record
+    kind: Kind;
+    set: Set;
+    way: Way;
+    block: Block;
+    entry: MissIndex;
+    age: Age;
+  end;
+
+  MissState: enum {Free, Wait, Filled};
+
+  MissEntry: record
+    state: MissState;
+    block: Block;
+    way: Way;
+  end;
+
+  PendingWrite: record
+    valid: boolean;
+    set: Set;
+    way: Way;
+    tag: Tag;
+  end;
+
+  Bank: record
+    -- top side
+    credits: LookupCount;
+    fifo_count: FifoCount;
+    x1_valid: boolean;
+    x1: Pass;
+    credit_pulse: boolean;
+
+    -- lookup queue
+    lookup_count: LookupCount;
+    lookup: array[LookupIndex] of Pass;
+
+    -- tag pipeline
+    tag_sram: array[Set] of array[Way] of TagWord;
+    tag_out: array[Way] of TagWord;
+    valid: array[Set] of array[Way] of boolean;
+    lru: array[Set] of Way;
+    l1_valid: boolean;
+    l1: Pass;
+    l2_valid: boolean;
+    l2: Pass;
+    l2_tags: array[Way] of TagWord;
+    pending: PendingWrite;
+    q_valid: boolean;
+    q: FifoEntry;
+
+    -- miss entries
+    miss: array[MissIndex] of MissEntry;
+
+    -- wait FIFO: register file, its read output and the flop output queue
+    rf: array[WordIndex] of FifoEntry;
+    rf_count: WordCount;
+    rf_out_valid: boolean;
+    rf_out: FifoEntry;
+    out_count: OutCount;
+    out: array[OutIndex] of FifoEntry;
+    adv_ready: boolean;
+
+    -- data SRAM and the read of the popped entry
+    data: array[Set] of array[Way] of Block;
+    d_valid: boolean;
+    d: FifoEntry;
+  end;
+
+var
+  bk: Bank;
+
+function BlockSet(b: Block): Set;
+begin
+  return b / TAGS;
+end;
+
+function BlockTag(b: Block): Tag;
+begin
+  return b % TAGS;
+end;
+
+function NoTag(): TagWord;
+begin
+  return TAGS;
+end;
+
+procedure ClearPass(var p: Pass);
+begin
+  undefine p;
+end;
+
+procedure ClearEntry(var e: FifoEntry);
+begin
+  undefine e;
+end;
+
+procedure ClearMiss(var m: MissEntry);
+begin
+  m.state := Free;
+  undefine m.block;
+  undefine m.way;
+end;
+
+procedure ClearPending(var p: PendingWrite);
+begin
+  p.valid := false;
+  undefine p.set;
+  undefine p.way;
+  undefine p.tag;
+end;
+
+procedure DecrementAge(var a: Age);
+begin
+  if a = 0 then
+    error "a pass younger than the popped one has age 0";
+  endif;
+  a := a - 1;
+end;
+
+startstate "reset"
+begin
+  bk.credits := LOOKUP_DEPTH;
+  bk.fifo_count := 0;
+  bk.x1_valid := false;
+  ClearPass(bk.x1);
+  bk.credit_pulse := false;
+
+  bk.lookup_count := 0;
+  for i: LookupIndex do
+    ClearPass(bk.lookup[i]);
+  endfor;
+
+  for s: Set do
+    for w: Way do
+      bk.tag_sram[s][w] := NoTag();
+      bk.valid[s][w] := false;
+      undefine bk.data[s][w];
+    endfor;
+    bk.lru[s] := 0;
+  endfor;
+  undefine bk.tag_out;
+  bk.l1_valid := false;
+  ClearPass(bk.l1);
+  bk.l2_valid := false;
+  ClearPass(bk.l2);
+  undefine bk.l2_tags;
+  ClearPending(bk.pending);
+  bk.q_valid := false;
+  ClearEntry(bk.q);
+
+  for n: MissIndex do
+    ClearMiss(bk.miss[n]);
+  endfor;
+
+  for i: WordIndex do
+    ClearEntry(bk.rf[i]);
+  endfor;
+  bk.rf_count := 0;
+  bk.rf_out_valid := false;
+  ClearEntry(bk.rf_out);
+  bk.out_count := 0;
+  for i: OutIndex do
+    ClearEntry(bk.out[i]);
+  endfor;
+  bk.adv_ready := false;
+
+  bk.d_valid := false;
+  ClearEntry(bk.d);
+end;
+
+-- tag held by a way once every allocation so far is written
+function TrueTag(var o: Bank; s: Set; w: Way): TagWord;
+begin
+  if o.pending.valid & o.pending.set = s & o.pending.way = w then
+    return o.pending.tag;
+  endif;
+  return o.tag_sram[s][w];
+end;
+
+function FreeMiss(var o: Bank): FillChoice;
+begin
+  for n: MissIndex do
+    if o.miss[n].state = Free then
+      return n;
+    endif;
+  endfor;
+  return ENTRIES;
+end;
+
+-- one firing is one rising edge of clk. other_ready stands for the other
+-- banks' adv_ready and room in the return queue, f for a miss entry whose
+-- second beat arrives.
+ruleset d: Dispatch; other_ready: boolean; f: FillChoice do
+  rule "clock edge"
+    (d = BLOCKS + 1 | (bk.credits > 0 & bk.fifo_count < FIFO_LIMIT))
+    & (f = ENTRIES | bk.miss[f].state = Wait)
+  ==>
+  var
+    o: Bank;
+    pop: boolean;
+    s: Set;
+    t: Tag;
+    hit: boolean;
+    hit_way: Way;
+    victim: Way;
+    free_entry: FillChoice;
+    found_invalid: boolean;
+    result_valid: boolean;
+    result: FifoEntry;
+    l2_moves: boolean;
+    l1_moves: boolean;
+    port_write: boolean;
+    start_read: boolean;
+    start_pass: Pass;
+    from_queue: boolean;
+    line_write: boolean;
+    read_rf: boolean;
+    n: MissIndex;
+  begin
+    o := bk;
+
+    -- pop decision at the top
+    pop := o.adv_ready & other_ready;
+    if pop then
+      if o.out_count = 0 then
+        error "pop with an empty head";
+      endif;
+      if o.out[0].kind = Miss then
+        error "pop of a miss before its line write";
+      endif;
+      if o.out[0].age != 0 then
+        error "pass popped out of dispatch order";
+      endif;
+    endif;
+
+    -- D: data SRAM read for the entry popped at the last edge
+    if o.d_valid then
+      if o.d.kind = Hit then
+        if isundefined(o.data[o.d.set][o.d.way]) then
+          error "hit reads a line that was never written";
+        endif;
+        if o.data[o.d.set][o.d.way] != o.d.block then
+          error "hit reads another block's line";
+        endif;
+      endif;
+    endif;
+
+    -- line write by a filled miss at the head, when the data port is free
+    line_write := false;
+    if o.out_count > 0 & !o.d_valid then
+      if o.out[0].kind = Miss then
+        if o.miss[o.out[0].entry].state = Filled then
+          line_write := true;
+        endif;
+      endif;
+    endif;
+
+    -- L2: compare, victim, allocation
+    result_valid := false;
+    undefine result;
+    l2_moves := true;
+    if o.l2_valid then
+      if !o.l2.has_block then
+        result.kind := EmptyPass;
+        result.age := o.l2.age;
+        result_valid := true;
+      else
+        s := BlockSet(o.l2.block);
+        t := BlockTag(o.l2.block);
+        hit := false;
+        for w: Way do
+          if o.valid[s][w] then
+            if o.l2_tags[w] != TrueTag(o, s, w) then
+              error "lookup compares against a stale tag";
+            endif;
+            if o.l2_tags[w] = t then
+              if hit then
+                error "block found in two ways";
+              endif;
+              hit := true;
+              hit_way := w;
+            endif;
+          endif;
+        endfor;
+        if hit then
+          result.kind := Hit;
+          result.set := s;
+          result.way := hit_way;
+          result.block := o.l2.block;
+          result.age := o.l2.age;
+          result_valid := true;
+          bk.lru[s] := 1 - hit_way;
+        else
+          free_entry := FreeMiss(o);
+          if free_entry = ENTRIES then
+            l2_moves := false;
+          else
+            found_invalid := false;
+            for w: Way do
+              if !found_invalid & !o.valid[s][w] then
+                found_invalid := true;
+                victim := w;
+              endif;
+            endfor;
+            if !found_invalid then
+              victim := o.lru[s];
+            endif;
+            n := free_entry;
+            bk.miss[n].state := Wait;
+            bk.miss[n].block := o.l2.block;
+            bk.miss[n].way := victim;
+            bk.valid[s][victim] := true;
+            bk.lru[s] := 1 - victim;
+            result.kind := Miss;
+            result.set := s;
+            result.way := victim;
+            result.block := o.l2.block;
+            result.entry := n;
+            result.age := o.l2.age;
+            result_valid := true;
+          endif;
+        endif;
+      endif;
+    endif;
+
+    -- tag port: pending write first, then a lookup read. The write waits
+    -- while L1 holds a lookup, because that lookup's read may predate it
+    -- and the write would also replace the held read data.
+    l1_moves := !o.l1_valid | !o.l2_valid | l2_moves;
+    port_write := o.pending.valid & l1_moves;
+    start_read := false;
+    from_queue := false;
+    undefine start_pass;
+    if !port_write & l1_moves then
+      if o.lookup_count > 0 then
+        start_read := true;
+        from_queue := true;
+        start_pass := o.lookup[0];
+      elsif o.x1_valid then
+        start_read := true;
+        start_pass := o.x1;
+      endif;
+    endif;
+
+    -- L2 register
+    if l2_moves then
+      if l1_moves & o.l1_valid then
+        bk.l2_valid := true;
+        bk.l2 := o.l1;
+        if o.l1.has_block then
+          bk.l2_tags := o.tag_out;
+        else
+          undefine bk.l2_tags;
+        endif;
+
+        -- the read may predate the pending write and this edge's allocation
+        if o.l1.has_block then
+          s := BlockSet(o.l1.block);
+          if o.pending.valid & o.pending.set = s then
+            bk.l2_tags[o.pending.way] := o.pending.tag;
+          endif;
+          if result_valid then
+            if result.kind = Miss & result.set = s then
+              bk.l2_tags[result.way] := BlockTag(result.block);
+            endif;
+          endif;
+        endif;
+      else
+        bk.l2_valid := false;
+        ClearPass(bk.l2);
+        undefine bk.l2_tags;
+      endif;
+    endif;
+
+    -- L1 and the tag SRAM
+    if port_write then
+      -- the macro returns the old word of the written address
+      bk.tag_out[o.pending.way] := o.tag_sram[o.pending.set][o.pending.way];
+      bk.tag_sram[o.pending.set][o.pending.way] := o.pending.tag;
+    endif;
+    if start_read then
+      bk.l1_valid := true;
+      bk.l1 := start_pass;
+      if start_pass.has_block then
+        for w: Way do
+          bk.tag_out[w] := o.tag_sram[BlockSet(start_pass.block)][w];
+        endfor;
+      endif;
+    elsif l1_moves then
+      bk.l1_valid := false;
+      ClearPass(bk.l1);
+    endif;
+    bk.credit_pulse := start_read;
+    if !bk.l1_valid then
+      undefine bk.tag_out;
+    elsif !bk.l1.has_block then
+      undefine bk.tag_out;
+    endif;
+
+    -- pending-write register
+    if result_valid & result.kind = Miss then
+      if o.pending.valid & !port_write then
+        error "allocation while the pending write still waits";
+      endif;
+      bk.pending.valid := true;
+      bk.pending.set := result.set;
+      bk.pending.way := result.way;
+      bk.pending.tag := BlockTag(result.block);
+    elsif port_write then
+      ClearPending(bk.pending);
+    endif;
+
+    -- lookup queue: pop the head that started, then take the X1 pass
+    if from_queue then
+      for i: LookupIndex do
+        if i < LOOKUP_DEPTH - 1 then
+          bk.lookup[i] := bk.lookup[i + 1];
+        endif;
+      endfor;
+      ClearPass(bk.lookup[LOOKUP_DEPTH - 1]);
+      bk.lookup_count := bk.lookup_count - 1;
+    endif;
+    if o.x1_valid & !(start_read & !from_queue) then
+      if bk.lookup_count = LOOKUP_DEPTH then
+        error "lookup queue overflow";
+      endif;
+      bk.lookup[bk.lookup_count] := o.x1;
+      bk.lookup_count := bk.lookup_count + 1;
+    endif;
+
+    -- Q register
+    if result_valid then
+      bk.q_valid := true;
+      bk.q := result;
+    else
+      bk.q_valid := false;
+      ClearEntry(bk.q);
+    endif;
+
+    -- output queue: pop, line write, register-file read data
+    if pop then
+      for i: OutIndex do
+        if i < OUT_DEPTH - 1 then
+          bk.out[i] := bk.out[i + 1];
+        endif;
+      endfor;
+      ClearEntry(bk.out[OUT_DEPTH - 1]);
+      bk.out_count := bk.out_count - 1;
+    endif;
+    if line_write then
+      bk.data[o.out[0].set][o.out[0].way] := o.out[0].block;
+      ClearMiss(bk.miss[o.out[0].entry]);
+      bk.out[0].kind := Hit;
+      undefine bk.out[0].entry;
+    endif;
+    if o.rf_out_valid then
+      if bk.out_count = OUT_DEPTH then
+        error "output queue overflow on register-file data";
+      endif;
+      bk.out[bk.out_count] := o.rf_out;
+      bk.out_count := bk.out_count + 1;
+    endif;
+
+    -- Q: straight into the output queue while the register file is empty
+    if o.q_valid then
+      if o.rf_count = 0 & bk.out_count < OUT_DEPTH then
+        bk.out[bk.out_count] := o.q;
+        bk.out_count := bk.out_count + 1;
+      else
+        if o.rf_count = RF_WORDS then
+          error "register file overflow";
+        endif;
+        bk.rf[o.rf_count] := o.q;
+        bk.rf_count := bk.rf_count + 1;
+      endif;
+    endif;
+
+    -- register-file read, only of words written at an earlier edge, and only
+    -- when the output queue has room for the data at the next edge
+    read_rf := o.rf_count > 0 & bk.out_count < OUT_DEPTH;
+    if read_rf then
+      bk.rf_out_valid := true;
+      bk.rf_out := o.rf[0];
+      for i: WordIndex do
+        if i < RF_WORDS - 1 then
+          bk.rf[i] := bk.rf[i + 1];
+        endif;
+      endfor;
+      ClearEntry(bk.rf[RF_WORDS - 1]);
+      bk.rf_count := bk.rf_count - 1;
+    else
+      bk.rf_out_valid := false;
+      ClearEntry(bk.rf_out);
+    endif;
+
+    bk.adv_ready := false;
+    if bk.out_count > 0 then
+      bk.adv_ready := bk.out[0].kind != Miss;
+    endif;
+
+    -- D register
+    if pop then
+      bk.d_valid := true;
+      bk.d := o.out[0];
+    else
+      bk.d_valid := false;
+      ClearEntry(bk.d);
+    endif;
+
+    -- replacement order only matters once a set is full
+    for x: Set do
+      if exists w: Way do !bk.valid[x][w] endexists then
+        bk.lru[x] := 0;
+      endif;
+    endfor;
+
+    -- fill beats: both beats of one entry present from this edge
+    if f != ENTRIES then
+      bk.miss[f].state := Filled;
+    endif;
+
+    -- ages move up with the pop
+    if pop then
+      if o.x1_valid then DecrementAge(bk.x1.age); endif;
+      for i: LookupIndex do
+        if i < bk.lookup_count then DecrementAge(bk.lookup[i].age); endif;
+      endfor;
+      if bk.l1_valid then DecrementAge(bk.l1.age); endif;
+      if bk.l2_valid then DecrementAge(bk.l2.age); endif;
+      if bk.q_valid then DecrementAge(bk.q.age); endif;
+      for i: WordIndex do
+        if !isundefined(bk.rf[i].kind) then DecrementAge(bk.rf[i].age); endif;
+      endfor;
+      if bk.rf_out_valid then DecrementAge(bk.rf_out.age); endif;
+      for i: OutIndex do
+        if i < bk.out_count then DecrementAge(bk.out[i].age); endif;
+      endfor;
+    endif;
+
+    -- top: dispatch into X1 and count credits and FIFO space
+    if d = BLOCKS + 1 then
+      bk.x1_valid := false;
+      ClearPass(bk.x1);
+    else
+      bk.x1_valid := true;
+      bk.x1.has_block := d < BLOCKS;
+      if d < BLOCKS then
+        bk.x1.block := d;
+      else
+        undefine bk.x1.block;
+      endif;
+      if pop then
+        bk.x1.age := o.fifo_count - 1;
+      else
+        bk.x1.age := o.fifo_count;
+      endif;
+    endif;
+    bk.credits := o.credits - (d = BLOCKS + 1 ? 0 : 1) + (o.credit_pulse ? 1 : 0);
+    bk.fifo_count := o.fifo_count + (d = BLOCKS + 1 ? 0 : 1) - (pop ? 1 : 0);
+  end;
+endruleset;
+
+invariant "block never in two ways of a set"
+  forall s: Set do forall w: Way do forall v: Way do
+    (w != v & bk.valid[s][w] & bk.valid[s][v])
+      -> TrueTag(bk, s, w) != TrueTag(bk, s, v)
+  endforall endforall endforall;
+
+invariant "credits cover the passes in the bank"
+  bk.credits + bk.lookup_count + (bk.x1_valid ? 1 : 0) + (bk.credit_pulse ? 1 : 0) = LOOKUP_DEPTH;
+
+invariant "top's FIFO count matches the passes in the bank"
+  bk.fifo_count = (bk.x1_valid ? 1 : 0) + bk.lookup_count + (bk.l1_valid ? 1 : 0)
+    + (bk.l2_valid ? 1 : 0) + (bk.q_valid ? 1 : 0) + bk.rf_count
+    + (bk.rf_out_valid ? 1 : 0) + bk.out_count;
+
+invariant "head never starves while the register file holds entries"
+  bk.out_count = 0 -> (bk.rf_count = 0 & !bk.rf_out_valid);
+
+liveness "every pass pops"
+  bk.fifo_count = 0;
+
+-- the model must reach the cases it was sized for
+cover "lookup held in L1 behind a miss with no free entry"
+  bk.l1_valid & bk.l1.has_block & bk.l2_valid & FreeMiss(bk) = ENTRIES;
+
+cover "two misses on one victim"
+  exists m: MissIndex do exists n: MissIndex do
+    m != n & bk.miss[m].state != Free & bk.miss[n].state != Free
+    & BlockSet(bk.miss[m].block) = BlockSet(bk.miss[n].block) & bk.miss[m].way = bk.miss[n].way
+  endexists endexists;
+
+cover "two passes wait in the lookup queue"
+  bk.lookup_count >= 2;
+
+cover "output queue full with the register file in use"
+  bk.out_count = OUT_DEPTH & bk.rf_count > 0;
+
+cover "head waits for its fill"
+  bk.out_count > 0 & bk.out[0].kind = Miss;
