@@ -54,6 +54,8 @@ type
     way: Way;
   end;
 
+  Matches: array[Way] of boolean;
+
   PendingWrite: record
     valid: boolean;
     set: Set;
@@ -80,9 +82,11 @@ type
     lru: array[Set] of Way;
     l1_valid: boolean;
     l1: Pass;
+    l1_saved: boolean;
+    l1_match: Matches;
     l2_valid: boolean;
     l2: Pass;
-    l2_tags: array[Way] of TagWord;
+    l2_match: Matches;
     pending: PendingWrite;
     q_valid: boolean;
     q: FifoEntry;
@@ -99,10 +103,8 @@ type
     out: array[OutIndex] of FifoEntry;
     adv_ready: boolean;
 
-    -- data SRAM and the read of the popped entry
+    -- data SRAM
     data: array[Set] of array[Way] of Block;
-    d_valid: boolean;
-    d: FifoEntry;
   end;
 
 var
@@ -180,9 +182,11 @@ begin
   undefine bk.tag_out;
   bk.l1_valid := false;
   ClearPass(bk.l1);
+  bk.l1_saved := false;
+  undefine bk.l1_match;
   bk.l2_valid := false;
   ClearPass(bk.l2);
-  undefine bk.l2_tags;
+  undefine bk.l2_match;
   ClearPending(bk.pending);
   bk.q_valid := false;
   ClearEntry(bk.q);
@@ -202,9 +206,6 @@ begin
     ClearEntry(bk.out[i]);
   endfor;
   bk.adv_ready := false;
-
-  bk.d_valid := false;
-  ClearEntry(bk.d);
 end;
 
 -- tag held by a way once every allocation so far is written
@@ -224,6 +225,14 @@ begin
     endif;
   endfor;
   return ENTRIES;
+end;
+
+-- a pending write of the same set decides the match of its own way
+procedure FoldPending(var o: Bank; s: Set; t: Tag; var m: Matches);
+begin
+  if o.pending.valid & o.pending.set = s then
+    m[o.pending.way] := o.pending.tag = t;
+  endif;
 end;
 
 -- one firing is one rising edge of clk. other_ready stands for the other
@@ -246,19 +255,25 @@ ruleset d: Dispatch; other_ready: boolean; f: FillChoice do
     found_invalid: boolean;
     result_valid: boolean;
     result: FifoEntry;
-    l2_moves: boolean;
+    allocate: boolean;
+    l2_stall: boolean;
+    l2_now: Matches;
+    l1_now: Matches;
     l1_moves: boolean;
-    port_write: boolean;
-    start_read: boolean;
-    start_pass: Pass;
+    l1_free: boolean;
+    candidate_valid: boolean;
+    candidate: Pass;
     from_queue: boolean;
+    issue: boolean;
     line_write: boolean;
-    read_rf: boolean;
+    bypass: boolean;
+    store: boolean;
+    fetch: boolean;
     n: MissIndex;
   begin
     o := bk;
 
-    -- pop decision at the top
+    -- pop at the top, and the data SRAM read of the popped head at this edge
     pop := o.adv_ready & other_ready;
     if pop then
       if o.out_count = 0 then
@@ -270,34 +285,35 @@ ruleset d: Dispatch; other_ready: boolean; f: FillChoice do
       if o.out[0].age != 0 then
         error "pass popped out of dispatch order";
       endif;
-    endif;
-
-    -- D: data SRAM read for the entry popped at the last edge
-    if o.d_valid then
-      if o.d.kind = Hit then
-        if isundefined(o.data[o.d.set][o.d.way]) then
+      if o.out[0].kind = Hit then
+        if isundefined(o.data[o.out[0].set][o.out[0].way]) then
           error "hit reads a line that was never written";
         endif;
-        if o.data[o.d.set][o.d.way] != o.d.block then
+        if o.data[o.out[0].set][o.out[0].way] != o.out[0].block then
           error "hit reads another block's line";
         endif;
       endif;
     endif;
 
-    -- line write by a filled miss at the head, when the data port is free
+    -- line write by a filled miss at the head, which is never ready
     line_write := false;
-    if o.out_count > 0 & !o.d_valid then
+    if o.out_count > 0 then
       if o.out[0].kind = Miss then
         if o.miss[o.out[0].entry].state = Filled then
           line_write := true;
         endif;
       endif;
     endif;
+    if line_write & pop then
+      error "line write and data read in one cycle";
+    endif;
 
-    -- L2: compare, victim, allocation
+    -- L2: corrected matches, compare, victim, allocation
     result_valid := false;
     undefine result;
-    l2_moves := true;
+    allocate := false;
+    l2_stall := false;
+    undefine l2_now;
     if o.l2_valid then
       if !o.l2.has_block then
         result.kind := EmptyPass;
@@ -306,13 +322,15 @@ ruleset d: Dispatch; other_ready: boolean; f: FillChoice do
       else
         s := BlockSet(o.l2.block);
         t := BlockTag(o.l2.block);
+        l2_now := o.l2_match;
+        FoldPending(o, s, t, l2_now);
         hit := false;
         for w: Way do
           if o.valid[s][w] then
-            if o.l2_tags[w] != TrueTag(o, s, w) then
+            if l2_now[w] != (TrueTag(o, s, w) = t) then
               error "lookup compares against a stale tag";
             endif;
-            if o.l2_tags[w] = t then
+            if l2_now[w] then
               if hit then
                 error "block found in two ways";
               endif;
@@ -332,7 +350,7 @@ ruleset d: Dispatch; other_ready: boolean; f: FillChoice do
         else
           free_entry := FreeMiss(o);
           if free_entry = ENTRIES then
-            l2_moves := false;
+            l2_stall := true;
           else
             found_invalid := false;
             for w: Way do
@@ -345,6 +363,7 @@ ruleset d: Dispatch; other_ready: boolean; f: FillChoice do
               victim := o.lru[s];
             endif;
             n := free_entry;
+            allocate := true;
             bk.miss[n].state := Wait;
             bk.miss[n].block := o.l2.block;
             bk.miss[n].way := victim;
@@ -362,95 +381,111 @@ ruleset d: Dispatch; other_ready: boolean; f: FillChoice do
       endif;
     endif;
 
-    -- tag port: pending write first, then a lookup read. The write waits
-    -- while L1 holds a lookup, because that lookup's read may predate it
-    -- and the write would also replace the held read data.
-    l1_moves := !o.l1_valid | !o.l2_valid | l2_moves;
-    port_write := o.pending.valid & l1_moves;
-    start_read := false;
-    from_queue := false;
-    undefine start_pass;
-    if !port_write & l1_moves then
-      if o.lookup_count > 0 then
-        start_read := true;
-        from_queue := true;
-        start_pass := o.lookup[0];
-      elsif o.x1_valid then
-        start_read := true;
-        start_pass := o.x1;
-      endif;
-    endif;
-
-    -- L2 register
-    if l2_moves then
-      if l1_moves & o.l1_valid then
-        bk.l2_valid := true;
-        bk.l2 := o.l1;
-        if o.l1.has_block then
-          bk.l2_tags := o.tag_out;
+    -- L1: matches from the SRAM output in the first cycle, from the held
+    -- register after that, corrected by the pending write
+    undefine l1_now;
+    if o.l1_valid then
+      if o.l1.has_block then
+        s := BlockSet(o.l1.block);
+        t := BlockTag(o.l1.block);
+        if o.l1_saved then
+          l1_now := o.l1_match;
         else
-          undefine bk.l2_tags;
+          for w: Way do
+            l1_now[w] := o.tag_out[w] = t;
+          endfor;
         endif;
-
-        -- the read may predate the pending write and this edge's allocation
-        if o.l1.has_block then
-          s := BlockSet(o.l1.block);
-          if o.pending.valid & o.pending.set = s then
-            bk.l2_tags[o.pending.way] := o.pending.tag;
-          endif;
-          if result_valid then
-            if result.kind = Miss & result.set = s then
-              bk.l2_tags[result.way] := BlockTag(result.block);
-            endif;
-          endif;
-        endif;
-      else
-        bk.l2_valid := false;
-        ClearPass(bk.l2);
-        undefine bk.l2_tags;
+        FoldPending(o, s, t, l1_now);
       endif;
     endif;
+    l1_moves := o.l1_valid & !l2_stall;
+    l1_free := !o.l1_valid | !l2_stall;
 
-    -- L1 and the tag SRAM
-    if port_write then
+    -- issue from the lookup queue head, or from X1 while the queue is empty.
+    -- A pass with a block waits while the pending write has the tag port.
+    candidate_valid := false;
+    from_queue := false;
+    undefine candidate;
+    if o.lookup_count > 0 then
+      candidate_valid := true;
+      from_queue := true;
+      candidate := o.lookup[0];
+    elsif o.x1_valid then
+      candidate_valid := true;
+      candidate := o.x1;
+    endif;
+    issue := false;
+    if candidate_valid & l1_free then
+      issue := !candidate.has_block | !o.pending.valid;
+    endif;
+
+    -- tag SRAM: the pending write always goes in the cycle after its allocation
+    if o.pending.valid then
       -- the macro returns the old word of the written address
       bk.tag_out[o.pending.way] := o.tag_sram[o.pending.set][o.pending.way];
       bk.tag_sram[o.pending.set][o.pending.way] := o.pending.tag;
     endif;
-    if start_read then
-      bk.l1_valid := true;
-      bk.l1 := start_pass;
-      if start_pass.has_block then
+    if issue then
+      if candidate.has_block then
         for w: Way do
-          bk.tag_out[w] := o.tag_sram[BlockSet(start_pass.block)][w];
+          bk.tag_out[w] := o.tag_sram[BlockSet(candidate.block)][w];
         endfor;
       endif;
+    endif;
+    bk.credit_pulse := issue;
+
+    -- L2 register
+    if l1_moves then
+      bk.l2_valid := true;
+      bk.l2 := o.l1;
+      bk.l2_match := l1_now;
+    elsif o.l2_valid & !l2_stall then
+      bk.l2_valid := false;
+      ClearPass(bk.l2);
+      undefine bk.l2_match;
+    elsif o.l2_valid then
+      bk.l2_match := l2_now;
+    endif;
+
+    -- L1 register, and the matches of a held pass
+    if issue then
+      bk.l1_valid := true;
+      bk.l1 := candidate;
+      bk.l1_saved := false;
+      undefine bk.l1_match;
     elsif l1_moves then
       bk.l1_valid := false;
       ClearPass(bk.l1);
+      bk.l1_saved := false;
+      undefine bk.l1_match;
+    elsif o.l1_valid then
+      if o.l1.has_block then
+        bk.l1_saved := true;
+        bk.l1_match := l1_now;
+      endif;
     endif;
-    bk.credit_pulse := start_read;
+
+    -- the SRAM output matters only to a block pass in its first L1 cycle
     if !bk.l1_valid then
       undefine bk.tag_out;
     elsif !bk.l1.has_block then
       undefine bk.tag_out;
+    elsif bk.l1_saved then
+      undefine bk.tag_out;
     endif;
 
-    -- pending-write register
-    if result_valid & result.kind = Miss then
-      if o.pending.valid & !port_write then
-        error "allocation while the pending write still waits";
-      endif;
+    -- pending-write register lives exactly one cycle
+    if allocate then
       bk.pending.valid := true;
       bk.pending.set := result.set;
       bk.pending.way := result.way;
       bk.pending.tag := BlockTag(result.block);
-    elsif port_write then
+    else
       ClearPending(bk.pending);
     endif;
 
-    -- lookup queue: pop the head that started, then take the X1 pass
-    if from_queue then
+    -- lookup queue: pop the head that issued, then take the X1 pass
+    if issue & from_queue then
       for i: LookupIndex do
         if i < LOOKUP_DEPTH - 1 then
           bk.lookup[i] := bk.lookup[i + 1];
@@ -459,7 +494,7 @@ ruleset d: Dispatch; other_ready: boolean; f: FillChoice do
       ClearPass(bk.lookup[LOOKUP_DEPTH - 1]);
       bk.lookup_count := bk.lookup_count - 1;
     endif;
-    if o.x1_valid & !(start_read & !from_queue) then
+    if o.x1_valid & !(issue & !from_queue) then
       if bk.lookup_count = LOOKUP_DEPTH then
         error "lookup queue overflow";
       endif;
@@ -476,7 +511,18 @@ ruleset d: Dispatch; other_ready: boolean; f: FillChoice do
       ClearEntry(bk.q);
     endif;
 
-    -- output queue: pop, line write, register-file read data
+    -- wait FIFO decisions from the state before this edge, never from the pop
+    bypass := o.q_valid & o.rf_count = 0 & !o.rf_out_valid & o.out_count != OUT_DEPTH;
+    store := o.q_valid & !bypass;
+    fetch := o.rf_count > 0 & o.out_count + (o.rf_out_valid ? 1 : 0) <= OUT_DEPTH - 1;
+
+    -- output queue: line write, pop, then the read data or the bypassed Q
+    if line_write then
+      bk.data[o.out[0].set][o.out[0].way] := o.out[0].block;
+      ClearMiss(bk.miss[o.out[0].entry]);
+      bk.out[0].kind := Hit;
+      undefine bk.out[0].entry;
+    endif;
     if pop then
       for i: OutIndex do
         if i < OUT_DEPTH - 1 then
@@ -486,38 +532,20 @@ ruleset d: Dispatch; other_ready: boolean; f: FillChoice do
       ClearEntry(bk.out[OUT_DEPTH - 1]);
       bk.out_count := bk.out_count - 1;
     endif;
-    if line_write then
-      bk.data[o.out[0].set][o.out[0].way] := o.out[0].block;
-      ClearMiss(bk.miss[o.out[0].entry]);
-      bk.out[0].kind := Hit;
-      undefine bk.out[0].entry;
-    endif;
-    if o.rf_out_valid then
+    if o.rf_out_valid | bypass then
       if bk.out_count = OUT_DEPTH then
-        error "output queue overflow on register-file data";
+        error "output queue overflow";
       endif;
-      bk.out[bk.out_count] := o.rf_out;
+      if o.rf_out_valid then
+        bk.out[bk.out_count] := o.rf_out;
+      else
+        bk.out[bk.out_count] := o.q;
+      endif;
       bk.out_count := bk.out_count + 1;
     endif;
 
-    -- Q: straight into the output queue while the register file is empty
-    if o.q_valid then
-      if o.rf_count = 0 & bk.out_count < OUT_DEPTH then
-        bk.out[bk.out_count] := o.q;
-        bk.out_count := bk.out_count + 1;
-      else
-        if o.rf_count = RF_WORDS then
-          error "register file overflow";
-        endif;
-        bk.rf[o.rf_count] := o.q;
-        bk.rf_count := bk.rf_count + 1;
-      endif;
-    endif;
-
-    -- register-file read, only of words written at an earlier edge, and only
-    -- when the output queue has room for the data at the next edge
-    read_rf := o.rf_count > 0 & bk.out_count < OUT_DEPTH;
-    if read_rf then
+    -- register file: a word is read at the earliest one edge after its write
+    if fetch then
       bk.rf_out_valid := true;
       bk.rf_out := o.rf[0];
       for i: WordIndex do
@@ -531,19 +559,17 @@ ruleset d: Dispatch; other_ready: boolean; f: FillChoice do
       bk.rf_out_valid := false;
       ClearEntry(bk.rf_out);
     endif;
+    if store then
+      if bk.rf_count = RF_WORDS then
+        error "register file overflow";
+      endif;
+      bk.rf[bk.rf_count] := o.q;
+      bk.rf_count := bk.rf_count + 1;
+    endif;
 
     bk.adv_ready := false;
     if bk.out_count > 0 then
       bk.adv_ready := bk.out[0].kind != Miss;
-    endif;
-
-    -- D register
-    if pop then
-      bk.d_valid := true;
-      bk.d := o.out[0];
-    else
-      bk.d_valid := false;
-      ClearEntry(bk.d);
     endif;
 
     -- replacement order only matters once a set is full
@@ -568,7 +594,7 @@ ruleset d: Dispatch; other_ready: boolean; f: FillChoice do
       if bk.l2_valid then DecrementAge(bk.l2.age); endif;
       if bk.q_valid then DecrementAge(bk.q.age); endif;
       for i: WordIndex do
-        if !isundefined(bk.rf[i].kind) then DecrementAge(bk.rf[i].age); endif;
+        if i < bk.rf_count then DecrementAge(bk.rf[i].age); endif;
       endfor;
       if bk.rf_out_valid then DecrementAge(bk.rf_out.age); endif;
       for i: OutIndex do
