@@ -27,7 +27,17 @@ module tex_miss_arbiter (
 
   assign take = miss_valid && miss_ready;
 
-  // round robin, starting after the last bank served
+  // one request slot per bank beside the arbiter, so a bank's miss_ready comes from a flop here
+  // and the grant never makes a round trip to the far banks within one cycle
+  logic [3:0]       slot_valid;
+  logic [3:0][5:0]  slot_set;
+  logic [3:0][27:0] slot_tag;
+  logic [3:0][3:0]  slot_entry;
+  logic [3:0][6:0]  slot_desc;
+
+  assign bank_ready = ~slot_valid;
+
+  // round robin over the slots, starting after the last bank served
   logic [1:0] last_bank;
   logic [3:0] grant;
   logic [1:0] grant_bank;
@@ -36,22 +46,38 @@ module tex_miss_arbiter (
     grant = '0;
     grant_bank = '0;
     for (int step = 1; step <= 4; step++) begin
-      if (grant == '0 && bank_valid[2'(last_bank + step)]) begin
+      if (grant == '0 && slot_valid[2'(last_bank + step)]) begin
         grant[2'(last_bank + step)] = 1'b1;
         grant_bank = 2'(last_bank + step);
       end
     end
   end
 
-  // only registered state decides the grant, so miss_ready never reaches a bank
-  assign bank_ready = spare_valid ? 4'b0000 : grant;
-  assign accept = !spare_valid && (bank_valid != 4'b0000);
+  assign accept = !spare_valid && (slot_valid != 4'b0000);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       last_bank <= '0;
     else if (accept)
       last_bank <= grant_bank;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      slot_valid <= '0;
+    else
+      slot_valid <= (slot_valid & ~(grant & {4{accept}})) | (bank_valid & ~slot_valid);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (bank_valid[bank] && !slot_valid[bank]) begin
+        slot_set[bank] <= bank_set[bank];
+        slot_tag[bank] <= bank_tag[bank];
+        slot_entry[bank] <= bank_entry[bank];
+        slot_desc[bank] <= bank_desc[bank];
+      end
+    end
   end
 
   // payload select and block address
@@ -69,10 +95,10 @@ module tex_miss_arbiter (
     chosen_entry = '0;
     chosen_desc = '0;
     for (int bank = 0; bank < 4; bank++) begin
-      chosen_set = chosen_set | (bank_set[bank] & {6{grant[bank]}});
-      chosen_tag = chosen_tag | (bank_tag[bank] & {28{grant[bank]}});
-      chosen_entry = chosen_entry | (bank_entry[bank] & {4{grant[bank]}});
-      chosen_desc = chosen_desc | (bank_desc[bank] & {7{grant[bank]}});
+      chosen_set = chosen_set | (slot_set[bank] & {6{grant[bank]}});
+      chosen_tag = chosen_tag | (slot_tag[bank] & {28{grant[bank]}});
+      chosen_entry = chosen_entry | (slot_entry[bank] & {4{grant[bank]}});
+      chosen_desc = chosen_desc | (slot_desc[bank] & {7{grant[bank]}});
     end
   end
 

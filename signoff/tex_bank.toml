@@ -17,6 +17,11 @@ sdc = ["constraints/tex_bank_shift.sdc"]
 name = "capture"
 sdc = ["constraints/tex_bank_capture.sdc"]
 
+# the top's descriptor and border memories, for the bench that tests the bank where it stands
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
 [[macro]]
 name = "fakeram7_64x28"
 model = ["models/fakeram7_64x28.sv"]

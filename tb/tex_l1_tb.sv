@@ -1,0 +1,1686 @@
+module tex_l1_tb;
+  import tex_tb_pkg::*;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // clocks and resets
+  logic         clk = 1'b0;
+  logic         ring_clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         ring_rst_n = 1'b0;
+  logic         l2_rst_n = 1'b0;
+
+  // dut ports
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [29:0]  scan_in = '0;
+  logic [29:0]  scan_out;
+  logic         req_valid = 1'b0;
+  logic         req_ready;
+  logic [24:0]  req_u = '0;
+  logic [24:0]  req_v = '0;
+  logic [11:0]  req_layer = '0;
+  logic [2:0]   req_face = '0;
+  logic [3:0]   req_mip = '0;
+  logic [6:0]   req_desc = '0;
+  logic [3:0]   req_mask = '0;
+  logic [17:0]  req_tag = '0;
+  logic         ret_valid;
+  logic         ret_ready = 1'b0;
+  logic [255:0] ret_texel;
+  logic [17:0]  ret_tag;
+  logic         miss_valid;
+  logic         miss_ready;
+  logic [35:0]  miss_addr;
+  logic [6:0]   miss_id;
+  logic [6:0]   miss_desc;
+  logic         fill_valid;
+  logic [6:0]   fill_id;
+  logic         fill_beat;
+  logic [255:0] fill_data;
+  logic         fill_credit;
+  logic         ring_in_valid;
+  logic [2:0]   ring_in_kind;
+  logic [15:0]  ring_in_addr;
+  logic [63:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [2:0]   ring_out_kind;
+  logic [15:0]  ring_out_addr;
+  logic [63:0]  ring_out_data;
+
+  tex_l1 dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .req_u          (req_u),
+    .req_v          (req_v),
+    .req_layer      (req_layer),
+    .req_face       (req_face),
+    .req_mip        (req_mip),
+    .req_desc       (req_desc),
+    .req_mask       (req_mask),
+    .req_tag        (req_tag),
+    .ret_valid      (ret_valid),
+    .ret_ready      (ret_ready),
+    .ret_texel      (ret_texel),
+    .ret_tag        (ret_tag),
+    .miss_valid     (miss_valid),
+    .miss_ready     (miss_ready),
+    .miss_addr      (miss_addr),
+    .miss_id        (miss_id),
+    .miss_desc      (miss_desc),
+    .fill_valid     (fill_valid),
+    .fill_id        (fill_id),
+    .fill_beat      (fill_beat),
+    .fill_data      (fill_data),
+    .fill_credit    (fill_credit),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_kind   (ring_in_kind),
+    .ring_in_addr   (ring_in_addr),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_kind  (ring_out_kind),
+    .ring_out_addr  (ring_out_addr),
+    .ring_out_data  (ring_out_data)
+  );
+
+  tex_tb_l2 u_l2 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .ring_rst_n  (ring_rst_n),
+    .l2_rst_n    (l2_rst_n),
+    .miss_valid  (miss_valid),
+    .miss_ready  (miss_ready),
+    .miss_addr   (miss_addr),
+    .miss_id     (miss_id),
+    .miss_desc   (miss_desc),
+    .fill_valid  (fill_valid),
+    .fill_id     (fill_id),
+    .fill_beat   (fill_beat),
+    .fill_data   (fill_data),
+    .fill_credit (fill_credit)
+  );
+
+  tex_tb_ring u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .rst_n          (rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_kind   (ring_in_kind),
+    .ring_in_addr   (ring_in_addr),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_kind  (ring_out_kind),
+    .ring_out_addr  (ring_out_addr),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // expected returns
+  typedef struct {
+    request_t     req;
+    descriptor_t  desc_old;
+    descriptor_t  desc_new;
+    int           desc_group;
+    int           border_group;
+    logic [63:0]  color_old;
+    logic [63:0]  color_new_desc;
+    longint       accept_edge;
+    longint       shown_edge;
+    bit           measure;
+    bit           has_expected;
+    logic [17:0]  expected_tag;
+    logic [255:0] expected_texel;
+  } entry_t;
+
+  // one register write whose effect may or may not be seen yet
+  typedef struct {
+    bit          is_border;
+    int          index;
+    logic [63:0] old_value;
+    logic [63:0] new_value;
+    bit          switched;
+    longint      last_old_accept;
+  } group_t;
+
+  typedef struct {
+    byte          kind;
+    request_t     req;
+    logic [6:0]   index;
+    logic [63:0]  data;
+  } vector_op_t;
+
+  typedef struct {
+    logic [17:0]  tag;
+    logic [255:0] texel;
+  } vector_expect_t;
+
+  typedef struct {
+    bit           write;
+    logic [9:0]   register;
+    logic [63:0]  value;
+    bit           lost_ok;
+  } ring_command_t;
+
+  bit           failed = 1'b0;
+
+  // run settings
+  string        test_name = "random";
+  string        vector_file = "";
+  int           seed_value = 1;
+  logic [63:0]  seed = 64'h0;
+  real          period_ns = 0.909;
+  longint       edge_limit = 60000;
+
+  // model state
+  descriptor_t  desc_table [128];
+  bit           desc_known [128];
+  logic [63:0]  border_table [128];
+  bit           border_known [128];
+  group_t       groups [$];
+  int           pending_desc_group = -1;
+  int           pending_border_group = -1;
+  bit           invalidate_pending = 1'b0;
+  ring_command_t ring_commands [$];
+  int           ring_issued = 0;
+  int           ring_completed = 0;
+  logic [63:0]  ring_last_rdata = '0;
+  bit           ring_last_lost = 1'b0;
+  int           drain_requested = 0;
+  int           drain_finished = 0;
+
+  // traffic state
+  request_t     req_queue [$];
+  entry_t       board [$];
+  bit           presenting = 1'b0;
+  longint       edge_count = 0;
+  longint       last_progress = 0;
+  int           valid_percent = 100;
+  int           ret_ready_percent = 100;
+  bit           ret_ready_script [$];
+  bit           measure_mode = 1'b0;
+  bit           count_ready_low = 1'b0;
+  int           ready_low_cycles = 0;
+  bit           vector_mode = 1'b0;
+  vector_expect_t vector_expect [$];
+  longint       steady_returns [$];
+  int           latency_min = 1000000;
+  int           latency_max = 0;
+
+  // reset state
+  int           reset_edges = 0;
+  int           post_reset_edges = 0;
+  bit           core_ready = 1'b0;
+  int           ready_delay_max = 0;
+  bit           prev_ret_valid = 1'b0;
+  bit           prev_ret_ready = 1'b0;
+  logic [273:0] prev_ret_payload = '0;
+
+  // counts
+  int           footprints = 0;
+  int           returns = 0;
+  int           lookups = 0;
+  int           secondary_hits = 0;
+  int           conflicts = 0;
+  int           passes_count [5];
+  int           border_texels = 0;
+  int           seams = 0;
+  int           corners = 0;
+  int           empty_masks = 0;
+  int           ring_writes = 0;
+  int           ring_reads = 0;
+  int           invalidates = 0;
+  int           old_new_switches = 0;
+  int           core_resets = 0;
+  int           ring_resets = 0;
+  logic [23:0]  seam_edges_seen = '0;
+
+  // warm-up working set
+  request_t     warm_list [$];
+  int           index_load [256];
+
+  function automatic void print_summary();
+    $display("SUMMARY %s: footprints %0d returned %0d lookups %0d misses %0d secondary hits %0d evictions %0d",
+             test_name, footprints, returns, lookups, u_l2.misses, secondary_hits, u_l2.evictions);
+    $display("SUMMARY %s: conflicts %0d (passes 2: %0d, 3: %0d, 4: %0d) border texels %0d seams %0d corners %0d empty masks %0d",
+             test_name, conflicts, passes_count[2], passes_count[3], passes_count[4], border_texels, seams, corners,
+             empty_masks);
+    $display("SUMMARY %s: fill beats %0d credits %0d dropped beats sent %0d (stale %0d, duplicate %0d) beats in reset %0d, most entries in one bank %0d",
+             test_name, u_l2.beats, u_l2.credit_pulses, u_l2.stale_beats + u_l2.duplicate_beats, u_l2.stale_beats,
+             u_l2.duplicate_beats, u_l2.junk_beats, u_l2.max_busy_bank);
+    $display("SUMMARY %s: ring writes %0d reads %0d invalidates %0d responses %0d retries %0d (reset %0d, second access %0d) passed words %0d hop words %0d lost %0d",
+             test_name, ring_writes, ring_reads, invalidates, u_ring.responses, u_ring.retries, u_ring.reset_retries,
+             u_ring.probe_retries, u_ring.passed_words, u_ring.hop_words, u_ring.lost_accesses);
+    $display("SUMMARY %s: core resets %0d ring resets %0d, old/new switches seen %0d, req_ready rose %0d edges after reset",
+             test_name, core_resets, ring_resets, old_new_switches, ready_delay_max);
+  endfunction
+
+  // the report and stop follow at the next clock edge
+  function automatic void fail(input string message);
+    $display("BENCH FAIL: cycle %0d: %s", edge_count, message);
+    failed = 1'b1;
+  endfunction
+
+  always @(negedge clk) begin
+    if (failed) begin
+      print_summary();
+      $display("BENCH FAIL");
+      $error("bench failure, first message above");
+    end
+  end
+
+  function automatic string request_text(input request_t r);
+    return $sformatf("u %07h v %07h layer %0d face %0d mip %0d desc %0d mask %h tag %05h",
+                     r.u, r.v, r.layer, r.face, r.mip, r.desc, r.mask, r.tag);
+  endfunction
+
+  function automatic logic [17:0] random_tag();
+    logic [63:0] r;
+    r = random_next(seed);
+    return r[17:0];
+  endfunction
+
+  // acceptance
+  function automatic void accept(input request_t r, input longint accept_edge);
+    entry_t e;
+    footprint_t f;
+    footprint_t g;
+    descriptor_t d;
+    bit uncertain;
+    if (!desc_known[r.desc]) begin
+      fail($sformatf("bench error: request uses descriptor %0d, which was never written", r.desc));
+      return;
+    end
+    d = desc_table[r.desc];
+    e.req = r;
+    e.desc_old = d;
+    e.desc_new = d;
+    e.desc_group = -1;
+    e.border_group = pending_border_group;
+    if (pending_desc_group >= 0 && groups[pending_desc_group].index == int'(r.desc)) begin
+      e.desc_group = pending_desc_group;
+      e.desc_new = descriptor_t'(groups[pending_desc_group].new_value);
+    end
+    e.color_old = border_table[d.border];
+    e.color_new_desc = border_table[e.desc_new.border];
+    e.accept_edge = accept_edge;
+    e.shown_edge = -1;
+    e.measure = measure_mode;
+    e.has_expected = 1'b0;
+    e.expected_tag = '0;
+    e.expected_texel = '0;
+    if (vector_mode) begin
+      if (vector_expect.size() == 0) begin
+        fail($sformatf("vector file has no E line for request %s", request_text(r)));
+        return;
+      end
+      e.has_expected = 1'b1;
+      e.expected_tag = vector_expect[0].tag;
+      e.expected_texel = vector_expect[0].texel;
+      void'(vector_expect.pop_front());
+    end
+
+    f = footprint(r, d, e.color_old);
+    if (f.border != 4'd0 && !border_known[d.border]) begin
+      fail($sformatf("bench error: border color %0d used before it was written", d.border));
+    end
+    uncertain = invalidate_pending || e.desc_group >= 0;
+    footprints++;
+    lookups += int'(f.blocks);
+    passes_count[f.passes]++;
+    if (f.passes > 3'd1) conflicts++;
+    if (r.mask == 4'd0) empty_masks++;
+    border_texels += $countones(f.border);
+    seams += int'(f.seams);
+    corners += int'(f.corners);
+    seam_edges_seen |= f.seam_edges;
+    for (int i = 0; i < int'(f.blocks); i++) begin
+      if (u_l2.block_in_flight(f.block[i])) secondary_hits++;
+      u_l2.note_lookup(f.block[i], r.desc, uncertain);
+    end
+    if (e.desc_group >= 0) begin
+      g = footprint(r, e.desc_new, e.color_new_desc);
+      for (int i = 0; i < int'(g.blocks); i++) begin
+        u_l2.note_lookup(g.block[i], r.desc, 1'b1);
+      end
+    end
+    board.push_back(e);
+    last_progress = edge_count;
+  endfunction
+
+  // return check, with both sides of a register write in flight allowed in order
+  function automatic void check_return(input logic [17:0] tag, input logic [255:0] texel);
+    entry_t e;
+    footprint_t f;
+    footprint_t reference;
+    bit match [2][2];
+    bit any_match;
+    bit allowed_match;
+    bit allowed_old_desc;
+    bit allowed_new_desc;
+    bit allowed_old_border;
+    bit allowed_new_border;
+    bit desc_switched;
+    bit border_switched;
+    e = board.pop_front();
+    returns++;
+    last_progress = edge_count;
+    if (e.measure) steady_returns.push_back(edge_count + 1);
+    if (e.measure && e.shown_edge >= 0) begin
+      int latency;
+      latency = int'(e.shown_edge - e.accept_edge);
+      if (latency < latency_min) latency_min = latency;
+      if (latency > latency_max) latency_max = latency;
+    end
+
+    desc_switched = e.desc_group >= 0 && groups[e.desc_group].switched;
+    border_switched = e.border_group >= 0 && groups[e.border_group].switched;
+    any_match = 1'b0;
+    allowed_match = 1'b0;
+    allowed_old_desc = 1'b0;
+    allowed_new_desc = 1'b0;
+    allowed_old_border = 1'b0;
+    allowed_new_border = 1'b0;
+    for (int ds = 0; ds < 2; ds++) begin
+      for (int bs = 0; bs < 2; bs++) begin
+        descriptor_t d;
+        logic [63:0] color;
+        match[ds][bs] = 1'b0;
+        if (ds == 1 && e.desc_group < 0) continue;
+        d = ds == 1 ? e.desc_new : e.desc_old;
+        color = ds == 1 ? e.color_new_desc : e.color_old;
+        if (bs == 1) begin
+          if (e.border_group < 0) continue;
+          if (groups[e.border_group].index != int'(d.border)) continue;
+          color = groups[e.border_group].new_value;
+        end
+        f = footprint(e.req, d, color);
+        if (ds == 0 && bs == 0) reference = f;
+        if (tag == e.req.tag && footprint_texels(f) == texel) begin
+          match[ds][bs] = 1'b1;
+          any_match = 1'b1;
+          if ((ds == 1 || !desc_switched) && (bs == 1 || !border_switched || e.border_group < 0 ||
+              groups[e.border_group].index != int'(d.border))) begin
+            allowed_match = 1'b1;
+            if (ds == 0) allowed_old_desc = 1'b1;
+            if (ds == 1) allowed_new_desc = 1'b1;
+            if (bs == 0) allowed_old_border = 1'b1;
+            if (bs == 1) allowed_new_border = 1'b1;
+          end
+        end
+      end
+    end
+
+    // vector file expectation
+    if (e.has_expected) begin
+      logic [255:0] mine;
+      mine = footprint_texels(reference);
+      if (e.expected_tag != e.req.tag || e.expected_texel != mine) begin
+        string text;
+        text = $sformatf("the vector file and the bench model disagree on request %s:", request_text(e.req));
+        for (int s = 0; s < 4; s++) begin
+          if (e.expected_texel[64*s +: 64] != mine[64*s +: 64]) begin
+            text = {text, $sformatf(" slot %0d file %016h bench %016h;", s, e.expected_texel[64*s +: 64], mine[64*s +: 64])};
+          end
+        end
+        if (e.expected_tag != e.req.tag) text = {text, $sformatf(" file tag %05h", e.expected_tag)};
+        fail(text);
+        return;
+      end
+    end
+
+    if (!any_match) begin
+      string text;
+      descriptor_t d;
+      d = desc_switched ? e.desc_new : e.desc_old;
+      f = footprint(e.req, d, desc_switched ? e.color_new_desc : e.color_old);
+      text = $sformatf("return %0d for request %s accepted at edge %0d: ", returns - 1, request_text(e.req), e.accept_edge);
+      if (tag != e.req.tag) text = {text, $sformatf("ret_tag %05h, expected %05h; ", tag, e.req.tag)};
+      for (int s = 0; s < 4; s++) begin
+        if (texel[64*s +: 64] != f.texel[s]) begin
+          text = {text, $sformatf("slot %0d got %016h expected %016h (%s%s); ", s, texel[64*s +: 64], f.texel[s],
+                                  f.border[s] ? "border" : (f.access[s] ? "block " : "unwanted"),
+                                  f.access[s] ? $sformatf("%09h", f.address[s]) : "")};
+        end
+      end
+      text = {text, $sformatf("descriptor %016h, %0d blocks in %0d passes", d, f.blocks, f.passes)};
+      if (e.desc_group >= 0 || e.border_group >= 0) text = {text, " (a register write was in flight)"};
+      fail(text);
+      return;
+    end
+    if (!allowed_match) begin
+      fail($sformatf("request %s returned contents older than an earlier return had shown (old/new order)",
+                     request_text(e.req)));
+      return;
+    end
+
+    // order of old and new contents
+    if (e.desc_group >= 0) begin
+      if (allowed_new_desc && !allowed_old_desc && !groups[e.desc_group].switched) begin
+        groups[e.desc_group].switched = 1'b1;
+        old_new_switches++;
+        if (groups[e.desc_group].last_old_accept >= 0 && e.accept_edge <= groups[e.desc_group].last_old_accept + 1) begin
+          fail($sformatf("descriptor %0d: requests accepted at edges %0d and %0d saw old and new contents with no req_ready low cycle between",
+                         groups[e.desc_group].index, groups[e.desc_group].last_old_accept, e.accept_edge));
+        end
+      end
+      if (allowed_old_desc && !allowed_new_desc) groups[e.desc_group].last_old_accept = e.accept_edge;
+    end
+    if (e.border_group >= 0) begin
+      if (allowed_new_border && !allowed_old_border && !groups[e.border_group].switched) begin
+        groups[e.border_group].switched = 1'b1;
+        old_new_switches++;
+      end
+    end
+  endfunction
+
+  // register writes
+  function automatic bit board_has_group();
+    foreach (board[i]) begin
+      if (board[i].desc_group >= 0 || board[i].border_group >= 0) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void note_uncertain_board();
+    foreach (board[i]) begin
+      footprint_t f;
+      f = footprint(board[i].req, board[i].desc_old, 64'd0);
+      for (int k = 0; k < int'(f.blocks); k++) u_l2.note_lookup(f.block[k], board[i].req.desc, 1'b1);
+      f = footprint(board[i].req, board[i].desc_new, 64'd0);
+      for (int k = 0; k < int'(f.blocks); k++) u_l2.note_lookup(f.block[k], board[i].req.desc, 1'b1);
+    end
+  endfunction
+
+  function automatic logic [63:0] register_value(input logic [9:0] register, output bit known);
+    known = 1'b1;
+    if (register < 10'h080) begin
+      known = desc_known[register[6:0]];
+      return 64'(desc_table[register[6:0]]);
+    end
+    if (register < 10'h100) begin
+      known = border_known[register[6:0]];
+      return border_table[register[6:0]];
+    end
+    return 64'd0;
+  endfunction
+
+  // ring accesses run one at a time in their own process
+  task automatic ring_command(input bit write, input logic [9:0] register, input logic [63:0] value, input bit lost_ok);
+    ring_command_t c;
+    int ticket;
+    c.write = write;
+    c.register = register;
+    c.value = value;
+    c.lost_ok = lost_ok;
+    ring_commands.push_back(c);
+    ring_issued++;
+    ticket = ring_issued;
+    while (ring_completed < ticket) @(negedge ring_clk);
+  endtask
+
+  task automatic write_register(input logic [9:0] register, input logic [63:0] value);
+    ring_command(1'b1, register, value, 1'b0);
+  endtask
+
+  task automatic read_register(input logic [9:0] register);
+    ring_command(1'b0, register, 64'd0, 1'b0);
+  endtask
+
+  task automatic set_descriptor(input int index, input descriptor_t d);
+    write_register(10'(index), 64'(d));
+  endtask
+
+  task automatic set_border(input int index, input logic [63:0] color);
+    write_register(10'h080 + 10'(index), color);
+  endtask
+
+  initial begin
+    forever begin
+      ring_command_t c;
+      logic [63:0] rdata;
+      logic [63:0] expected;
+      bit lost;
+      bit known;
+      int group;
+      bit invalidate;
+      while (ring_commands.size() == 0) @(negedge ring_clk);
+      c = ring_commands[0];
+      group = -1;
+      invalidate = 1'b0;
+      if (c.write && c.register < 10'h100) begin
+        group_t g;
+        while (board_has_group()) @(negedge clk);
+        g.is_border = c.register[7];
+        g.index = int'(c.register[6:0]);
+        g.old_value = c.register[7] ? border_table[c.register[6:0]] : desc_table[c.register[6:0]];
+        g.new_value = c.value;
+        g.switched = 1'b0;
+        g.last_old_accept = -1;
+        groups.push_back(g);
+        group = groups.size() - 1;
+        if (c.register[7]) begin
+          pending_border_group = group;
+          foreach (board[i]) board[i].border_group = group;
+        end else begin
+          pending_desc_group = group;
+        end
+      end else if (c.write && c.register == 10'h100 && c.value[0]) begin
+        invalidate = 1'b1;
+        invalidates++;
+        invalidate_pending = 1'b1;
+        u_l2.invalidate_begin(edge_count);
+        note_uncertain_board();
+      end
+      u_ring.access(c.write, c.register, c.value, rdata, lost);
+      if (lost && !c.lost_ok) fail($sformatf("access of register %03h lost with no ring reset", c.register));
+      if (c.write) begin
+        ring_writes++;
+      end else begin
+        ring_reads++;
+        expected = register_value(c.register, known);
+        if (!lost && known && rdata != expected) begin
+          fail($sformatf("read of register %03h returned %016h, expected %016h", c.register, rdata, expected));
+        end
+      end
+      if (group >= 0) begin
+        if (c.register[7]) begin
+          border_table[c.register[6:0]] = c.value;
+          border_known[c.register[6:0]] = !lost;
+          pending_border_group = -1;
+        end else begin
+          desc_table[c.register[6:0]] = descriptor_t'(c.value);
+          desc_known[c.register[6:0]] = !lost;
+          pending_desc_group = -1;
+        end
+      end
+      if (invalidate) begin
+        u_l2.invalidate_end();
+        invalidate_pending = 1'b0;
+      end
+      ring_last_rdata = rdata;
+      ring_last_lost = lost;
+      void'(ring_commands.pop_front());
+      ring_completed++;
+    end
+  end
+
+  // per-cycle driver and monitor
+  always @(posedge clk) edge_count <= edge_count + 1;
+
+  always @(negedge clk) begin
+    logic [63:0] junk;
+    bit ready;
+
+    // core reset
+    if (!rst_n) begin
+      reset_edges++;
+      post_reset_edges = 0;
+      core_ready = 1'b0;
+      if (reset_edges == 1) begin
+        board.delete();
+        core_resets++;
+      end
+      if (reset_edges >= RESET_SETTLE_EDGES) begin
+        if (req_ready) fail("req_ready high during the core reset");
+        if (ret_valid) fail("ret_valid high during the core reset");
+      end
+    end else begin
+      reset_edges = 0;
+      if (!core_ready) begin
+        post_reset_edges++;
+        if (req_ready) begin
+          core_ready = 1'b1;
+          u_l2.core_out_of_reset();
+          if (post_reset_edges > ready_delay_max) ready_delay_max = post_reset_edges;
+          if (post_reset_edges > READY_AFTER_RESET_EDGES) begin
+            fail($sformatf("req_ready rose %0d edges after rst_n rose", post_reset_edges));
+          end
+        end else if (post_reset_edges > READY_AFTER_RESET_EDGES) begin
+          fail($sformatf("req_ready still low %0d edges after rst_n rose", post_reset_edges));
+        end
+      end
+    end
+
+    // return port
+    if (!rst_n) begin
+      ret_ready <= reset_edges >= RESET_SETTLE_EDGES ? random_percent(seed, 50) : 1'b0;
+      prev_ret_valid = 1'b0;
+      prev_ret_ready = 1'b0;
+    end else begin
+      if (prev_ret_valid && !prev_ret_ready) begin
+        if (!ret_valid) begin
+          fail("ret_valid fell before the return was taken");
+        end else if ({ret_tag, ret_texel} != prev_ret_payload) begin
+          fail($sformatf("ret_ payload changed while ret_ready was low: tag %05h texels %s became tag %05h texels %s",
+                         prev_ret_payload[273:256], hex256(prev_ret_payload[255:0]), ret_tag, hex256(ret_texel)));
+        end
+      end
+      if (ret_valid && board.size() == 0) fail("ret_valid high with no request outstanding");
+      if (ret_valid && board.size() > 0 && board[0].shown_edge < 0) board[0].shown_edge = edge_count;
+      if (ret_ready_script.size() > 0) begin
+        ready = ret_ready_script.pop_front();
+      end else begin
+        ready = random_percent(seed, ret_ready_percent);
+      end
+      ret_ready <= ready;
+      if (ret_valid && ready && board.size() > 0) check_return(ret_tag, ret_texel);
+      prev_ret_valid = ret_valid;
+      prev_ret_ready = ready;
+      prev_ret_payload = {ret_tag, ret_texel};
+    end
+
+    // request port
+    if (!rst_n && reset_edges < RESET_SETTLE_EDGES) begin
+      presenting = 1'b0;
+    end else if (!presenting && req_queue.size() > 0 && random_percent(seed, valid_percent)) begin
+      presenting = 1'b1;
+    end
+    if (presenting) begin
+      request_t r;
+      r = req_queue[0];
+      req_valid <= 1'b1;
+      req_u <= r.u;
+      req_v <= r.v;
+      req_layer <= r.layer;
+      req_face <= r.face;
+      req_mip <= r.mip;
+      req_desc <= r.desc;
+      req_mask <= r.mask;
+      req_tag <= r.tag;
+      if (req_ready && rst_n) begin
+        accept(req_queue.pop_front(), edge_count + 1);
+        presenting = 1'b0;
+      end else if (count_ready_low && rst_n) begin
+        ready_low_cycles++;
+      end
+    end else begin
+      junk = random_next(seed);
+      req_valid <= 1'b0;
+      req_u <= junk[24:0];
+      req_v <= junk[49:25];
+      req_layer <= junk[61:50];
+      req_face <= junk[63:61];
+      req_mip <= junk[3:0];
+      req_desc <= junk[10:4];
+      req_mask <= junk[14:11];
+      req_tag <= junk[32:15];
+    end
+
+    // watchdogs
+    if (rst_n && (board.size() > 0 || req_queue.size() > 0) && edge_count - last_progress > 5000) begin
+      fail($sformatf("no request taken and no return for 5000 cycles (%0d outstanding, %0d queued)",
+                     board.size(), req_queue.size()));
+    end
+    if (edge_count > edge_limit) fail($sformatf("watchdog: run exceeded %0d cycles", edge_limit));
+  end
+
+  // helpers for stimulus
+  task automatic wait_edges(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_requests_taken();
+    while (req_queue.size() > 0 || presenting) @(negedge clk);
+  endtask
+
+  task automatic drain();
+    int ticket;
+    drain_requested++;
+    ticket = drain_requested;
+    while (drain_finished < ticket) @(negedge clk);
+  endtask
+
+  initial begin
+    forever begin
+      int waited;
+      while (drain_finished == drain_requested) @(negedge clk);
+      waited = 0;
+      while (req_queue.size() > 0 || presenting || board.size() > 0 || !u_l2.idle() || !u_ring.idle()) begin
+        @(negedge clk);
+        waited++;
+        if (waited == 30000) begin
+          fail($sformatf("drain timed out: %0d returns outstanding, %0d misses unanswered, %0d fill credits held",
+                         board.size(), u_l2.pending.size(), u_l2.credits));
+        end
+      end
+      repeat (24) @(negedge clk);
+      if (u_l2.required_left() != 0) begin
+        fail($sformatf("%0d lookups that had to miss sent no miss request (block %s)", u_l2.required_left(),
+                       u_l2.required_example()));
+      end
+      if (u_l2.credits != 4) begin
+        fail($sformatf("L2 holds %0d fill credits after the cache went idle, expected 4", u_l2.credits));
+      end
+      drain_finished++;
+    end
+  end
+
+  function automatic void push(input request_t r);
+    req_queue.push_back(r);
+  endfunction
+
+  function automatic request_t texel_request(input int desc, input int x, input int y, input int mip,
+                                             input int layer, input int face, input int mask);
+    return texel_request_of(seed, desc, x, y, mip, layer, face, mask);
+  endfunction
+
+  function automatic request_t refresh(input request_t r);
+    return refresh_request(seed, r);
+  endfunction
+
+  function automatic request_t corner_request(input int desc, input int mip, input int layer);
+    return corner_request_of(seed, desc_table[desc], desc, mip, layer);
+  endfunction
+
+  function automatic request_t random_request(input int desc, input int spread);
+    return random_request_of(seed, desc_table[desc], desc, spread);
+  endfunction
+
+  function automatic int level_texels_log2(input int desc, input int mip, input bit vertical);
+    descriptor_t d;
+    int m;
+    d = desc_table[desc];
+    m = imin(mip, int'(d.last_mip));
+    return vertical ? level_height_log2(d, m) : level_width_log2(d, m);
+  endfunction
+
+  function automatic footprint_t current_footprint(input request_t r);
+    descriptor_t d;
+    d = desc_table[r.desc];
+    return footprint(r, d, border_table[d.border]);
+  endfunction
+
+  // adds r to the working set when every set keeps at most four of its blocks
+  function automatic bit add_warm(input request_t r);
+    footprint_t f;
+    f = current_footprint(r);
+    for (int i = 0; i < int'(f.blocks); i++) begin
+      int load;
+      load = index_load[cache_index(f.block[i])];
+      for (int k = 0; k < i; k++) begin
+        if (cache_index(f.block[k]) == cache_index(f.block[i])) load++;
+      end
+      if (load >= 4) return 1'b0;
+    end
+    for (int i = 0; i < warm_list.size(); i++) begin
+      footprint_t g;
+      g = current_footprint(warm_list[i]);
+      for (int a = 0; a < int'(g.blocks); a++) begin
+        for (int b = 0; b < int'(f.blocks); b++) begin
+          if (g.block[a] == f.block[b]) return 1'b0;
+        end
+      end
+    end
+    for (int i = 0; i < int'(f.blocks); i++) index_load[cache_index(f.block[i])]++;
+    warm_list.push_back(r);
+    return 1'b1;
+  endfunction
+
+  function automatic request_t warm_pick();
+    return refresh(warm_list[random_below(seed, warm_list.size())]);
+  endfunction
+
+  // resets
+  task automatic core_reset_pulse(input int edges);
+    @(negedge clk);
+    rst_n <= 1'b0;
+    repeat (edges) @(negedge clk);
+    rst_n <= 1'b1;
+  endtask
+
+  task automatic ring_reset_pulse(input int cycles);
+    @(negedge ring_clk);
+    ring_rst_n <= 1'b0;
+    ring_resets++;
+    repeat (cycles) @(negedge ring_clk);
+    ring_rst_n <= 1'b1;
+  endtask
+
+  task automatic wait_core_ready();
+    int waited;
+    waited = 0;
+    @(negedge clk);
+    while (!core_ready) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 100) fail("core never became ready after reset");
+    end
+  endtask
+
+  task automatic power_up();
+    repeat (12) @(negedge ring_clk);
+    ring_rst_n <= 1'b1;
+    repeat (3) @(negedge clk);
+    rst_n <= 1'b1;
+    l2_rst_n <= 1'b1;
+    wait_core_ready();
+    repeat (12) @(negedge ring_clk);
+  endtask
+
+  // workload: sustained conflict-free hits
+  task automatic test_workload();
+    longint first_accept;
+    longint window_start;
+    int window_returns;
+    int steady_misses;
+    real rate;
+    u_l2.strict_capacity = 1'b1;
+    u_l2.delay_min = 4;
+    u_l2.delay_max = 24;
+    set_descriptor(0, make_descriptor(KIND_2D, 2, 10, 10, WRAP_REPEAT, WRAP_REPEAT, 3, 0, 1, 20'h01000));
+    set_descriptor(1, make_descriptor(KIND_2D, 1, 9, 9, WRAP_MIRROR, WRAP_REPEAT, 2, 0, 2, 20'h02000));
+    set_descriptor(2, make_descriptor(KIND_2D, 3, 8, 8, WRAP_EDGE, WRAP_EDGE, 1, 0, 3, 20'h03000));
+    set_descriptor(3, make_descriptor(KIND_ARRAY, 0, 8, 8, WRAP_REPEAT, WRAP_MIRROR, 2, 7, 4, 20'h04000));
+    for (int attempt = 0; attempt < 4000 && warm_list.size() < 64; attempt++) begin
+      void'(add_warm(corner_request(random_below(seed, 4), random_below(seed, 2), random_below(seed, 8))));
+    end
+    foreach (warm_list[i]) push(warm_list[i]);
+    drain();
+
+    steady_misses = u_l2.misses;
+    measure_mode = 1'b1;
+    for (int i = 0; i < 2400; i++) push(warm_pick());
+    wait_requests_taken();
+    measure_mode = 1'b0;
+    drain();
+    steady_misses = u_l2.misses - steady_misses;
+
+    first_accept = edge_count;
+    foreach (steady_returns[i]) begin
+      if (steady_returns[i] - HIT_LATENCY < first_accept) first_accept = steady_returns[i] - HIT_LATENCY;
+    end
+    window_start = first_accept + HIT_LATENCY + 40;
+    window_returns = 0;
+    foreach (steady_returns[i]) begin
+      if (steady_returns[i] >= window_start && steady_returns[i] < window_start + 2000) window_returns++;
+    end
+    rate = real'(window_returns) / 2000.0;
+    $display("FIGURE hit_footprints_per_cycle %0.3f", rate);
+    $display("FIGURE hit_latency_cycles %0d", latency_max);
+    $display("workload: %0d working-set footprints, %0d returns in the 2000-cycle window, latency %0d to %0d, %0d misses in the steady phase",
+             warm_list.size(), window_returns, latency_min, latency_max, steady_misses);
+    if (window_returns != 2000) fail($sformatf("%0d footprints returned in a 2000-cycle window of conflict-free hits", window_returns));
+    if (latency_min != HIT_LATENCY || latency_max != HIT_LATENCY) begin
+      fail($sformatf("hit latency %0d to %0d edges, the specification gives %0d", latency_min, latency_max, HIT_LATENCY));
+    end
+    if (steady_misses != 0) fail($sformatf("%0d misses in the steady hit phase", steady_misses));
+  endtask
+
+  // request for one texel block of the 4096 x 4096 texture, by its Morton index
+  function automatic request_t block_request(input int desc, input int morton, input int mask);
+    int bx;
+    int by;
+    logic [63:0] f;
+    bx = 0;
+    by = 0;
+    for (int i = 0; i < 9; i++) begin
+      bx |= ((morton >> (2 * i)) & 1) << i;
+      by |= ((morton >> (2 * i + 1)) & 1) << i;
+    end
+    f = random_next(seed);
+    return texel_request(desc, bx * 8 + int'(f[2:0] % 7), by * 8 + int'(f[5:3] % 7), 0, 0, 0, mask);
+  endfunction
+
+  function automatic int random_mask();
+    int sel;
+    sel = random_below(seed, 8);
+    if (sel < 4) return 15;
+    return random_range(seed, 1, 15);
+  endfunction
+
+  // misses, secondary hits, full miss entries, one set, evictions
+  task automatic test_miss();
+    int morton [8];
+    int index0;
+    int count;
+    bit used [logic [35:0]];
+    request_t first [$];
+    set_descriptor(0, make_descriptor(KIND_2D, 0, 12, 12, WRAP_REPEAT, WRAP_REPEAT, 0, 0, 0, 20'h10000));
+    set_descriptor(1, make_descriptor(KIND_2D, 3, 10, 10, WRAP_REPEAT, WRAP_MIRROR, 2, 0, 0, 20'h20000));
+
+    // secondary hits on blocks in flight
+    u_l2.delay_min = 40;
+    u_l2.delay_max = 100;
+    for (int i = 0; i < 30; i++) begin
+      int m;
+      m = random_below(seed, 1 << 18);
+      for (int k = 0; k < 3; k++) begin
+        request_t r;
+        r = block_request(0, m, random_mask());
+        if (k == 0) first.push_back(r);
+        push(r);
+      end
+    end
+    drain();
+
+    // one bank takes every miss entry, hits wait behind it
+    u_l2.delay_min = 120;
+    u_l2.delay_max = 180;
+    count = 0;
+    while (count < 40) begin
+      request_t r;
+      footprint_t f;
+      r = block_request(0, random_below(seed, 1 << 18), 1);
+      f = current_footprint(r);
+      if (bank_of(f.block[0]) != 0 || used.exists(f.block[0])) continue;
+      used[f.block[0]] = 1'b1;
+      push(r);
+      count++;
+    end
+    for (int i = 0; i < 16; i++) push(refresh(first[random_below(seed, first.size())]));
+    drain();
+
+    // one set around allocations and evictions
+    u_l2.delay_min = 3;
+    u_l2.delay_max = 15;
+    index0 = random_below(seed, 256);
+    for (int t = 0; t < 8; t++) begin
+      int high;
+      logic [35:0] partial;
+      high = (t * 97 + random_below(seed, 64) * 8 + 5) & 10'h3ff;
+      partial = (36'(20'h10000) << 16) | (36'(high) << 8);
+      morton[t] = (high << 8) | int'(8'(index0) ^ address_fold(partial));
+    end
+    for (int t = 0; t < 8; t++) push(block_request(0, morton[t], random_mask()));
+    for (int t = 0; t < 8; t++) begin
+      push(block_request(0, morton[t], random_mask()));
+      push(block_request(0, morton[t], random_mask()));
+    end
+    for (int i = 0; i < 48; i++) push(block_request(0, morton[random_below(seed, 8)], random_mask()));
+    drain();
+
+    // random traffic beyond the capacity
+    u_l2.delay_min = 2;
+    u_l2.delay_max = 40;
+    u_l2.ready_percent = 70;
+    for (int i = 0; i < 300; i++) begin
+      if (random_percent(seed, 70)) begin
+        push(block_request(0, random_below(seed, 1 << 12) | (random_below(seed, 4) << 16), random_mask()));
+      end else begin
+        push(random_request(1, 0));
+      end
+    end
+    drain();
+    if (u_l2.max_busy_bank < 4) fail($sformatf("bench error: at most %0d miss entries of one bank were busy", u_l2.max_busy_bank));
+  endtask
+
+  // bank conflicts and texels sharing a block
+  task automatic test_conflict();
+    request_t list [$];
+    int boundary [3];
+    boundary[0] = 15;
+    boundary[1] = 31;
+    boundary[2] = 47;
+    set_descriptor(0, make_descriptor(KIND_2D, 0, 9, 9, WRAP_REPEAT, WRAP_REPEAT, 0, 0, 0, 20'h30000));
+    set_descriptor(1, make_descriptor(KIND_2D, 2, 8, 8, WRAP_REPEAT, WRAP_REPEAT, 0, 0, 0, 20'h31000));
+    set_descriptor(2, make_descriptor(KIND_2D, 1, 9, 8, WRAP_REPEAT, WRAP_REPEAT, 0, 0, 0, 20'h32000));
+    set_descriptor(3, make_descriptor(KIND_2D, 3, 8, 7, WRAP_REPEAT, WRAP_REPEAT, 0, 0, 0, 20'h33000));
+    u_l2.delay_min = 4;
+    u_l2.delay_max = 40;
+    for (int i = 0; i < 120; i++) begin
+      int desc;
+      int tw;
+      int th;
+      int bx;
+      int by;
+      int x;
+      int y;
+      int mask;
+      int shape;
+      descriptor_t d;
+      desc = random_below(seed, 4);
+      d = desc_table[desc];
+      tw = 1 << tile_width_log2(d.size);
+      th = 1 << tile_height_log2(d.size);
+      bx = boundary[random_below(seed, 3)];
+      by = boundary[random_below(seed, 3)];
+      shape = random_below(seed, 6);
+      mask = 15;
+      case (shape)
+        0: begin
+          x = (bx + 1) * tw - 1;
+          y = (by + 1) * th - 1;
+          mask = random_range(seed, 1, 15);
+        end
+        1: begin
+          x = (bx + 1) * tw - 1;
+          y = by * th + random_below(seed, th - 1);
+        end
+        2: begin
+          x = bx * tw + random_below(seed, tw - 1);
+          y = (by + 1) * th - 1;
+        end
+        3: begin
+          x = (bx + 1) * tw - 1;
+          y = 2 * th - 1;
+        end
+        4: begin
+          x = random_below(seed, 64) * tw + random_below(seed, tw - 1);
+          y = random_below(seed, 64) * th + random_below(seed, th - 1);
+        end
+        default: begin
+          x = random_below(seed, 64 * tw);
+          y = random_below(seed, 64 * th);
+          mask = random_mask();
+        end
+      endcase
+      list.push_back(texel_request(desc, x, y, 0, 0, 0, mask));
+    end
+    foreach (list[i]) push(list[i]);
+    for (int i = 0; i < 120; i++) push(refresh(list[random_below(seed, list.size())]));
+    drain();
+    if (passes_count[2] == 0 || passes_count[3] == 0 || passes_count[4] == 0) begin
+      fail("bench error: the conflict run missed footprints of two, three or four passes");
+    end
+  endtask
+
+  // wrap modes, sizes, mips, layers, negative and extreme coordinates
+  task automatic test_wrap();
+    logic [24:0] extreme [6];
+    set_border(10, random_next(seed));
+    set_border(11, random_next(seed));
+    set_border(12, random_next(seed));
+    set_descriptor(0, make_descriptor(KIND_2D, 0, 4, 3, WRAP_REPEAT, WRAP_MIRROR, 2, 0, 10, 20'h50000));
+    set_descriptor(1, make_descriptor(KIND_2D, 1, 3, 4, WRAP_MIRROR, WRAP_EDGE, 1, 0, 10, 20'h51000));
+    set_descriptor(2, make_descriptor(KIND_2D, 2, 5, 2, WRAP_EDGE, WRAP_BORDER, 3, 0, 11, 20'h52000));
+    set_descriptor(3, make_descriptor(KIND_2D, 3, 2, 5, WRAP_BORDER, WRAP_REPEAT, 2, 0, 11, 20'h53000));
+    set_descriptor(4, make_descriptor(KIND_ARRAY, 0, 3, 3, WRAP_MIRROR, WRAP_BORDER, 1, 3, 12, 20'h54000));
+    set_descriptor(5, make_descriptor(KIND_ARRAY, 1, 4, 2, WRAP_BORDER, WRAP_MIRROR, 2, 5, 12, 20'h55000));
+    set_descriptor(6, make_descriptor(KIND_ARRAY, 2, 2, 2, WRAP_EDGE, WRAP_REPEAT, 1, 0, 10, 20'h56000));
+    set_descriptor(7, make_descriptor(KIND_ARRAY, 3, 6, 3, WRAP_REPEAT, WRAP_EDGE, 4, 2, 11, 20'h57000));
+    u_l2.delay_min = 2;
+    u_l2.delay_max = 30;
+    for (int i = 0; i < 420; i++) push(random_request(random_below(seed, 8), 8));
+    extreme[0] = 25'h1000000;
+    extreme[1] = 25'h0ffffff;
+    extreme[2] = 25'h1ffffff;
+    extreme[3] = 25'h0000000;
+    extreme[4] = 25'h000007f;
+    extreme[5] = 25'h0000080;
+    for (int i = 0; i < 48; i++) begin
+      request_t r;
+      r = random_request(random_below(seed, 8), 0);
+      r.u = extreme[random_below(seed, 6)];
+      if (random_percent(seed, 50)) r.v = extreme[random_below(seed, 6)];
+      push(r);
+    end
+    drain();
+  endtask
+
+  // cube faces, seams and corners
+  task automatic test_cube();
+    set_descriptor(0, make_descriptor(KIND_CUBE, 0, 3, 1, WRAP_BORDER, WRAP_BORDER, 0, 0, 5, 20'h60000));
+    set_descriptor(1, make_descriptor(KIND_CUBE, 2, 2, 6, WRAP_MIRROR, WRAP_REPEAT, 2, 0, 5, 20'h61000));
+    set_descriptor(2, make_descriptor(KIND_CUBE, 3, 4, 0, WRAP_EDGE, WRAP_BORDER, 1, 0, 5, 20'h62000));
+    set_descriptor(3, make_descriptor(KIND_CUBE_ARRAY, 1, 3, 3, WRAP_REPEAT, WRAP_REPEAT, 1, 2, 5, 20'h63000));
+    set_descriptor(4, make_descriptor(KIND_CUBE, 0, 0, 2, WRAP_BORDER, WRAP_EDGE, 0, 0, 5, 20'h64000));
+    u_l2.delay_min = 2;
+    u_l2.delay_max = 30;
+    for (int desc = 0; desc < 5; desc++) begin
+      for (int face = 0; face < 8; face++) begin
+        int mip;
+        int n;
+        int position [5];
+        mip = random_range(seed, 0, int'(desc_table[desc].last_mip) + 1);
+        n = 1 << level_texels_log2(desc, mip, 1'b0);
+        position[0] = -1;
+        position[1] = 0;
+        position[2] = n / 2;
+        position[3] = n - 1;
+        position[4] = n;
+        for (int i = 0; i < 5; i++) begin
+          for (int j = 0; j < 5; j++) begin
+            int x;
+            int y;
+            x = position[i];
+            y = position[j];
+            if (random_percent(seed, 10)) x = x < 0 ? -7 : x + 5;
+            push(texel_request(desc, x, y, mip, random_range(seed, 0, 4), face, random_percent(seed, 85) ? 15 : random_below(seed, 16)));
+          end
+        end
+      end
+    end
+    drain();
+    if (seam_edges_seen != 24'hffffff) fail($sformatf("bench error: seam edges reached %06h", seam_edges_seen));
+  endtask
+
+  // border colors, all-border footprints, empty masks
+  task automatic test_border();
+    int index [5];
+    index[0] = 3;
+    index[1] = 127;
+    index[2] = 64;
+    index[3] = 0;
+    index[4] = 99;
+    for (int i = 0; i < 5; i++) set_border(index[i], random_next(seed));
+    set_descriptor(0, make_descriptor(KIND_2D, 0, 3, 3, WRAP_BORDER, WRAP_BORDER, 0, 0, 3, 20'h70000));
+    set_descriptor(1, make_descriptor(KIND_2D, 1, 4, 2, WRAP_BORDER, WRAP_BORDER, 1, 0, 127, 20'h71000));
+    set_descriptor(2, make_descriptor(KIND_2D, 2, 2, 2, WRAP_BORDER, WRAP_EDGE, 0, 0, 64, 20'h72000));
+    set_descriptor(3, make_descriptor(KIND_2D, 3, 3, 3, WRAP_REPEAT, WRAP_BORDER, 2, 0, 0, 20'h73000));
+    set_descriptor(4, make_descriptor(KIND_ARRAY, 2, 2, 3, WRAP_BORDER, WRAP_BORDER, 0, 2, 99, 20'h74000));
+    u_l2.delay_min = 10;
+    u_l2.delay_max = 60;
+    for (int i = 0; i < 300; i++) begin
+      int desc;
+      int sel;
+      desc = random_below(seed, 5);
+      sel = random_below(seed, 10);
+      if (sel < 2) begin
+        push(texel_request(desc, -5, -5, 0, 0, 0, 15));
+      end else if (sel < 3) begin
+        request_t r;
+        r = random_request(desc, 4);
+        r.mask = 4'd0;
+        push(r);
+      end else if (sel < 4) begin
+        push(texel_request(desc, -1, random_range(seed, -1, 3), random_below(seed, 3), random_below(seed, 4), 0,
+                           random_range(seed, 1, 15)));
+      end else begin
+        push(random_request(desc, 4));
+      end
+    end
+    drain();
+  endtask
+
+  // register ring: map, retries, hops, writes against a hit stream, invalidate, ring reset
+  task automatic test_ring();
+    request_t pairs [$];
+    request_t edge_list [$];
+    request_t fresh [$];
+    int desc_writes;
+    logic [9:0] register;
+    logic [63:0] value;
+    descriptor_t texture_a;
+    descriptor_t texture_b;
+    bit use_b;
+    u_ring.foreign_percent = 40;
+    u_ring.probe_percent = 30;
+
+    // register map
+    for (int i = 0; i < 5; i++) begin
+      register = 10'(random_range(seed, 64, 127));
+      write_register(register, random_next(seed));
+      read_register(register);
+      register = 10'h080 + 10'(random_range(seed, 64, 127));
+      write_register(register, random_next(seed));
+      read_register(register);
+    end
+    read_register(10'h100);
+    read_register(10'h101);
+    read_register(10'h17f);
+    read_register(10'h200);
+    read_register(10'h3fe);
+    write_register(10'h155, random_next(seed));
+    read_register(10'h155);
+    write_register(10'h100, 64'hffff_fffe);
+    read_register(10'h100);
+    read_register(register);
+
+    // descriptor and border writes against a hit stream
+    texture_a = make_descriptor(KIND_2D, 2, 9, 9, WRAP_REPEAT, WRAP_REPEAT, 0, 0, 20, 20'h80000);
+    texture_b = make_descriptor(KIND_2D, 2, 9, 9, WRAP_REPEAT, WRAP_REPEAT, 0, 0, 21, 20'h81000);
+    set_border(20, random_next(seed));
+    set_border(21, random_next(seed));
+    set_descriptor(5, texture_a);
+    set_descriptor(6, texture_a);
+    set_descriptor(7, texture_b);
+    set_descriptor(8, make_descriptor(KIND_2D, 1, 6, 6, WRAP_BORDER, WRAP_BORDER, 0, 0, 20, 20'h82000));
+    for (int attempt = 0; attempt < 400 && pairs.size() < 20; attempt++) begin
+      request_t r;
+      r = corner_request(6, 0, 0);
+      if (add_warm(r)) begin
+        r.desc = 7'd7;
+        if (add_warm(r)) pairs.push_back(r);
+      end
+    end
+    for (int i = 0; i < 12; i++) begin
+      request_t r;
+      int x;
+      int y;
+      x = random_percent(seed, 50) ? (random_percent(seed, 50) ? -1 : 63) : random_range(seed, 0, 62);
+      y = x >= 0 && x < 63 ? (random_percent(seed, 50) ? -1 : 63) : random_range(seed, -1, 63);
+      r = texel_request(8, x, y, 0, 0, 0, 15);
+      if (add_warm(r)) edge_list.push_back(r);
+    end
+    foreach (warm_list[i]) push(warm_list[i]);
+    drain();
+
+    count_ready_low = 1'b1;
+    ready_low_cycles = 0;
+    desc_writes = 0;
+    for (int i = 0; i < 2200; i++) begin
+      request_t r;
+      int sel;
+      sel = random_below(seed, 10);
+      if (sel < 5) begin
+        r = refresh(pairs[random_below(seed, pairs.size())]);
+        r.desc = 7'd5;
+      end else if (sel < 8 || edge_list.size() == 0) begin
+        r = refresh(pairs[random_below(seed, pairs.size())]);
+        r.desc = random_percent(seed, 50) ? 7'd6 : 7'd7;
+      end else begin
+        r = refresh(edge_list[random_below(seed, edge_list.size())]);
+      end
+      push(r);
+    end
+    use_b = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      wait_edges(100);
+      use_b = !use_b;
+      set_descriptor(5, use_b ? texture_b : texture_a);
+      desc_writes++;
+      wait_edges(60);
+      set_border(20, random_next(seed));
+    end
+    if (req_queue.size() == 0) fail("bench error: the hit stream ended before the last register write");
+    wait_requests_taken();
+    count_ready_low = 1'b0;
+    $display("ring: %0d descriptor writes during the hit stream, req_ready low in %0d cycles", desc_writes, ready_low_cycles);
+    if (ready_low_cycles != desc_writes) begin
+      fail($sformatf("req_ready was low in %0d cycles of a hit stream with %0d descriptor writes", ready_low_cycles, desc_writes));
+    end
+    drain();
+
+    // invalidate: every block misses again
+    write_register(10'h100, 64'h1);
+    foreach (warm_list[i]) push(refresh(warm_list[i]));
+    drain();
+
+    // invalidate with misses in flight
+    u_l2.delay_min = 60;
+    u_l2.delay_max = 100;
+    for (int i = 0; i < 20; i++) begin
+      request_t r;
+      r = texel_request(7, random_below(seed, 512), random_below(seed, 512), 0, 0, 0, 15);
+      fresh.push_back(r);
+      push(r);
+    end
+    wait_edges(30);
+    write_register(10'h100, 64'h3);
+    foreach (fresh[i]) push(refresh(fresh[i]));
+    drain();
+
+    // ring reset with an access waiting for the first cycles after it
+    u_l2.delay_min = 4;
+    u_l2.delay_max = 30;
+    u_ring.foreign_percent = 50;
+    u_ring.resend_gap_max = 0;
+    for (int i = 0; i < 150; i++) push(warm_pick());
+    fork
+      ring_reset_pulse(12);
+      begin
+        repeat (3) @(negedge ring_clk);
+        read_register(10'h006);
+      end
+    join
+    u_ring.resend_gap_max = 2;
+    read_register(10'h005);
+    drain();
+  endtask
+
+  // held returns and misses
+  task automatic test_backpressure();
+    set_descriptor(0, make_descriptor(KIND_2D, 2, 9, 9, WRAP_REPEAT, WRAP_REPEAT, 1, 0, 0, 20'h90000));
+    set_descriptor(1, make_descriptor(KIND_2D, 0, 10, 10, WRAP_MIRROR, WRAP_REPEAT, 2, 0, 0, 20'h91000));
+    u_l2.delay_min = 2;
+    u_l2.delay_max = 30;
+    for (int attempt = 0; attempt < 2000 && warm_list.size() < 40; attempt++) begin
+      void'(add_warm(corner_request(0, random_below(seed, 2), 0)));
+    end
+    foreach (warm_list[i]) push(warm_list[i]);
+    drain();
+
+    // random pressure on both ports
+    ret_ready_percent = 50;
+    valid_percent = 80;
+    u_l2.ready_percent = 40;
+    u_l2.beat_percent = 60;
+    for (int i = 0; i < 500; i++) begin
+      if (random_percent(seed, 60)) push(warm_pick());
+      else push(random_request(1, 0));
+    end
+    drain();
+
+    // pops held for one to twelve cycles in a hit stream
+    ret_ready_percent = 100;
+    valid_percent = 100;
+    u_l2.ready_percent = 100;
+    u_l2.beat_percent = 100;
+    for (int i = 0; i < 900; i++) push(warm_pick());
+    wait_edges(40);
+    for (int low = 1; low <= 12; low++) begin
+      for (int high = 1; high <= 3; high++) begin
+        for (int k = 0; k < low; k++) ret_ready_script.push_back(1'b0);
+        for (int k = 0; k < high; k++) ret_ready_script.push_back(1'b1);
+      end
+    end
+
+    // a full return path, then pops held for two cycles at a time
+    for (int k = 0; k < 64; k++) ret_ready_script.push_back(1'b0);
+    for (int i = 0; i < 30; i++) begin
+      for (int k = 0; k < 1 + i % 3; k++) ret_ready_script.push_back(1'b1);
+      ret_ready_script.push_back(1'b0);
+      ret_ready_script.push_back(1'b0);
+    end
+    drain();
+
+    // gaps on the request side with random returns
+    valid_percent = 40;
+    ret_ready_percent = 70;
+    for (int i = 0; i < 200; i++) push(warm_pick());
+    drain();
+  endtask
+
+  // core reset, ring reset, both, stale fills
+  task automatic test_reset();
+    logic [63:0] old_value;
+    logic [63:0] new_value;
+    descriptor_t second;
+    set_border(1, random_next(seed));
+    set_descriptor(0, make_descriptor(KIND_2D, 0, 10, 10, WRAP_REPEAT, WRAP_REPEAT, 1, 0, 1, 20'ha0000));
+    set_descriptor(1, make_descriptor(KIND_2D, 3, 8, 8, WRAP_EDGE, WRAP_BORDER, 0, 0, 1, 20'ha1000));
+    second = make_descriptor(KIND_2D, 3, 8, 8, WRAP_MIRROR, WRAP_MIRROR, 0, 0, 1, 20'ha2000);
+    u_l2.delay_min = 4;
+    u_l2.delay_max = 30;
+    for (int attempt = 0; attempt < 1000 && warm_list.size() < 24; attempt++) begin
+      void'(add_warm(corner_request(0, 0, 0)));
+    end
+    foreach (warm_list[i]) push(warm_list[i]);
+    drain();
+
+    // core reset alone, misses in flight, a descriptor write during it
+    u_l2.delay_min = 60;
+    u_l2.delay_max = 100;
+    u_l2.keep_stale = 1'b1;
+    for (int i = 0; i < 120; i++) begin
+      if (random_percent(seed, 50)) push(warm_pick());
+      else push(random_request(random_below(seed, 2), 0));
+    end
+    wait_edges(60);
+    fork
+      core_reset_pulse(70);
+      begin
+        wait_edges(20);
+        u_l2.junk_in_reset = 1'b1;
+        wait_edges(30);
+        u_l2.junk_in_reset = 1'b0;
+      end
+      begin
+        wait_edges(25);
+        set_descriptor(1, second);
+      end
+    join
+    wait_core_ready();
+    read_register(10'h000);
+    read_register(10'h001);
+    foreach (warm_list[i]) push(refresh(warm_list[i]));
+    for (int i = 0; i < 40; i++) push(random_request(1, 0));
+    drain();
+
+    // ring reset alone, with an access in flight and traffic on the core
+    u_l2.delay_min = 4;
+    u_l2.delay_max = 30;
+    u_ring.foreign_percent = 40;
+    set_descriptor(100, descriptor_t'(64'h0123_4567_89ab_cdef));
+    old_value = 64'h0123_4567_89ab_cdef;
+    new_value = random_next(seed);
+    for (int i = 0; i < 200; i++) push(warm_pick());
+    fork
+      ring_command(1'b1, 10'd100, new_value, 1'b1);
+      begin
+        while (!u_ring.in_flight) @(negedge ring_clk);
+        ring_reset_pulse(12);
+      end
+    join
+    ring_command(1'b0, 10'd100, 64'd0, 1'b0);
+    if (ring_last_rdata != old_value && ring_last_rdata != new_value) begin
+      fail($sformatf("descriptor 100 reads %016h after a write cut by a ring reset, expected %016h or %016h",
+                     ring_last_rdata, old_value, new_value));
+    end
+    u_ring.resend_gap_max = 0;
+    fork
+      ring_reset_pulse(12);
+      begin
+        repeat (4) @(negedge ring_clk);
+        set_descriptor(100, descriptor_t'(new_value));
+      end
+    join
+    u_ring.resend_gap_max = 2;
+    read_register(10'd100);
+    drain();
+
+    // both resets, the L2 leaving reset later
+    u_l2.delay_min = 20;
+    u_l2.delay_max = 60;
+    for (int i = 0; i < 80; i++) push(random_request(random_below(seed, 2), 0));
+    wait_edges(40);
+    @(negedge clk);
+    rst_n <= 1'b0;
+    l2_rst_n <= 1'b0;
+    ring_rst_n <= 1'b0;
+    ring_resets++;
+    wait_edges(80);
+    @(negedge ring_clk);
+    ring_rst_n <= 1'b1;
+    wait_edges(5);
+    rst_n <= 1'b1;
+    wait_edges(40);
+    l2_rst_n <= 1'b1;
+    wait_core_ready();
+    foreach (warm_list[i]) push(refresh(warm_list[i]));
+    drain();
+    read_register(10'h000);
+    read_register(10'h001);
+    read_register(10'h081);
+  endtask
+
+  // vector file from the reference model
+  task automatic test_vectors();
+    int fd;
+    int line_number;
+    int fields;
+    int requests;
+    string line;
+    vector_op_t ops [$];
+    vector_op_t op;
+    vector_expect_t expect_entry;
+    logic [63:0] a;
+    logic [63:0] b;
+    logic [63:0] u;
+    logic [63:0] v;
+    logic [63:0] layer;
+    logic [63:0] face;
+    logic [63:0] mip;
+    logic [63:0] desc;
+    logic [63:0] mask;
+    logic [63:0] tag;
+    logic [63:0] t0;
+    logic [63:0] t1;
+    logic [63:0] t2;
+    logic [63:0] t3;
+    if (vector_file == "") begin
+      fail("no vector file given (+file=)");
+      return;
+    end
+    fd = $fopen(vector_file, "r");
+    if (fd == 0) begin
+      fail($sformatf("vector file %s cannot be opened", vector_file));
+      return;
+    end
+    line_number = 0;
+    requests = 0;
+    while ($fgets(line, fd) > 0) begin
+      line_number++;
+      if (line.len() == 0 || line[0] == "#" || line[0] == "\n" || line[0] == "\r") continue;
+      op.kind = line[0];
+      op.req = '0;
+      op.index = '0;
+      op.data = '0;
+      case (line[0])
+        "D", "B": begin
+          fields = $sscanf(line.substr(1, line.len() - 1), "%h %h", a, b);
+          if (fields != 2 || a > 127) fail($sformatf("%s line %0d malformed: %s", vector_file, line_number, line));
+          op.index = a[6:0];
+          op.data = b;
+          ops.push_back(op);
+        end
+        "I": ops.push_back(op);
+        "R": begin
+          fields = $sscanf(line.substr(1, line.len() - 1), "%h %h %h %h %h %h %h %h", u, v, layer, face, mip, desc, mask, tag);
+          if (fields != 8) fail($sformatf("%s line %0d malformed: %s", vector_file, line_number, line));
+          op.req.u = u[24:0];
+          op.req.v = v[24:0];
+          op.req.layer = layer[11:0];
+          op.req.face = face[2:0];
+          op.req.mip = mip[3:0];
+          op.req.desc = desc[6:0];
+          op.req.mask = mask[3:0];
+          op.req.tag = tag[17:0];
+          ops.push_back(op);
+          requests++;
+        end
+        "E": begin
+          fields = $sscanf(line.substr(1, line.len() - 1), "%h %h %h %h %h", tag, t0, t1, t2, t3);
+          if (fields != 5) fail($sformatf("%s line %0d malformed: %s", vector_file, line_number, line));
+          expect_entry.tag = tag[17:0];
+          expect_entry.texel = {t3, t2, t1, t0};
+          vector_expect.push_back(expect_entry);
+        end
+        default: fail($sformatf("%s line %0d has an unknown item: %s", vector_file, line_number, line));
+      endcase
+    end
+    $fclose(fd);
+    if (requests == 0) fail($sformatf("vector file %s holds no requests", vector_file));
+    if (vector_expect.size() != requests) begin
+      fail($sformatf("vector file %s has %0d requests and %0d E lines", vector_file, requests, vector_expect.size()));
+    end
+    $display("vectors: %s, %0d items, %0d requests", vector_file, ops.size(), requests);
+
+    vector_mode = 1'b1;
+    u_l2.delay_min = 2;
+    u_l2.delay_max = 40;
+    foreach (ops[i]) begin
+      if (ops[i].kind == "R") begin
+        push(ops[i].req);
+        continue;
+      end
+      while (req_queue.size() > 0 || presenting || board.size() > 0) @(negedge clk);
+      case (ops[i].kind)
+        "D": set_descriptor(int'(ops[i].index), descriptor_t'(ops[i].data));
+        "B": set_border(int'(ops[i].index), ops[i].data);
+        default: write_register(10'h100, 64'h1);
+      endcase
+    end
+    drain();
+    if (vector_expect.size() != 0) fail($sformatf("%0d E lines of the vector file were not used", vector_expect.size()));
+  endtask
+
+  // random mix
+  task automatic test_random();
+    int rounds;
+    u_ring.foreign_percent = 25;
+    u_ring.probe_percent = 10;
+    u_l2.delay_min = random_range(seed, 1, 10);
+    u_l2.delay_max = u_l2.delay_min + random_range(seed, 5, 80);
+    u_l2.ready_percent = random_range(seed, 60, 100);
+    u_l2.beat_percent = random_range(seed, 60, 100);
+    u_l2.stale_percent = 3;
+    u_l2.duplicate_percent = 10;
+    ret_ready_percent = random_range(seed, 60, 100);
+    valid_percent = random_range(seed, 60, 100);
+    for (int i = 0; i < 8; i++) set_border(i, random_next(seed));
+    for (int i = 0; i < 8; i++) set_descriptor(i, random_descriptor_of(seed, i, 8));
+    rounds = 6;
+    for (int round = 0; round < rounds; round++) begin
+      int action;
+      for (int i = 0; i < 220; i++) push(random_request(random_below(seed, 8), 4));
+      wait_edges(random_range(seed, 20, 150));
+      action = random_below(seed, 5);
+      case (action)
+        0: begin
+          int index;
+          index = random_below(seed, 8);
+          set_descriptor(index, random_descriptor_of(seed, index, 8));
+        end
+        1: set_border(random_below(seed, 8), random_next(seed));
+        2: write_register(10'h100, 64'h1);
+        3: read_register(10'(random_below(seed, 8)));
+        default: read_register(10'h080 + 10'(random_below(seed, 8)));
+      endcase
+      wait_requests_taken();
+    end
+  endtask
+
+
+  // run
+  initial begin
+    int period_ps;
+    int high_ps;
+    for (int i = 0; i < 128; i++) begin
+      desc_table[i] = '0;
+      desc_known[i] = 1'b0;
+      border_table[i] = '0;
+      border_known[i] = 1'b0;
+    end
+    for (int i = 0; i < 256; i++) index_load[i] = 0;
+    for (int i = 0; i < 5; i++) passes_count[i] = 0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed_value));
+    void'($value$plusargs("file=%s", vector_file));
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
+    seed = mix64(64'(seed_value) ^ 64'h7465_785f_6c31_0000);
+    foreach (test_name[i]) seed = mix64(seed ^ 64'(test_name[i]));
+    u_l2.seed = mix64(seed ^ 64'h1);
+    u_ring.seed = mix64(seed ^ 64'h2);
+    period_ps = int'(period_ns * 1000.0);
+    high_ps = (period_ps + 1) / 2;
+    $display("tex_l1_tb: test %s seed %0d clk period %0d ps", test_name, seed_value, period_ps);
+    fork
+      forever begin
+        #(real'(period_ps - high_ps) / 1000.0) clk = 1'b1;
+        #(real'(high_ps) / 1000.0) clk = 1'b0;
+      end
+      begin
+        #0.3;
+        forever begin
+          #2.5 ring_clk = 1'b1;
+          #2.5 ring_clk = 1'b0;
+        end
+      end
+    join_none
+
+    power_up();
+    case (test_name)
+      "workload": test_workload();
+      "miss": test_miss();
+      "conflict": test_conflict();
+      "wrap": test_wrap();
+      "cube": test_cube();
+      "border": test_border();
+      "ring": test_ring();
+      "backpressure": test_backpressure();
+      "reset": test_reset();
+      "vectors": test_vectors();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain();
+    @(negedge clk);
+    if (!failed) begin
+      print_summary();
+      $display("BENCH PASS");
+      $finish;
+    end
+    @(negedge clk);
+    @(negedge clk);
+    $finish;
+  end
+
+endmodule
