@@ -197,6 +197,7 @@ module tex_l1_tb;
 
   // traffic state
   request_t     req_queue [$];
+  int           req_gap [$];
   entry_t       board [$];
   bit           presenting = 1'b0;
   longint       edge_count = 0;
@@ -244,6 +245,10 @@ module tex_l1_tb;
   // warm-up working set
   request_t     warm_list [$];
   int           index_load [256];
+
+  // blocks aimed at one bank and set
+  int           aim_count = 0;
+  bit           aim_used [256];
 
   function automatic void print_summary();
     $display("SUMMARY %s: footprints %0d returned %0d lookups %0d misses %0d secondary hits %0d evictions %0d",
@@ -679,6 +684,8 @@ module tex_l1_tb;
     // request port
     if (!rst_n && reset_edges < RESET_SETTLE_EDGES) begin
       presenting = 1'b0;
+    end else if (!presenting && req_queue.size() > 0 && req_gap[0] > 0) begin
+      req_gap[0]--;
     end else if (!presenting && req_queue.size() > 0 && random_percent(seed, valid_percent)) begin
       presenting = 1'b1;
     end
@@ -696,6 +703,7 @@ module tex_l1_tb;
       req_tag <= r.tag;
       if (req_ready && rst_n) begin
         accept(req_queue.pop_front(), edge_count + 1);
+        void'(req_gap.pop_front());
         presenting = 1'b0;
       end else if (count_ready_low && rst_n) begin
         ready_low_cycles++;
@@ -764,6 +772,13 @@ module tex_l1_tb;
 
   function automatic void push(input request_t r);
     req_queue.push_back(r);
+    req_gap.push_back(0);
+  endfunction
+
+  // r is offered after gap idle cycles behind the previous request
+  function automatic void push_after(input request_t r, input int gap);
+    req_queue.push_back(r);
+    req_gap.push_back(gap);
   endfunction
 
   function automatic request_t texel_request(input int desc, input int x, input int y, input int mip,
@@ -935,6 +950,230 @@ module tex_l1_tb;
     return random_range(seed, 1, 15);
   endfunction
 
+
+  // set index of the given bank that no aimed block has used yet
+  function automatic int fresh_index(input int bank);
+    int index;
+    for (int attempt = 0; attempt < 4096; attempt++) begin
+      index = (random_below(seed, 64) << 2) | bank;
+      if (!aim_used[index]) begin
+        aim_used[index] = 1'b1;
+        return index;
+      end
+    end
+    fail($sformatf("bench error: no unused set left in bank %0d", bank));
+    return bank;
+  endfunction
+
+  // a new block of a 4096 x 4096 8-bit texture at mip 0 with the given set index, all four texels in it
+  function automatic request_t aimed_request(input int desc, input int index);
+    logic [35:0] partial;
+    int high;
+    int morton;
+    request_t r;
+    footprint_t f;
+    aim_count++;
+    high = (aim_count * 173 + 37) & 32'h3ff;
+    partial = (36'(desc_table[desc].base) << 16) | (36'(high) << 8);
+    morton = (high << 8) | int'(8'(index) ^ address_fold(partial));
+    r = block_request(desc, morton, 15);
+    f = current_footprint(r);
+    if (f.blocks != 3'd1 || int'(cache_index(f.block[0])) != index) begin
+      fail($sformatf("bench error: request aimed at set index %02h reaches %0d blocks, the first at index %02h",
+                     index, f.blocks, cache_index(f.block[0])));
+    end
+    return r;
+  endfunction
+
+  function automatic logic [35:0] block_of(input request_t r);
+    footprint_t f;
+    f = current_footprint(r);
+    return f.block[0];
+  endfunction
+
+  function automatic request_t empty_request();
+    return texel_request(0, random_below(seed, 4096), random_below(seed, 4096), 0, 0, 0, 0);
+  endfunction
+
+  task automatic wait_bank_misses(input int bank, input int target);
+    int waited;
+    waited = 0;
+    while (u_l2.bank_misses[bank] < target) begin
+      @(negedge clk);
+      waited++;
+      if (waited == 2000) begin
+        fail($sformatf("bank %0d sent %0d misses in 2000 cycles, %0d expected", bank, u_l2.bank_misses[bank], target));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_stale_answered();
+    int waited;
+    waited = 0;
+    while (u_l2.stale_pending() != 0 || u_l2.credits != 4) begin
+      @(negedge clk);
+      waited++;
+      if (waited == 2000) begin
+        fail($sformatf("stale fills not settled after 2000 cycles: %0d misses left, %0d credits held",
+                       u_l2.stale_pending(), u_l2.credits));
+        return;
+      end
+    end
+  endtask
+
+  // BP-1: a lookup whose tag read meets the allocation of the same block
+  task automatic case_bp1(input int bank);
+    logic [35:0] blocks [$];
+    int misses_before;
+    int returns_before;
+    int pairs;
+    int once;
+    misses_before = u_l2.bank_misses[bank];
+    returns_before = returns;
+    pairs = 0;
+    u_l2.hold_new = 1'b1;
+    for (int gap = 0; gap <= 4; gap++) begin
+      for (int filler = 0; filler < 2; filler++) begin
+        request_t r;
+        if (gap == 0 && filler == 1) continue;
+        r = aimed_request(0, fresh_index(bank));
+        blocks.push_back(block_of(r));
+        push(r);
+        if (filler == 0) begin
+          push_after(refresh(r), gap);
+        end else begin
+          for (int k = 0; k < gap; k++) push(empty_request());
+          push(refresh(r));
+        end
+        wait_requests_taken();
+        wait_edges(24);
+        pairs++;
+      end
+    end
+    if (u_l2.held_count() != pairs) begin
+      fail($sformatf("BP-1: %0d misses held for %0d blocks", u_l2.held_count(), pairs));
+    end
+    u_l2.release_all();
+    u_l2.hold_new = 1'b0;
+    drain();
+    once = 0;
+    foreach (blocks[i]) begin
+      if (u_l2.misses_of(blocks[i]) == 1) begin
+        once++;
+      end else begin
+        fail($sformatf("BP-1: block %09h sent %0d miss requests for two lookups in flight, expected 1",
+                       blocks[i], u_l2.misses_of(blocks[i])));
+      end
+    end
+    $display("case BP-1: bank %0d, %0d lookup pairs of one block (0 to 4 idle cycles or empty passes between), fills held: %0d misses sent, %0d blocks missed exactly once, %0d returns checked",
+             bank, pairs, u_l2.bank_misses[bank] - misses_before, once, returns - returns_before);
+  endtask
+
+  // BP-2: hits move the replacement order back onto a way whose fill is pending, then a second miss
+  task automatic case_bp2(input int bank);
+    int index;
+    request_t resident [4];
+    request_t first;
+    request_t second;
+    int set_before;
+    int returns_before;
+    int resident_misses;
+    int first_misses;
+    int second_misses;
+    index = fresh_index(bank);
+    for (int t = 0; t < 4; t++) begin
+      resident[t] = aimed_request(0, index);
+      push(resident[t]);
+    end
+    first = aimed_request(0, index);
+    second = aimed_request(0, index);
+    drain();
+
+    set_before = u_l2.index_misses[index];
+    returns_before = returns;
+    resident_misses = 0;
+    for (int t = 1; t < 4; t++) resident_misses -= u_l2.misses_of(block_of(resident[t]));
+    u_l2.hold_new = 1'b1;
+    push(first);
+    push(refresh(first));
+    push(refresh(first));
+    for (int t = 1; t < 4; t++) push(refresh(resident[t]));
+    push(second);
+    push(refresh(second));
+    push(refresh(first));
+    push(refresh(second));
+    wait_requests_taken();
+    wait_edges(40);
+    for (int t = 1; t < 4; t++) resident_misses += u_l2.misses_of(block_of(resident[t]));
+    first_misses = u_l2.misses_of(block_of(first));
+    second_misses = u_l2.misses_of(block_of(second));
+    if (first_misses < 1 || second_misses < 1) begin
+      fail($sformatf("BP-2: with free miss entries and the first fill held, misses sent for the first block %0d, for the second %0d",
+                     first_misses, second_misses));
+    end
+    if (returns != returns_before) begin
+      fail($sformatf("BP-2: %0d footprints returned while the first miss, at their head, was unanswered", returns - returns_before));
+    end
+
+    // the second fill returns first, so its line waits behind the first one's
+    u_l2.release_block(block_of(second));
+    wait_edges(30);
+    if (returns != returns_before) begin
+      fail($sformatf("BP-2: %0d footprints returned before the first miss was answered", returns - returns_before));
+    end
+    u_l2.release_all();
+    u_l2.hold_new = 1'b0;
+    drain();
+    $display("case BP-2: set index %02h, 4 blocks resident, first miss held, 2 secondary hits, 3 hits on the other ways (%0d missed), second miss sent before the first fill (%0d misses of the first block, %0d of the second, %0d in the set), second fill released first, %0d returns checked in order",
+             index, resident_misses, first_misses, second_misses, u_l2.index_misses[index] - set_before, returns - returns_before);
+  endtask
+
+  // BP-3: every miss entry busy, a miss held in the tag pipeline and the last allocated block right behind it
+  task automatic case_bp3(input int bank, input bit same_set);
+    request_t last;
+    request_t waiting;
+    int misses_before;
+    int returns_before;
+    int busy;
+    string place;
+    if (same_set) place = "the same";
+    else place = "another";
+    misses_before = u_l2.bank_misses[bank];
+    returns_before = returns;
+    u_l2.hold_new = 1'b1;
+    for (int k = 0; k < MISS_ENTRIES - 1; k++) push(aimed_request(0, fresh_index(bank)));
+    wait_requests_taken();
+    wait_bank_misses(bank, misses_before + MISS_ENTRIES - 1);
+    wait_edges(10);
+
+    last = aimed_request(0, fresh_index(bank));
+    waiting = aimed_request(0, same_set ? int'(cache_index(block_of(last))) : fresh_index(bank));
+    push(last);
+    push(waiting);
+    push(refresh(last));
+    push_after(refresh(last), 1);
+    push(refresh(waiting));
+    wait_requests_taken();
+    wait_bank_misses(bank, misses_before + MISS_ENTRIES);
+    wait_edges(60);
+    busy = u_l2.busy_in_bank(bank);
+    if (u_l2.bank_misses[bank] != misses_before + MISS_ENTRIES || busy != MISS_ENTRIES) begin
+      fail($sformatf("BP-3: bank %0d sent %0d misses (%0d unanswered) with every fill held, the specification's %0d miss entries allow %0d",
+                     bank, u_l2.bank_misses[bank] - misses_before, busy, MISS_ENTRIES, MISS_ENTRIES));
+    end
+    u_l2.release_all();
+    u_l2.hold_new = 1'b0;
+    drain();
+    if (u_l2.misses_of(block_of(last)) != 1 || u_l2.misses_of(block_of(waiting)) != 1) begin
+      fail($sformatf("BP-3: block %09h (last allocation) sent %0d miss requests and block %09h (held miss) %0d, expected 1 each",
+                     block_of(last), u_l2.misses_of(block_of(last)), block_of(waiting), u_l2.misses_of(block_of(waiting))));
+    end
+    $display("case BP-3: bank %0d, %0d miss entries busy with fills held, held miss in %s set, 2 lookups of the last allocated block behind it: %0d misses sent, %0d for that block, %0d returns checked",
+             bank, busy, place, u_l2.bank_misses[bank] - misses_before,
+             u_l2.misses_of(block_of(last)), returns - returns_before);
+  endtask
+
   // misses, secondary hits, full miss entries, one set, evictions
   task automatic test_miss();
     int morton [8];
@@ -944,6 +1183,14 @@ module tex_l1_tb;
     request_t first [$];
     set_descriptor(0, make_descriptor(KIND_2D, 0, 12, 12, WRAP_REPEAT, WRAP_REPEAT, 0, 0, 0, 20'h10000));
     set_descriptor(1, make_descriptor(KIND_2D, 3, 10, 10, WRAP_REPEAT, WRAP_MIRROR, 2, 0, 0, 20'h20000));
+
+    // model counterexamples in a cold cache, each in its own bank
+    u_l2.delay_min = 2;
+    u_l2.delay_max = 12;
+    case_bp1(0);
+    case_bp2(1);
+    case_bp3(2, 1'b1);
+    case_bp3(3, 1'b0);
 
     // secondary hits on blocks in flight
     u_l2.delay_min = 40;
@@ -1378,6 +1625,82 @@ module tex_l1_tb;
     drain();
   endtask
 
+
+  // MF-1: the one-bit epoch across two core resets
+  task automatic case_mf1(input int bank);
+    request_t r;
+    logic [6:0] held_id;
+    logic [6:0] next_id;
+    int misses_before;
+    int stale_before;
+    int credits_before;
+    int beats_before;
+    int stale_sent [2];
+    int credits_back [2];
+    int returns_before;
+    bit waiting [2];
+    returns_before = returns;
+    set_descriptor(3, make_descriptor(KIND_2D, 0, 12, 12, WRAP_REPEAT, WRAP_REPEAT, 0, 0, 0, 20'hb0000));
+    u_l2.delay_min = 2;
+    u_l2.delay_max = 12;
+    drain();
+
+    // a miss held open across the first reset
+    u_l2.hold_new = 1'b1;
+    misses_before = u_l2.bank_misses[bank];
+    r = aimed_request(3, fresh_index(bank));
+    push(r);
+    wait_requests_taken();
+    wait_bank_misses(bank, misses_before + 1);
+    held_id = u_l2.miss_id_of[block_of(r)];
+    wait_edges(10);
+
+    for (int round = 0; round < 2; round++) begin
+      core_reset_pulse(70);
+      wait_core_ready();
+
+      // every entry of the bank waits in the new epoch, then the old beats arrive
+      misses_before = u_l2.bank_misses[bank];
+      for (int k = 0; k < MISS_ENTRIES; k++) push(aimed_request(3, fresh_index(bank)));
+      wait_requests_taken();
+      wait_bank_misses(bank, misses_before + MISS_ENTRIES);
+      wait_edges(10);
+      waiting[round] = u_l2.busy[round == 0 ? {~held_id[6], held_id[5:0]} : held_id];
+      if (!waiting[round]) begin
+        fail($sformatf("MF-1: entry %0d of bank %0d is not among the %0d misses of the new epoch",
+                       held_id[3:0], bank, MISS_ENTRIES));
+      end
+      stale_before = u_l2.stale_beats;
+      credits_before = u_l2.credit_pulses;
+      beats_before = u_l2.beats;
+      u_l2.release_stale();
+      wait_stale_answered();
+      stale_sent[round] = u_l2.stale_beats - stale_before;
+      credits_back[round] = u_l2.credit_pulses - credits_before;
+      if (stale_sent[round] != 2 || credits_back[round] != 2 || u_l2.beats != beats_before + 2) begin
+        fail($sformatf("MF-1: %0d stale beats of %0d sent with every new fill held, %0d credits returned, expected 2 and 2",
+                       stale_sent[round], u_l2.beats - beats_before, credits_back[round]));
+      end
+      u_l2.release_all();
+      drain();
+
+      // a miss of this epoch stays open across the second reset
+      if (round == 0) begin
+        misses_before = u_l2.bank_misses[bank];
+        r = aimed_request(3, fresh_index(bank));
+        push(r);
+        wait_requests_taken();
+        wait_bank_misses(bank, misses_before + 1);
+        next_id = u_l2.miss_id_of[block_of(r)];
+        wait_edges(10);
+      end
+    end
+    u_l2.hold_new = 1'b0;
+    $display("case MF-1: bank %0d, miss_id %02h held across a core reset: %0d stale beats dropped with %0d credits while its entry waited in the new epoch; miss_id %02h held across the second reset: %0d beats dropped with %0d credits while miss_id %02h waited again; %0d returns checked",
+             bank, held_id, stale_sent[0], credits_back[0], next_id, stale_sent[1], credits_back[1], held_id,
+             returns - returns_before);
+  endtask
+
   // core reset, ring reset, both, stale fills
   task automatic test_reset();
     logic [63:0] old_value;
@@ -1479,6 +1802,8 @@ module tex_l1_tb;
     read_register(10'h000);
     read_register(10'h001);
     read_register(10'h081);
+
+    case_mf1(1);
   endtask
 
   // vector file from the reference model

@@ -27,6 +27,7 @@ module tex_tb_l2
     logic [1:0]  sent;
     bit          duplicate;
     bit          stale;
+    bit          held;
   } pending_t;
 
   // knobs, set by the bench top
@@ -39,6 +40,7 @@ module tex_tb_l2
   bit          keep_stale = 1'b1;
   bit          junk_in_reset = 1'b0;
   bit          strict_capacity = 1'b0;
+  bit          hold_new = 1'b0;
   logic [63:0] seed = 64'h1234_5678_9abc_def1;
 
   // state
@@ -85,6 +87,8 @@ module tex_tb_l2
   int          junk_beats = 0;
   int          evictions = 0;
   int          max_busy_bank = 0;
+  int          bank_misses [4];
+  int          block_misses [logic [35:0]];
 
   function automatic void fail(input string message);
     $display("BENCH FAIL: memory side, cycle %0d: %s", cycle, message);
@@ -179,6 +183,54 @@ module tex_tb_l2
     return pending.size() == 0 && credits == 4;
   endfunction
 
+  function automatic int misses_of(input logic [35:0] address);
+    return block_misses.exists(address) ? block_misses[address] : 0;
+  endfunction
+
+  function automatic int busy_in_bank(input int bank);
+    int total;
+    total = 0;
+    for (int e = 0; e < 16; e++) begin
+      if (busy[{epoch, 2'(bank), 4'(e)}]) total++;
+    end
+    return total;
+  endfunction
+
+  // misses held open by the bench
+  function automatic int held_count();
+    int total;
+    total = 0;
+    foreach (pending[i]) begin
+      if (pending[i].held) total++;
+    end
+    return total;
+  endfunction
+
+  function automatic int stale_pending();
+    int total;
+    total = 0;
+    foreach (pending[i]) begin
+      if (pending[i].stale) total++;
+    end
+    return total;
+  endfunction
+
+  function automatic void release_all();
+    foreach (pending[i]) pending[i].held = 1'b0;
+  endfunction
+
+  function automatic void release_stale();
+    foreach (pending[i]) begin
+      if (pending[i].stale) pending[i].held = 1'b0;
+    end
+  endfunction
+
+  function automatic void release_block(input logic [35:0] address);
+    foreach (pending[i]) begin
+      if (pending[i].address == address) pending[i].held = 1'b0;
+    end
+  endfunction
+
   function automatic int pending_fresh();
     int total;
     total = 0;
@@ -195,6 +247,8 @@ module tex_tb_l2
     int in_bank;
     misses++;
     bank = bank_of(address);
+    bank_misses[bank]++;
+    block_misses[address] = misses_of(address) + 1;
     if (int'(id[5:4]) != bank) begin
       fail($sformatf("miss_id %02h names bank %0d but miss_addr %09h hashes to bank %0d", id, id[5:4], address, bank));
     end
@@ -248,6 +302,9 @@ module tex_tb_l2
       if (busy[{id[6], id[5:4], 4'(e)}]) in_bank++;
     end
     if (in_bank > max_busy_bank) max_busy_bank = in_bank;
+    if (in_bank > MISS_ENTRIES) begin
+      fail($sformatf("bank %0d has %0d misses unanswered, more than its %0d miss entries", bank, in_bank, MISS_ENTRIES));
+    end
     p.address = address;
     p.id = id;
     p.due0 = cycle + 64'(random_range(seed, delay_min, delay_max));
@@ -255,6 +312,7 @@ module tex_tb_l2
     p.sent = 2'b00;
     p.duplicate = random_percent(seed, duplicate_percent);
     p.stale = 1'b0;
+    p.held = hold_new;
     pending.push_back(p);
   endfunction
 
@@ -263,8 +321,13 @@ module tex_tb_l2
     epoch_before_known = epoch_known;
     core_was_reset = 1'b1;
     epoch_known = 1'b0;
+    // the epoch is one bit, so a miss from before the previous reset must be answered by now
     for (int i = pending.size() - 1; i >= 0; i--) begin
-      if (pending[i].stale || !keep_stale) begin
+      if (pending[i].stale) begin
+        fail($sformatf("bench error: core reset while miss_id %02h (block %09h) from before the previous core reset is unanswered",
+                       pending[i].id, pending[i].address));
+        pending.delete(i);
+      end else if (!keep_stale) begin
         pending.delete(i);
       end else begin
         pending[i].stale = 1'b1;
@@ -385,6 +448,7 @@ module tex_tb_l2
       int ready_list [$];
       ready_list.delete();
       foreach (pending[i]) begin
+        if (pending[i].held) continue;
         if ((!pending[i].sent[0] && pending[i].due0 <= cycle) || (!pending[i].sent[1] && pending[i].due1 <= cycle)) begin
           ready_list.push_back(i);
         end
@@ -442,6 +506,7 @@ module tex_tb_l2
     foreach (busy[i]) busy[i] = 1'b0;
     foreach (set_count[i]) set_count[i] = 0;
     foreach (index_misses[i]) index_misses[i] = 0;
+    foreach (bank_misses[i]) bank_misses[i] = 0;
   end
 
 endmodule

@@ -48,6 +48,7 @@ package tex_tb_pkg;
   localparam int RESET_SETTLE_EDGES = 4;
   localparam int HIT_LATENCY = 15;
   localparam int READY_AFTER_RESET_EDGES = 8;
+  localparam int MISS_ENTRIES = 13;
 
   localparam int WRAP_REPEAT = 0;
   localparam int WRAP_MIRROR = 1;
