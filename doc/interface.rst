@@ -323,6 +323,15 @@ The control register reads as 0.
 A write is acknowledged after it has been written, so a request accepted at
 ``req_`` after the acknowledgment reaches the node sees it.
 
+Replacement
+-----------
+
+A miss takes an invalid way of its set if there is one, the lowest-numbered
+first. Otherwise it takes the way that a tree pseudo-LRU of the set names,
+which is never the way used by the set's most recent lookup. A set that has
+seen at most four distinct blocks since the last invalidate or core reset
+therefore still holds all of them, and a lookup of any of them hits.
+
 Where requests meet
 -------------------
 
@@ -384,8 +393,11 @@ credit counters, every bank's pipeline, valid bits, miss entries and wait
 FIFO, the miss and fill paths and the return path. The cache is empty after
 it. The descriptor and border SRAMs keep their contents. ``req_ready``,
 ``ret_valid``, ``miss_valid`` and ``fill_credit`` are low during the reset,
-and ``req_ready`` stays low until every bank has left reset, which is
-at most 8 edges after ``rst_n`` rises. A request offered earlier waits.
+and ``req_ready`` stays low until every bank has left reset. Counting the
+first ``clk`` edge at which ``rst_n`` is sampled high as edge 1,
+``req_ready`` rises no earlier than edge 5 and no later than edge 8, because
+the reset passes a two-stage synchronizer and a registered tree. A request
+offered earlier waits.
 
 ``ring_rst_n`` alone resets the ring node's own state. Words still pass
 through it, with those for this node passed on as retries. The node takes
