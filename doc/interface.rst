@@ -10,47 +10,47 @@ field.
 Ports of ``tex_l1``
 -------------------
 
-================  =====  ==========  ==========================================
-Port              Dir    Width       Use
-================  =====  ==========  ==========================================
-``clk``           in     1           core clock, 909 ps
-``rst_n``         in     1           core reset, active low, asynchronous assert
-``ring_clk``      in     1           ring clock, 5 ns
-``ring_rst_n``    in     1           ring reset, active low, asynchronous assert
-``scan_en``       in     1           scan shift enable
-``test_mode``     in     1           test mode, bypasses reset synchronizers
-``scan_in``       in     30          scan chain inputs
-``scan_out``      out    30          scan chain outputs
-``req_valid``     in     1           request valid
-``req_ready``     out    1           request ready (registered)
-``req_u``         in     25          signed 16.8 texel coordinate, x axis
-``req_v``         in     25          signed 16.8 texel coordinate, y axis
-``req_layer``     in     12          array layer
-``req_face``      in     3           cube face
-``req_mip``       in     4           mip level
-``req_desc``      in     7           descriptor index
-``req_mask``      in     4           texels wanted, one bit per texel slot
-``req_tag``       in     18          request tag, returned unchanged
-``ret_valid``     out    1           return valid
-``ret_ready``     in     1           return ready
-``ret_texel``     out    256         four 64-bit texel slots
-``ret_tag``       out    18          tag of the request
-``miss_valid``    out    1           miss request valid
-``miss_ready``    in     1           miss request ready
-``miss_addr``     out    36          block address of the missed 64-byte block
-``miss_id``       out    7           ``{epoch, bank[1:0], entry[3:0]}``
-``miss_desc``     out    7           descriptor index of the lookup that missed
-``fill_valid``    in     1           fill beat valid
-``fill_id``       in     7           ``miss_id`` of the miss that the beat answers
-``fill_beat``     in     1           0 for bytes 0 to 31 of the block, 1 for 32 to 63
-``fill_data``     in     256         beat data, byte 0 in bits 7:0
-``fill_credit``   out    1           one pulse for each beat that leaves the fill queue
-``ring_in_valid`` in     1           ring word valid
-``ring_in_kind``  in     3           ring word kind
-``ring_in_addr``  in     16          ``{hop[5:0], register[9:0]}``
-``ring_in_data``  in     64          write data or read data
-``ring_out_*``    out    1+3+16+64   the same fields, toward the next node
-================  =====  ==========  ==========================================
+==================  =====  ==========  ==========================================
+Port                Dir    Width       Use
+==================  =====  ==========  ==========================================
+``clk``             in     1           core clock, 909 ps
+``rst_n``           in     1           core reset, active low, asynchronous assert
+``ring_clk``        in     1           ring clock, 5 ns
+``ring_rst_n``      in     1           ring reset, active low, asynchronous assert
+``scan_en``         in     1           scan shift enable
+``test_mode``       in     1           test mode, bypasses reset synchronizers
+``scan_in``         in     30          scan chain inputs
+``scan_out``        out    30          scan chain outputs
+``req_valid``       in     1           request valid
+``req_ready``       out    1           request ready (registered)
+``req_u``           in     25          signed 16.8 texel coordinate, x axis
+``req_v``           in     25          signed 16.8 texel coordinate, y axis
+``req_layer``       in     12          array layer
+``req_face``        in     3           cube face
+``req_mip``         in     4           mip level
+``req_desc``        in     7           descriptor index
+``req_mask``        in     4           texels wanted, one bit per texel slot
+``req_tag``         in     18          request tag, returned unchanged
+``ret_valid``       out    1           return valid
+``ret_ready``       in     1           return ready
+``ret_texel``       out    256         four 64-bit texel slots
+``ret_tag``         out    18          tag of the request
+``miss_valid``      out    1           miss request valid
+``miss_ready``      in     1           miss request ready
+``miss_addr``       out    36          block address of the missed 64-byte block
+``miss_id``         out    7           ``{epoch, bank[1:0], entry[3:0]}``
+``miss_desc``       out    7           descriptor index of the lookup that missed
+``fill_valid``      in     1           fill beat valid
+``fill_id``         in     7           ``miss_id`` of the miss that the beat answers
+``fill_beat``       in     1           0 for bytes 0 to 31 of the block, 1 for 32 to 63
+``fill_data``       in     256         beat data, byte 0 in bits 7:0
+``fill_credit``     out    1           one pulse for each beat that leaves the fill queue
+``ring_in_valid``   in     1           ring word valid
+``ring_in_kind``    in     3           ring word kind
+``ring_in_addr``    in     16          ``{hop[5:0], register[9:0]}``
+``ring_in_data``    in     64          write data or read data
+``ring_out_*``      out    1+3+16+64   the same fields, toward the next node
+==================  =====  ==========  ==========================================
 
 The request payload is 98 bits, the return payload 274, the miss payload 50
 and the fill payload 264.
@@ -171,14 +171,14 @@ A 64-byte block holds a tile of texels in row-major order, texel ``(tx, ty)``
 of the tile at bits ``(ty * TW + tx) * S`` upward, where ``S`` is the texel
 size in bits.
 
-====  ============  ===========
+====  ==============  =============
 Size  Tile (TW x TH)  log2 (bw, bh)
-====  ============  ===========
-8     8 x 8         3, 3
-16    8 x 4         3, 2
-32    4 x 4         2, 2
-64    4 x 2         2, 1
-====  ============  ===========
+====  ==============  =============
+8     8 x 8           3, 3
+16    8 x 4           3, 2
+32    4 x 4           2, 2
+64    4 x 2           2, 1
+====  ==============  =============
 
 For a texel ``(x, y)`` of level ``m``, the block position is
 ``bx = x >> bw``, ``by = y >> bh`` and the tile position is the low bits. The

@@ -407,16 +407,17 @@ Sizes and margins
 Bank outline. The bank's macros take 6,203 um2: four data SRAMs of
 16.72 x 84 um (5,618), four tag SRAMs of 14.63 x 6 um (351) and the register
 file of 8.36 x 28 um (234). Two data SRAMs stacked are 168 um tall, and the
-south part adds about 37 um, for a height of about 205 um. Two SRAM columns
-and a 38 um channel give a width of about 72 um. That outline has
-14,760 um2, of which 8,557 um2 are free for cells. The final revision's
-cells must reach 55% of the free area (4,706 um2), so the base revision,
-about 8% smaller, sits near 51%. The outline is fixed at RTL freeze from the
-synthesized cell area.
+south part adds about 37 um, for a height of 205.7 um. The width is set by
+the cell area: the placed base revision must sit near 51% of the free area
+(core less macros), so that the final revision, about 8% larger, stays within
+55%. With ``MISS_ENTRIES`` at 13 the placed cells take 4,671 um2, which gives
+a width of 75.6 um (50.9%) and a center channel of about 42 um. The outline
+is fixed at RTL freeze from the synthesized cell area.
 
-Die. Four banks of 72 um, three channels of 10 um (12 at most) and two
-edge margins of about 8 um give a width of about 334 um. At 1.3:1 the height
-is about 257 um, and the strip takes what the banks leave, about 42 um.
+Die. Four banks of 75.6 um, three channels of 10 um (12 at most) and two
+edge margins of about 8 um give a width of 348.4 um. At 1.3:1 the height is
+268.1 um, and the strip takes what the banks leave after an 8 um north
+margin: 54 um, more than the 42 um that the buses across its center need.
 
 Pins. About 700 signal pins on a south edge of about 334 um stand at a
 pitch of about 0.44 um, inside the reach of the M4 and M6 tracks.
@@ -428,6 +429,31 @@ pin by 400 ps. The bank then has the rest of the cycle, less 25 ps of
 uncertainty and the register setup, to choose the head's next ready value
 and the data SRAM address with a mux of registered values. The review put
 the loop at about 560 ps of the 884 ps left after uncertainty.
+
+Bank port budgets. The bank's budgets come from the top-level paths that
+pass its pins. Each counts from the mean clock arrival at the bank's
+registers, since the top's tree drives the bank's clock pin early by its
+insertion delay. With 909 ps and 25 ps of setup uncertainty a boundary path
+has 884 ps. An output due at its pin A ps after the clock takes an output
+delay of 884 - A, and an input that arrives A ps after the clock takes an
+input delay of A.
+
+=================  =========  ==========  ===============================  ===================================
+Port group         At pin ps  SDC ps      Bank's share                     Top's share
+=================  =========  ==========  ===============================  ===================================
+``adv_ready``      100        out 784     flop and driver                  four-way AND, return term, wires
+``adv_pop``        400        in 400      484: pop select, SRAM address    (the same loop)
+``texel_data``     100        out 784     flop and driver                  784 to R1 beside the crossbar
+``lookup_*``       150        in 150      734: tag SRAM address, queue     X1 register beside the bank
+``lookup_credit``  100        out 784     flop and driver                  784 to the credit counter
+``miss_*`` out     100        out 784     flop and driver                  784 to the request slot
+``miss_ready``     300        in 300      584                              slot flag and wire
+``fill_*``         150        in 150      734: line buffer write           fill fan-out register and bus
+``rst_n``          150        in 150      734                              reset tree leaf
+=================  =========  ==========  ===============================  ===================================
+
+The lockstep loop closes exactly: 100 ps to ``adv_ready``, 300 ps across the
+top and back, and 484 ps inside the bank make 884 ps.
 
 Miss entries. ``MISS_ENTRIES`` sets the number of outstanding misses of a
 bank and, through a 512-bit line buffer each, most of the bank's size. It is
