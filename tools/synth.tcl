@@ -17,7 +17,7 @@ read_lef $cell_lefs
 set_dont_use $dont_use_cells
 
 # the hardened bank enters the top as a black box from its own slow view
-set bank_lib build/tex_bank/tex_bank_ss.lib
+set bank_lib build/tex_bank/tex_bank_slow.lib
 if {$top eq "tex_l1"} {
   read_liberty $bank_lib
   read_rtl -blackbox tex_bank

@@ -5,8 +5,9 @@ THREADS ?= 4
 # synthesis: TOP OUT_DIR SDC SOURCES...
 RUN_SYNTHESIS = gatesyn tools/synth.tcl
 
-# place and route, OpenROAD Tcl: the stage script follows
-RUN_ROUTER = laypnr -exit -no_splash -threads $(THREADS)
+# place and route, OpenROAD Tcl: the stage script follows, and the flow sources the hooks of tools/hooks
+# at the points that their names give
+RUN_ROUTER = ROUTER_HOOKS=tools/hooks laypnr -exit -no_splash -threads $(THREADS)
 
 # equivalence of a netlist with the RTL
 # $(call run_equivalence,TOP,NETLIST,STAGES_DIR,WORK_DIR,SOURCES)
