@@ -15,7 +15,12 @@ all: place-bank
 RTL_WRAPPERS := rtl/tex_sram_256x128.sv rtl/tex_sram_64x28.sv rtl/tex_regfile_64x64.sv rtl/tex_clock_gate.sv
 RTL_$(BANK) := $(sort $(wildcard rtl/tex_bank*.sv)) $(RTL_WRAPPERS)
 RTL_$(TOP) := $(filter-out $(wildcard rtl/tex_bank_*.sv),$(sort $(wildcard rtl/*.sv)))
-SYNTH_VIEWS_$(TOP) := $(BUILD)/$(BANK)/tex_bank_ss.lib
+
+# the top reads each bank by its abstract and its timing views, synthesis by the slow one alone
+VIEW_CORNERS := slow fast typical
+BANK_VIEWS := $(BUILD)/$(BANK)/$(BANK).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(BANK)/$(BANK)_$(corner).lib)
+SYNTH_VIEWS_$(TOP) := $(BUILD)/$(BANK)/$(BANK)_slow.lib
+BLOCK_VIEWS_$(TOP) := $(BANK_VIEWS)
 
 # placement stages, each reading the database of the one before; macro placement and the power grid
 # are written for each level (flow/LEVEL_macros.tcl, flow/LEVEL_power.tcl), the others are shared
@@ -28,19 +33,19 @@ PREVIOUS_power := macros
 PREVIOUS_global_place := power
 PREVIOUS_detail_place := global_place
 
-FLOW_COMMON := flow/setup.tcl flow/platform.tcl
+FLOW_COMMON := flow/setup.tcl flow/platform.tcl flow/macro_place.tcl flow/supply_checks.tcl $(wildcard tools/hooks/*.tcl)
 
 # $(1) level
 define level_rules
-$(BUILD)/$(1)/synth.stamp: FORCE
+$(BUILD)/$(1)/synth.stamp: $(SYNTH_VIEWS_$(1)) FORCE
 	@scripts/stamp $$@ tools/synth.tcl flow/platform.tcl constraints/$(1)_func.sdc $(RTL_$(1)) $(SYNTH_VIEWS_$(1))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 	$(RUN_SYNTHESIS) $(1) $(BUILD)/$(1) constraints/$(1)_func.sdc $(RTL_$(1)) > $(BUILD)/$(1)/synth.log 2>&1 || (tail -20 $(BUILD)/$(1)/synth.log; exit 1)
 	@grep -E '^(cells|registers|area|worst slack)' $(BUILD)/$(1)/synth_results.rpt
 
-$(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth.v FORCE
-	@scripts/stamp $$@ $$< flow/floorplan.tcl flow/$(1).tcl constraints/$(1)_func.sdc $(FLOW_COMMON)
+$(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth.v $(BLOCK_VIEWS_$(1)) FORCE
+	@scripts/stamp $$@ $$< flow/floorplan.tcl flow/$(1).tcl constraints/$(1)_func.sdc $(FLOW_COMMON) $(BLOCK_VIEWS_$(1))
 
 $(foreach stage,$(filter-out floorplan,$(STAGES)),$(call stage_stamp,$(1),$(stage)))
 $(foreach stage,$(STAGES),$(call stage_rule,$(1),$(stage)))
@@ -78,7 +83,7 @@ endef
 # $(1) level, $(2) stage
 define stage_stamp
 $(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(PREVIOUS_$(2)).odb FORCE
-	@scripts/stamp $$@ $$< $(call stage_script,$(1),$(2)) flow/$(1).tcl constraints/$(1)_func.sdc $(FLOW_COMMON)
+	@scripts/stamp $$@ $$< $(call stage_script,$(1),$(2)) flow/$(1).tcl constraints/$(1)_func.sdc $(FLOW_COMMON) $(BLOCK_VIEWS_$(1))
 
 endef
 
@@ -90,7 +95,7 @@ endef
 
 define report_rule
 $(BUILD)/$(1)/$(2)_report.stamp: $(BUILD)/$(1)/$(2).odb FORCE
-	@scripts/stamp $$@ $$< flow/report_timing.tcl flow/$(1).tcl constraints/$(1)_func.sdc $(FLOW_COMMON)
+	@scripts/stamp $$@ $$< flow/report_timing.tcl flow/$(1).tcl constraints/$(1)_func.sdc $(FLOW_COMMON) $(BLOCK_VIEWS_$(1))
 
 $(BUILD)/$(1)/$(2)_timing.rpt: $(BUILD)/$(1)/$(2)_report.stamp
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=$(2) $(RUN_ROUTER) flow/report_timing.tcl > $(BUILD)/$(1)/$(2)_report.log 2>&1 || (tail -20 $(BUILD)/$(1)/$(2)_report.log; exit 1)
@@ -98,7 +103,60 @@ $(BUILD)/$(1)/$(2)_timing.rpt: $(BUILD)/$(1)/$(2)_report.stamp
 
 endef
 
+# hand-off views of a hardened level, from its placed database: the abstract, and one timing view a corner,
+# each written in a session that has only that corner loaded
+define view_rules
+$(BUILD)/$(1)/abstract.stamp: $(BUILD)/$(1)/detail_place.odb FORCE
+	@scripts/stamp $$@ $$< flow/abstract.tcl flow/$(1).tcl $(FLOW_COMMON)
+
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/abstract.stamp
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(RUN_ROUTER) flow/abstract.tcl > $(BUILD)/$(1)/abstract.log 2>&1 || (tail -20 $(BUILD)/$(1)/abstract.log; exit 1)
+
+$(foreach corner,$(VIEW_CORNERS),$(call timing_view_rule,$(1),$(corner)))
+endef
+
+# $(1) level, $(2) corner
+define timing_view_rule
+$(BUILD)/$(1)/$(1)_$(2).stamp: $(BUILD)/$(1)/detail_place.odb FORCE
+	@scripts/stamp $$@ $$< flow/timing_view.tcl flow/$(1).tcl constraints/$(1)_func.sdc $(FLOW_COMMON)
+
+$(BUILD)/$(1)/$(1)_$(2).lib: $(BUILD)/$(1)/$(1)_$(2).stamp
+	CORNER=$(2) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(RUN_ROUTER) flow/timing_view.tcl > $(BUILD)/$(1)/timing_view_$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/timing_view_$(2).log; exit 1)
+
+endef
+
+# early sign-off of a level, constraints in every mode and corner and the taps, on its placed layout or,
+# for a level that CI does not place, on its synthesized netlist; $(1) level, $(2) input, $(3) name of the run
+define early_rule
+$(BUILD)/$(1)/$(3).stamp: $(2) $(BLOCK_VIEWS_$(1)) FORCE
+	@scripts/stamp $$@ $(2) signoff/$(1).toml signoff/$(1).limits.toml $(wildcard constraints/$(1)_*.sdc) $(BLOCK_VIEWS_$(1))
+
+$(BUILD)/$(1)/$(3).ok: $(BUILD)/$(1)/$(3).stamp
+	signoff run signoff/$(1).toml --early $(2) --out $(BUILD)/signoff_$(3)_$(1) -j $(THREADS) > $(BUILD)/$(1)/$(3).log 2>&1; status=$$$$?; grep -E '^(PASS|FAIL|SIGNOFF)|^ +fail' $(BUILD)/$(1)/$(3).log; exit $$$$status
+	touch $$@
+
+endef
+
+# each mode's constraints read by the router on the placed level, with the blocks' slow views
+MODES := func shift capture
+define mode_rule
+$(BUILD)/$(1)/$(2)_mode.stamp: $(BUILD)/$(1)/detail_place.odb FORCE
+	@scripts/stamp $$@ $$< flow/check_modes.tcl constraints/$(1)_$(2).sdc $(FLOW_COMMON) $(BLOCK_VIEWS_$(1))
+
+$(BUILD)/$(1)/$(2)_mode.ok: $(BUILD)/$(1)/$(2)_mode.stamp
+	SDC_FILE=constraints/$(1)_$(2).sdc LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(RUN_ROUTER) flow/check_modes.tcl > $(BUILD)/$(1)/$(2)_mode.log 2>&1 || (tail -20 $(BUILD)/$(1)/$(2)_mode.log; exit 1)
+	@grep '^constraints of' $(BUILD)/$(1)/$(2)_mode.log
+	touch $$@
+
+endef
+
 $(eval $(call level_rules,$(BANK)))
+$(eval $(call view_rules,$(BANK)))
+$(foreach level,$(BANK) $(TOP),$(foreach mode,$(MODES),$(eval $(call mode_rule,$(level),$(mode)))))
+$(eval $(call early_rule,$(BANK),$(BUILD)/$(BANK)/detail_place.def,early))
+$(eval $(call early_rule,$(TOP),$(BUILD)/$(TOP)/detail_place.def,early))
+$(eval $(call early_rule,$(TOP),$(BUILD)/$(TOP)/synth.v,early_synth))
+$(BUILD)/$(BANK)/detail_place.def $(BUILD)/$(TOP)/detail_place.def: %/detail_place.def: %/detail_place.odb
 $(eval $(call level_rules,$(TOP)))
 
 # bank targets
@@ -112,12 +170,24 @@ detail-place-bank: $(BUILD)/$(BANK)/detail_place.odb $(BUILD)/$(BANK)/detail_pla
 place-bank: global-place-bank detail-place-bank
 equivalence-bank: $(BUILD)/$(BANK)/equivalence.ok
 check-floorplan-bank: $(BUILD)/$(BANK)/detail_place_floorplan_check.ok
+views-bank: $(BANK_VIEWS)
 
 # the flow check that CI runs: the bank through placement, its floorplan targets, and the equivalence of
 # its last netlist with the RTL; flow-cases shows each check failing on a bad input
 flow-check-bank: place-bank $(BUILD)/$(BANK)/detail_place_floorplan_check.ok $(BUILD)/$(BANK)/detail_place_equivalence.ok
 flow-cases:
 	scripts/run_flow_cases
+constraints-bank: $(foreach mode,$(MODES),$(BUILD)/$(BANK)/$(mode)_mode.ok)
+constraints-top: $(foreach mode,$(MODES),$(BUILD)/$(TOP)/$(mode)_mode.ok)
+early-bank: $(BUILD)/$(BANK)/early.ok
+early-top: $(BUILD)/$(TOP)/early.ok
+early-synth-top: $(BUILD)/$(TOP)/early_synth.ok
+
+# Everything of the flow that CI runs: the bank's flow check and its bad inputs, the early sign-off of the
+# placed bank, and that of the top on its netlist, since CI places the bank alone. Two steps run side by
+# side, each on its own threads.
+ci-flow:
+	$(MAKE) -j 2 flow-check-bank flow-cases early-bank early-synth-top
 
 # top targets; these run once flow/tex_l1.tcl, flow/tex_l1_macros.tcl and flow/tex_l1_power.tcl hold the
 # top's floorplan, and once the bank's slow view exists for synthesis
@@ -132,6 +202,14 @@ place-top: global-place-top detail-place-top
 equivalence-top: $(BUILD)/$(TOP)/equivalence.ok
 check-floorplan-top: $(BUILD)/$(TOP)/detail_place_floorplan_check.ok
 
+# picture of the placed top for the documents
+image-top: doc/tex_l1_placed.png
+doc/tex_l1_placed.png: $(BUILD)/$(TOP)/detail_place.odb scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen BLOCK_LEFS="$(BUILD)/$(BANK)/$(BANK).lef" DEF_FILE=$(BUILD)/$(TOP)/detail_place.def \
+	  IMAGE_FILE=$(BUILD)/$(TOP)/detail_place_wide.png openroad -exit -no_splash -threads $(THREADS) scripts/layout_image.tcl \
+	  > $(BUILD)/$(TOP)/image.log 2>&1 || (tail -5 $(BUILD)/$(TOP)/image.log; exit 1)
+	magick $(BUILD)/$(TOP)/detail_place_wide.png -resize 800x -colors 32 $@
+
 test:
 	@echo "make test: the testbench targets are not written yet" >&2
 	@exit 1
@@ -140,10 +218,11 @@ model:
 	model/murphi/run_models.sh
 
 clean:
-	rm -rf $(BUILD)/$(BANK) $(BUILD)/$(TOP) $(BUILD)/flow_cases
+	rm -rf $(BUILD)/$(BANK) $(BUILD)/$(TOP) $(BUILD)/flow_cases $(BUILD)/signoff_early_*
 
 .PHONY: floorplan-bank scan-bank macros-bank power-bank global-place-bank detail-place-bank place-bank
-.PHONY: equivalence-bank check-floorplan-bank flow-check-bank flow-cases
+.PHONY: equivalence-bank check-floorplan-bank views-bank flow-check-bank flow-cases
 .PHONY: floorplan-top scan-top macros-top power-top global-place-top detail-place-top place-top
-.PHONY: equivalence-top check-floorplan-top
+.PHONY: equivalence-top check-floorplan-top image-top constraints-bank constraints-top early-bank early-top
+.PHONY: early-synth-top ci-flow
 FORCE:

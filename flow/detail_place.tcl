@@ -8,6 +8,14 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# setup repair on the legal placement, for levels whose settings ask for it
+if {$repair_setup} {
+  estimate_parasitics -placement
+  repair_timing -setup
+  detailed_placement
+}
+
 optimize_mirroring
 check_placement -verbose
 

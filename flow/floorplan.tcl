@@ -1,7 +1,7 @@
 source flow/setup.tcl
 
 read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
+foreach lef [concat $cell_lefs $macro_lefs $block_lefs] {
   read_lef $lef
 }
 read_verilog $build/synth.v

@@ -4,6 +4,7 @@ read_constraints $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
+run_hooks route_layers
 global_placement -timing_driven -routability_driven -density $place_density
 
 check_constraints $build/global_place_check_setup.rpt

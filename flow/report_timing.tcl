@@ -75,28 +75,86 @@ list_paths $summary "worst paths between registers and memories" \
 list_paths $summary "worst paths from inputs" \
   [find_timing_paths -path_delay max -from [all_inputs] -group_path_count 5 -sort_by_slack]
 
-# nets through the mouth of the center channel, from the global routes
+# worst slack of each interface, into and out of the level, and through the named pins of blocks
+proc worst_of {path_ends} {
+  if {![llength $path_ends]} {
+    return -
+  }
+  format %.1f [expr {[[lindex $path_ends 0] slack] * 1e12}]
+}
+puts $summary "interfaces (worst slack ps from inputs, to outputs)"
+foreach interface $report_interfaces {
+  set inputs [get_ports -quiet -filter "direction == input" ${interface}*]
+  set outputs [get_ports -quiet -filter "direction == output" ${interface}*]
+  set from_inputs -
+  set to_outputs -
+  if {[llength $inputs]} {
+    set from_inputs [worst_of [find_timing_paths -path_delay max -from $inputs -sort_by_slack]]
+  }
+  if {[llength $outputs]} {
+    set to_outputs [worst_of [find_timing_paths -path_delay max -to $outputs -sort_by_slack]]
+  }
+  puts $summary "  $interface $from_inputs $to_outputs"
+}
+foreach pattern $report_pins {
+  list_paths $summary "worst paths through $pattern" \
+    [find_timing_paths -path_delay max -through [get_pins $pattern] -group_path_count 5 -sort_by_slack]
+}
+
+# Nets that cross the level's congestion cut in the global routes, by layer, against the tracks that cross
+# it on each layer of the other direction.
+run_hooks route_layers
 global_route -allow_congestion -congestion_report_file $build/${stage}_congestion.rpt
-set data_width 16.72
-set mouth_y [expr {round($south_height * $dbu)}]
-set mouth_x0 [expr {round(($data_width + $macro_halo) * $dbu)}]
-set mouth_x1 [expr {round(($die_width - $data_width - $macro_halo) * $dbu)}]
-set crossing 0
+lassign [lmap value $congestion_cut { expr {round($value * $dbu)} }] x0 y0 x1 y1
+set vertical [expr {$x0 == $x1}]
+set crossing {}
+set by_layer [dict create]
+set bus_by_layer [dict create]
+set buses [nets_of_pins $bus_pins]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} {
     continue
   }
+  set layers {}
   foreach guide [$net getGuides] {
     set box [$guide getBox]
-    if {[$box yMin] < $mouth_y && [$box yMax] > $mouth_y && [$box xMax] > $mouth_x0 && [$box xMin] < $mouth_x1} {
-      incr crossing
-      break
+    if {$vertical} {
+      set crosses [expr {[$box xMin] < $x0 && [$box xMax] > $x0 && [$box yMax] > $y0 && [$box yMin] < $y1}]
+    } else {
+      set crosses [expr {[$box yMin] < $y0 && [$box yMax] > $y0 && [$box xMax] > $x0 && [$box xMin] < $x1}]
+    }
+    if {$crosses} {
+      lappend layers [[$guide getLayer] getName]
+    }
+  }
+  if {[llength $layers]} {
+    lappend crossing [$net getName]
+    set bus [expr {[lsearch -exact -sorted $buses [$net getName]] >= 0}]
+    foreach layer [lsort -unique $layers] {
+      dict incr by_layer $layer
+      if {$bus} {
+        dict incr bus_by_layer $layer
+      }
     }
   }
 }
-set width [expr {($mouth_x1 - $mouth_x0) / double($dbu)}]
-set tracks [expr {int($width / 0.036) + int($width / 0.048)}]
-puts $summary "channel mouth: $crossing nets cross [format %.1f $width] um with $tracks vertical tracks on M3 and M5"
+set length [expr {($vertical ? $y1 - $y0 : $x1 - $x0) / double($dbu)}]
+set tracks {}
+set total_tracks 0
+set tech [ord::get_db_tech]
+for {set level_number [[$tech findLayer $min_layer] getRoutingLevel]} {$level_number <= [[$tech findLayer $max_layer] getRoutingLevel]} {incr level_number} {
+  set layer [$tech findRoutingLayer $level_number]
+  if {[$layer getDirection] eq ($vertical ? "HORIZONTAL" : "VERTICAL")} {
+    set count [expr {int($length / ([$layer getPitch] / double($dbu)))}]
+    lappend tracks "[$layer getName] $count"
+    incr total_tracks $count
+  }
+}
+puts $summary "congestion cut [lmap value $congestion_cut { format %.3f $value }]: [llength $crossing] nets cross [format %.1f $length] um with $total_tracks tracks ([join $tracks {, }])"
+puts $summary "  crossing nets by layer: [join [lmap {layer count} [lsort -stride 2 $by_layer] {string cat "$layer $count"}] {, }]"
+if {[llength $buses]} {
+  puts $summary "  of these on block pins ([llength $buses] such nets in all): [join [lmap {layer count} [lsort -stride 2 $bus_by_layer] {string cat "$layer $count"}] {, }]"
+}
 close $summary
 puts [read [set channel [open $build/${stage}_summary.txt]]]
 close $channel

@@ -9,8 +9,22 @@ if {[info exists ::env(SDC_FILE)]} {
   set sdc_file $::env(SDC_FILE)
 }
 
-foreach lib [concat $slow_libs $macro_libs] {
+# one corner a session, the slow one unless a view of another is written
+set corner slow
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
+array set corner_code {slow SS fast FF typical TT}
+foreach lib [concat [corner_libs $corner_code($corner)] $macro_libs] {
   read_liberty $lib
+}
+
+# hardened blocks, by the views that their own flow wrote
+set block_lefs {}
+foreach block $blocks {
+  set block_dir [file join [file dirname $build] $block]
+  read_liberty $block_dir/${block}_$corner.lib
+  lappend block_lefs $block_dir/$block.lef
 }
 
 # a constraint that matches nothing fails the stage
@@ -33,4 +47,28 @@ proc check_constraints {report} {
   if {[llength $warnings]} {
     error "check_setup (see $report):\n[join $warnings \n]"
   }
+}
+
+# steps of the router's own that the tool layer adds at named points of the flow
+proc run_hooks {point} {
+  if {![info exists ::env(ROUTER_HOOKS)]} {
+    return
+  }
+  foreach hook [lsort [glob -nocomplain $::env(ROUTER_HOOKS)/$point.tcl]] {
+    uplevel #0 [list source $hook]
+  }
+}
+
+# nets on the named pins of the hardened blocks
+proc nets_of_pins {patterns} {
+  set nets {}
+  foreach pattern $patterns {
+    foreach pin [get_pins -quiet $pattern] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net]} {
+        lappend nets [get_full_name $net]
+      }
+    }
+  }
+  lsort -unique $nets
 }

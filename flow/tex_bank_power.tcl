@@ -6,6 +6,8 @@ set block [ord::get_db_block]
 set tap_cell TAPCELL_ASAP7_75t_L
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+source flow/macro_place.tcl
+move_taps_out_of_keepouts
 
 # supply nets
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -28,60 +30,7 @@ add_pdn_connect -grid memories -layers [list M4 $supply_layer]
 
 pdngen
 
-# every supply pin on its net, and every net one connected grid
-set open {}
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      lappend open [$inst getName]/[[$iterm getMTerm] getName]
-    }
-  }
-}
-if {[llength $open]} {
-  error "[llength $open] supply pins are open, first [lrange $open 0 4]"
-}
-foreach net {VDD VSS} {
-  check_power_grid -net $net -error_file $build/power_$net.rpt
-}
-
-# every memory joined to both straps through vias onto its M4 supply pins
-set joined {}
-foreach net [list [$block findNet VDD] [$block findNet VSS]] {
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia]} {
-        continue
-      }
-      set via [$box getTechVia]
-      if {$via eq "NULL"} {
-        set via [$box getBlockVia]
-      }
-      if {[[$via getBottomLayer] getName] eq "M4"} {
-        lappend joined [list [$net getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set outline [$inst getBBox]
-  foreach net {VDD VSS} {
-    set vias 0
-    foreach via $joined {
-      lassign $via name x0 y0 x1 y1
-      if {$name eq $net && $x0 >= [$outline xMin] && $x1 <= [$outline xMax] && $y0 >= [$outline yMin] && $y1 <= [$outline yMax]} {
-        incr vias
-      }
-    }
-    if {!$vias} {
-      lappend open [$inst getName]/$net
-    }
-  }
-}
-if {[llength $open]} {
-  error "[llength $open] memory supply pins do not reach the straps, first [lrange $open 0 4]"
-}
+source flow/supply_checks.tcl
+check_supplies $build
 
 write_db $build/power.odb

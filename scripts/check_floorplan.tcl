@@ -8,7 +8,7 @@ set dbu [$tech getDbUnitsPerMicron]
 
 # targets of the specification
 array set max_utilization {tex_bank 55.0}
-if {![info exists max_utilization($level)]} {
+if {$level ni {tex_bank tex_l1}} {
   error "no floorplan targets for $level"
 }
 set limits [read [set channel [open signoff/$level.limits.toml]]]
@@ -42,7 +42,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# utilization as standard-cell area over the core less the macros
+# utilization as standard-cell area over the core less the macros, for the bank; the top's cells stay in
+# the strip below the banks
 set cell_area 0
 foreach inst $cells {
   set master [$inst getMaster]
@@ -55,11 +56,29 @@ foreach inst $macros {
 }
 set core [$block getCoreArea]
 set utilization [expr {100 * $cell_area / ([$core dx] * double([$core dy]) - $macro_area)}]
-set faults {}
-if {$utilization > $max_utilization($level)} {
-  lappend faults [format %.1f $utilization]
+if {$level eq "tex_bank"} {
+  set faults {}
+  if {$utilization > $max_utilization($level)} {
+    lappend faults [format %.1f $utilization]
+  }
+  verdict utilization $faults "[format %.1f $utilization] % of the free core, at most $max_utilization($level) %"
+} else {
+  set strip_top [expr {round($strip_height * $dbu)}]
+  set faults {}
+  foreach inst $cells {
+    if {[[$inst getBBox] yMax] > $strip_top} {
+      lappend faults [$inst getName]
+    }
+  }
+  set strip_area [expr {[$core dx] * double($strip_top - [$core yMin])}]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box yMax] <= $strip_top} {
+      set strip_area [expr {$strip_area - [$box dx] * double([$box dy])}]
+    }
+  }
+  verdict strip $faults "cells below [microns $strip_top] um, [format %.1f [expr {100 * $cell_area / $strip_area}]] % of the strip less its memories"
 }
-verdict utilization $faults "[format %.1f $utilization] % of the free core, at most $max_utilization($level) %"
 
 # every instance placed
 set faults {}
@@ -70,47 +89,93 @@ foreach inst [concat $macros $cells] {
 }
 verdict placed $faults "[llength $cells] cells and [llength $macros] macros"
 
-# macros face the channel, with their signal pins on the side nearer the center
-set die [$block getDieArea]
-set center_x [expr {([$die xMin] + [$die xMax]) / 2}]
-set faults {}
-foreach inst $macros {
-  set box [$inst getBBox]
-  set pin_x {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ne "SIGNAL"} {
-      continue
+if {$level eq "tex_bank"} {
+  # macros face the channel, with their signal pins on the side nearer the center
+  set die [$block getDieArea]
+  set center_x [expr {([$die xMin] + [$die xMax]) / 2}]
+  set faults {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set pin_x {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend pin_x $x
+      }
     }
-    lassign [$iterm getAvgXY] found x y
-    if {$found} {
-      lappend pin_x $x
+    set mean [expr {[tcl::mathop::+ {*}$pin_x] / double([llength $pin_x])}]
+    set toward_center [expr {abs($mean - $center_x) < abs(([$box xMin] + [$box xMax]) / 2.0 - $center_x)}]
+    if {!$toward_center} {
+      lappend faults "[$inst getName] [$inst getOrient]"
     }
   }
-  set mean [expr {[tcl::mathop::+ {*}$pin_x] / double([llength $pin_x])}]
-  set toward_center [expr {abs($mean - $center_x) < abs(([$box xMin] + [$box xMax]) / 2.0 - $center_x)}]
-  if {!$toward_center} {
-    lappend faults "[$inst getName] [$inst getOrient]"
-  }
-}
-verdict macro_orientation $faults "pins of [llength $macros] macros face the center"
+  verdict macro_orientation $faults "pins of [llength $macros] macros face the center"
 
-# data memories on the east and west edges, the others in the south strip
-set faults {}
-set south_top [expr {round($south_height * $dbu)}]
-foreach inst $macros {
-  set box [$inst getBBox]
-  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-    if {[$box xMin] != [$die xMin] && [$box xMax] != [$die xMax]} {
-      lappend faults "[$inst getName] off the edges"
+  # data memories on the east and west edges, the others in the south strip
+  set faults {}
+  set south_top [expr {round($south_height * $dbu)}]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+      if {[$box xMin] != [$die xMin] && [$box xMax] != [$die xMax]} {
+        lappend faults "[$inst getName] off the edges"
+      }
+      if {[$box yMin] < $south_top} {
+        lappend faults "[$inst getName] in the south strip"
+      }
+    } elseif {[$box yMax] > $south_top} {
+      lappend faults "[$inst getName] above the south strip"
     }
-    if {[$box yMin] < $south_top} {
-      lappend faults "[$inst getName] in the south strip"
-    }
-  } elseif {[$box yMax] > $south_top} {
-    lappend faults "[$inst getName] above the south strip"
   }
+  verdict macro_places $faults "data memories on the edges, others below [microns $south_top] um"
+} else {
+  # banks in one row on the strip, R0, west to east in name order, the same pitch apart; memories in the strip,
+  # west of the request pins, pins east
+  set faults {}
+  set banks {}
+  set memories {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "tex_bank"} {
+      lappend banks [list [$inst getName] $inst]
+    } else {
+      lappend memories $inst
+    }
+  }
+  set banks [lmap entry [lsort -dictionary -index 0 $banks] { lindex $entry 1 }]
+  set strip_top [expr {round($strip_height * $dbu)}]
+  set pitch [expr {round($bank_pitch * $dbu)}]
+  set previous ""
+  foreach inst $banks {
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne "R0"} {
+      lappend faults "[$inst getName] [$inst getOrient]"
+    }
+    if {[$box yMin] != $strip_top} {
+      lappend faults "[$inst getName] off the strip"
+    }
+    if {$previous ne "" && [$box xMin] - [[$previous getBBox] xMin] != $pitch} {
+      lappend faults "[$inst getName] not one pitch east of [$previous getName]"
+    }
+    set previous $inst
+  }
+  if {[llength $banks] != $bank_count} {
+    lappend faults "[llength $banks] banks"
+  }
+  set request_west [[[lindex [[$block findBTerm [lindex $request_pins 0]] getBPins] 0] getBBox] xMin]
+  foreach inst $memories {
+    set box [$inst getBBox]
+    if {[$box yMax] > $strip_top || [$box xMax] > $request_west} {
+      lappend faults "[$inst getName] outside the strip west of the request pins"
+    }
+    if {[$inst getOrient] ne "MY"} {
+      lappend faults "[$inst getName] [$inst getOrient]"
+    }
+  }
+  verdict macro_places $faults "[llength $banks] banks R0 on the strip, [llength $memories] memories west of the request pins facing east"
 }
-verdict macro_places $faults "data memories on the edges, others below [microns $south_top] um"
 
 # no cell within a macro halo, and a partial blockage on each pin side
 set halo [expr {round($macro_halo * $dbu)}]
@@ -126,6 +191,9 @@ foreach inst $cells {
   }
 }
 foreach macro $macros {
+  if {[[$macro getMaster] getName] in $blocks} {
+    continue
+  }
   set other [$macro getBBox]
   set covered 0
   foreach blockage [$block getBlockages] {
@@ -140,40 +208,78 @@ foreach macro $macros {
     lappend faults "[$macro getName] has no pin keep-out"
   }
 }
-verdict keepouts $faults "halo [microns $halo] um and a partial blockage beside each macro's pins"
+verdict keepouts $faults "halo [microns $halo] um and a partial blockage beside each memory's pins"
 
-# signal pins south in the order of the interface, supplies on the straps
-set faults {}
-set previous -1
-set order {}
-foreach bus $pin_order {
+# signal pins on their edges in the order of each interface, supplies on the straps
+proc bits_of {ports} {
   set bits {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {$name eq $bus || [string match "${bus}\\\[*\\\]" $name]} {
-      lappend bits $name
+  foreach bus $ports {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set name [$bterm getName]
+      if {$name eq $bus || [string match "${bus}\\\[*\\\]" $name]} {
+        lappend found $name
+      }
     }
+    lappend bits {*}[lsort -dictionary $found]
   }
-  lappend order {*}[lsort -dictionary $bits]
+  return $bits
 }
-foreach name $order {
-  set bterm [$block findBTerm $name]
-  set pins [$bterm getBPins]
-  if {![llength $pins]} {
-    lappend faults "$name unplaced"
-    continue
+
+# each named pin on the edge and layer, and ascending along the edge; returns the faults
+proc edge_order {pins edge layer} {
+  set die [[ord::get_db_block] getDieArea]
+  set faults {}
+  set previous -1
+  foreach name $pins {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set bpins [$bterm getBPins]
+    if {![llength $bpins]} {
+      lappend faults "$name unplaced"
+      continue
+    }
+    set box [lindex [[lindex $bpins 0] getBoxes] 0]
+    if {$edge eq "south"} {
+      set on_edge [expr {[$box yMin] == [$die yMin]}]
+      set position [$box xMin]
+    } else {
+      set on_edge [expr {[$box xMin] == [$die xMin]}]
+      set position [$box yMin]
+    }
+    if {!$on_edge} {
+      lappend faults "$name off the $edge edge"
+    }
+    if {[[$box getTechLayer] getName] ne $layer} {
+      lappend faults "$name on [[$box getTechLayer] getName]"
+    }
+    if {$position <= $previous} {
+      lappend faults "$name out of order"
+    }
+    set previous $position
   }
-  set box [lindex [[lindex $pins 0] getBoxes] 0]
-  if {[$box yMin] != [$die yMin]} {
-    lappend faults "$name off the south edge"
+  return $faults
+}
+
+if {$level eq "tex_bank"} {
+  set order [bits_of $pin_order]
+  set faults [edge_order $order south $pin_layer]
+  set detail "[llength $order] signal pins south in interface order on $pin_layer"
+} else {
+  set request [bits_of $request_pins]
+  set return [bits_of $return_pins]
+  set miss_fill [bits_of $miss_fill_pins]
+  set west [bits_of $west_pins]
+  set order [concat $request $return $miss_fill $west]
+  set faults [concat [edge_order [concat $request $return $miss_fill] south $south_layer] [edge_order $west west $west_layer]]
+
+  # the return pins straddle the die's center, within one pin pitch
+  set center [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+  set first [[[lindex [[$block findBTerm [lindex $return 0]] getBPins] 0] getBBox] xMin]
+  set last [[[lindex [[$block findBTerm [lindex $return end]] getBPins] 0] getBBox] xMax]
+  if {abs(($first + $last) / 2 - $center) > round($south_pitch * $dbu)} {
+    lappend faults "return pins centered at [microns [expr {($first + $last) / 2}]] um"
   }
-  if {[[$box getTechLayer] getName] ne $pin_layer} {
-    lappend faults "$name on [[$box getTechLayer] getName]"
-  }
-  if {[$box xMin] <= $previous} {
-    lappend faults "$name out of order"
-  }
-  set previous [$box xMin]
+  set detail "[llength $order] signal pins: request, return (centered), miss and fill south on $south_layer, [llength $west] west on $west_layer"
 }
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} {
@@ -190,7 +296,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-verdict pin_sides $faults "[llength $order] signal pins south in interface order on $pin_layer, supplies on $top_supply_layer"
+verdict pin_sides $faults "$detail, supplies on $top_supply_layer"
 
 # routing layers of the flow's settings and of the grid
 set faults {}
@@ -242,21 +348,56 @@ proc port_behind_buffers {net} {
   }
   return ""
 }
+# The stages of a reset synchronizer keep their asynchronous reset and stay off the chains: such a flop
+# passes if its D comes, through buffers or inverters, from a tie cell or another flop with an asynchronous
+# reset.
+proc asynchronous_reset {inst} {
+  expr {[$inst findITerm RESETN] ne "NULL" || [$inst findITerm SETN] ne "NULL"}
+}
+proc synchronizer_stage {inst} {
+  if {![asynchronous_reset $inst]} {
+    return 0
+  }
+  set net [[$inst findITerm D] getNet]
+  while {$net ne "NULL"} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match TIE* $master] || [asynchronous_reset $driver]} {
+      return 1
+    }
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
 set faults {}
 set flops 0
+set stages 0
 foreach inst $cells {
   set name [[$inst getMaster] getName]
   if {![regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} $name]} {
     continue
   }
   incr flops
-  if {![string match SDFH* $name]} {
+  if {[synchronizer_stage $inst]} {
+    incr stages
+  } elseif {![string match SDFH* $name]} {
     lappend faults "[$inst getName] is $name"
   } elseif {[port_behind_buffers [[$inst findITerm SE] getNet]] ne "scan_en"} {
     lappend faults "[$inst getName] has SE off scan_en"
   }
 }
-verdict scan_flops $faults "$flops flops"
+verdict scan_flops $faults "$flops flops, $stages of them reset synchronizer stages"
 
 if {$failures} {
   error "check_floorplan: $failures targets missed"

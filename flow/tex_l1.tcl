@@ -1,0 +1,88 @@
+# hardened banks, read by their abstract and timing views
+set blocks {tex_bank}
+
+# bank outline, taken from the bank's own settings
+set bank_settings [interp create]
+$bank_settings eval {source flow/tex_bank.tcl}
+set bank_width [$bank_settings eval {set die_width}]
+set bank_height [$bank_settings eval {set die_height}]
+interp delete $bank_settings
+
+# Outline. The banks stand in one row with channels between them, the die is 1.3 times as wide as tall, and
+# the strip of top logic along the south edge takes the height that the banks leave. Widths snap to two
+# sites and three M3 tracks, so that the banks' pins stay on the top's tracks, and heights to whole rows,
+# the strip to whole rows and M4 tracks as well.
+set bank_count 4
+set channel_width 10.0
+set edge_margin 8.0
+set aspect_ratio 1.3
+set x_grid 0.108
+set y_grid 0.27
+proc snap {value grid} {
+  format %.3f [expr {round($value / $grid) * $grid}]
+}
+set die_width [snap [expr {$bank_count * $bank_width + ($bank_count - 1) * $channel_width + 2 * $edge_margin}] $x_grid]
+set die_height [snap [expr {$die_width / $aspect_ratio}] $y_grid]
+set strip_grid 2.16
+set strip_height [snap [expr {$die_height - $bank_height - $edge_margin}] $strip_grid]
+set bank_pitch [snap [expr {$bank_width + $channel_width}] $x_grid]
+set bank_west [snap [expr {($die_width - $bank_count * $bank_width - ($bank_count - 1) * ($bank_pitch - $bank_width)) / 2}] $x_grid]
+
+# core margins, so that the rails end inside the die
+set core_margin_x 0.216
+set core_margin_y 0.54
+
+# routing and supplies
+set min_layer M2
+set max_layer M7
+set supply_layer M9
+set bus_layers M6-M7
+
+# keep-outs around the banks and memories, and a half-density strip beside the memory pins
+set block_halo 1.0
+set macro_halo 1.0
+set pin_keepout 3.0
+set pin_keepout_density 50
+
+# The memories sit at the west end of the strip, pins east toward the front end, clear of the buses that
+# cross the center. The ring node keeps the strip west of them, and a channel between them gives the western
+# one's pins room.
+set memory_west 20.0
+set memory_channel 6.0
+
+# placement, with setup repair after legalization for the long paths between the banks and the strip
+set place_density 0.60
+set repair_setup 1
+
+# South pins by interface, each in its neighbor's bit order (the port list, every bus from bit 0) from west
+# to east. The return pins are centered on the die, the request pins lie west of them, miss and fill east.
+set request_pins {req_valid req_ready req_u req_v req_layer req_face req_mip req_desc req_mask req_tag}
+set return_pins {ret_valid ret_ready ret_texel ret_tag}
+set miss_fill_pins {miss_valid miss_ready miss_addr miss_id miss_desc fill_valid fill_id fill_beat fill_data fill_credit}
+set south_layer M3
+set south_pitch 0.324
+
+# west pins beside the ring node, from the south end up
+set west_pins {clk rst_n ring_clk ring_rst_n scan_en test_mode scan_in scan_out ring_in_valid ring_in_kind ring_in_addr ring_in_data ring_out_valid ring_out_kind ring_out_addr ring_out_data}
+set west_layer M4
+set west_pitch 0.24
+set west_first 2.0
+
+# power: rails, M5 straps in the strip, M6 and M7 straps over everything, joined to the banks' M5 pins, and
+# wide M8 and M9 straps that carry power alone
+set tap_distance 25
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 1.5}
+set strap_m6 {width 0.288 spacing 0.128 pitch 10.8 offset 2.0}
+set strap_m7 {width 0.544 spacing 0.256 pitch 21.6 offset 4.0}
+set strap_m8 {width 1.6 spacing 1.0 pitch 25.0 offset 6.0}
+set strap_m9 {width 1.6 spacing 1.0 pitch 25.0 offset 6.0}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+
+# reports: interfaces, the bank pins of the miss path, and the cut across the strip at the die's center
+set report_interfaces {req_ ret_ miss_ fill_ ring_}
+set report_pins {u_bank*/miss_*}
+set congestion_cut [list [expr {$die_width / 2}] 0 [expr {$die_width / 2}] $strip_height]
+
+# the long buses between the banks and the strip's logic, kept on M6 and M7 where the router allows it
+set bus_pins {u_bank*/texel_data* u_bank*/fill_* u_bank*/lookup_* u_bank*/miss_*}
