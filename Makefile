@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE all synth-bank synth-top test model clean
+.PHONY: FORCE all synth-bank synth-top check model clean
 
 all: place-bank
 
@@ -210,9 +210,9 @@ doc/tex_l1_placed.png: $(BUILD)/$(TOP)/detail_place.odb scripts/layout_image.tcl
 	  > $(BUILD)/$(TOP)/image.log 2>&1 || (tail -5 $(BUILD)/$(TOP)/image.log; exit 1)
 	magick $(BUILD)/$(TOP)/detail_place_wide.png -resize 800x -colors 32 $@
 
-test:
-	@echo "make test: the testbench targets are not written yet" >&2
-	@exit 1
+# the project's test command, which CI runs
+check:
+	scripts/run_checks
 
 model:
 	model/murphi/run_models.sh
