@@ -43,6 +43,15 @@ Worst setup slack (ps)    +0.5          +0.2
 Worst hold, ideal (ps)    +20.7         +20.6
 ========================  ============  ============
 
+At detailed placement 787 nets cross the center channel's south mouth
+(a 40.2 um cut at y = 37.2 um) against 1,951 vertical tracks (M3 1,115, M5
+836), so the mouth runs at 40% of its tracks. By layer of their global
+routes: M3 484, M5 338, M2 134, M1 105, M4 57. Global routing after global
+placement reported one congested cell, over the east data SRAM's edge.
+
+The same figures came out of a clean checkout's CI run, to the cell and the
+picosecond, so the flow repeats at its pinned thread count.
+
 The outline is not final: it is fixed at RTL freeze from the synthesized
 area.
 
