@@ -242,6 +242,9 @@ unwanted slot returns 0. Footprints return in request order with their
 both are high. ``ret_valid`` and ``miss_valid`` stay high, with their
 payload unchanged, until taken.
 
+The return port gives one footprint per cycle whenever ``ret_ready`` is high
+and finished footprints wait, including a backlog built while it was low.
+
 The hit latency is counted in clock edges from the edge that accepts the
 request to the edge after which ``ret_valid`` first shows it. It is 15
 with no conflict, no miss and ``ret_ready`` high.
@@ -250,8 +253,10 @@ Miss and fill
 -------------
 
 A miss sends ``miss_addr``, the address of the block, with the id
-``{epoch, bank, entry}``. The L2 answers each miss exactly once with two
-beats, in either order and possibly interleaved with other misses' beats.
+``{epoch, bank, entry}``. When misses of several banks wait, the port
+takes them in strict rotation, starting after the bank served last. The L2
+answers each miss exactly once with two beats, in either order and possibly
+interleaved with other misses' beats.
 Beat 0 holds bytes 0 to 31 of the block and beat 1 bytes 32 to 63.
 
 The L2 may send a beat only while it holds a fill credit. It holds 4 after

@@ -219,6 +219,8 @@ module tex_l1_tb;
   int           post_reset_edges = 0;
   bit           core_ready = 1'b0;
   int           ready_delay_max = 0;
+  int           ready_delay_min = 1000;
+  int           ready_rises = 0;
   bit           prev_ret_valid = 1'b0;
   bit           prev_ret_ready = 1'b0;
   logic [273:0] prev_ret_payload = '0;
@@ -249,6 +251,7 @@ module tex_l1_tb;
   // blocks aimed at one bank and set
   int           aim_count = 0;
   bit           aim_used [256];
+  int           case_misses [logic [35:0]];
 
   function automatic void print_summary();
     $display("SUMMARY %s: footprints %0d returned %0d lookups %0d misses %0d secondary hits %0d evictions %0d",
@@ -256,14 +259,14 @@ module tex_l1_tb;
     $display("SUMMARY %s: conflicts %0d (passes 2: %0d, 3: %0d, 4: %0d) border texels %0d seams %0d corners %0d empty masks %0d",
              test_name, conflicts, passes_count[2], passes_count[3], passes_count[4], border_texels, seams, corners,
              empty_masks);
-    $display("SUMMARY %s: fill beats %0d credits %0d dropped beats sent %0d (stale %0d, duplicate %0d) beats in reset %0d, most entries in one bank %0d",
+    $display("SUMMARY %s: fill beats %0d credits %0d dropped beats sent %0d (stale %0d, duplicate %0d) beats in reset %0d, at the second edge after it %0d, most entries in one bank %0d",
              test_name, u_l2.beats, u_l2.credit_pulses, u_l2.stale_beats + u_l2.duplicate_beats, u_l2.stale_beats,
-             u_l2.duplicate_beats, u_l2.junk_beats, u_l2.max_busy_bank);
+             u_l2.duplicate_beats, u_l2.junk_beats, u_l2.early_beats, u_l2.max_busy_bank);
     $display("SUMMARY %s: ring writes %0d reads %0d invalidates %0d responses %0d retries %0d (reset %0d, second access %0d) passed words %0d hop words %0d lost %0d",
              test_name, ring_writes, ring_reads, invalidates, u_ring.responses, u_ring.retries, u_ring.reset_retries,
              u_ring.probe_retries, u_ring.passed_words, u_ring.hop_words, u_ring.lost_accesses);
-    $display("SUMMARY %s: core resets %0d ring resets %0d, old/new switches seen %0d, req_ready rose %0d edges after reset",
-             test_name, core_resets, ring_resets, old_new_switches, ready_delay_max);
+    $display("SUMMARY %s: core resets %0d ring resets %0d, old/new switches seen %0d, req_ready rose %0d times, at edges %0d to %0d after reset",
+             test_name, core_resets, ring_resets, old_new_switches, ready_rises, ready_delay_min, ready_delay_max);
   endfunction
 
   // the report and stop follow at the next clock edge
@@ -640,12 +643,18 @@ module tex_l1_tb;
       reset_edges = 0;
       if (!core_ready) begin
         post_reset_edges++;
+        // edge 1 is the first edge that samples rst_n high
         if (req_ready) begin
           core_ready = 1'b1;
           u_l2.core_out_of_reset();
+          ready_rises++;
           if (post_reset_edges > ready_delay_max) ready_delay_max = post_reset_edges;
-          if (post_reset_edges > READY_AFTER_RESET_EDGES) begin
-            fail($sformatf("req_ready rose %0d edges after rst_n rose", post_reset_edges));
+          if (post_reset_edges < ready_delay_min) ready_delay_min = post_reset_edges;
+          $display("reset: core reset %0d ended, req_ready rose at edge %0d (allowed %0d to %0d)",
+                   core_resets, post_reset_edges, READY_EARLIEST_EDGE, READY_AFTER_RESET_EDGES);
+          if (post_reset_edges < READY_EARLIEST_EDGE || post_reset_edges > READY_AFTER_RESET_EDGES) begin
+            fail($sformatf("req_ready rose at edge %0d after rst_n rose, the specification allows edges %0d to %0d",
+                           post_reset_edges, READY_EARLIEST_EDGE, READY_AFTER_RESET_EDGES));
           end
         end else if (post_reset_edges > READY_AFTER_RESET_EDGES) begin
           fail($sformatf("req_ready still low %0d edges after rst_n rose", post_reset_edges));
@@ -729,7 +738,7 @@ module tex_l1_tb;
     if (edge_count > edge_limit) fail($sformatf("watchdog: run exceeded %0d cycles", edge_limit));
   end
 
-  // helpers for stimulus
+  // stimulus functions
   task automatic wait_edges(input int count);
     repeat (count) @(negedge clk);
   endtask
@@ -758,7 +767,10 @@ module tex_l1_tb;
                          board.size(), u_l2.pending.size(), u_l2.credits));
         end
       end
+      // no unsolicited stale beat while the credit count is judged
+      u_l2.quiet = 1'b1;
       repeat (24) @(negedge clk);
+      u_l2.quiet = 1'b0;
       if (u_l2.required_left() != 0) begin
         fail($sformatf("%0d lookups that had to miss sent no miss request (block %s)", u_l2.required_left(),
                        u_l2.required_example()));
@@ -886,7 +898,6 @@ module tex_l1_tb;
     int window_returns;
     int steady_misses;
     real rate;
-    u_l2.strict_capacity = 1'b1;
     u_l2.delay_min = 4;
     u_l2.delay_max = 24;
     set_descriptor(0, make_descriptor(KIND_2D, 2, 10, 10, WRAP_REPEAT, WRAP_REPEAT, 3, 0, 1, 20'h01000));
@@ -1174,6 +1185,246 @@ module tex_l1_tb;
              u_l2.misses_of(block_of(last)), returns - returns_before);
   endtask
 
+  // miss requests of a block since the start of a case
+  function automatic int misses_since(input request_t r);
+    logic [35:0] block;
+    block = block_of(r);
+    return u_l2.misses_of(block) - (case_misses.exists(block) ? case_misses[block] : 0);
+  endfunction
+
+  function automatic void note_misses(input request_t r);
+    case_misses[block_of(r)] = u_l2.misses_of(block_of(r));
+  endfunction
+
+  // RP-1: every set of every bank holds four blocks after an invalidate
+  task automatic case_rp1();
+    request_t blocks [256][4];
+    request_t again [$];
+    int misses_before;
+    int returns_before;
+    int missed_again;
+    int wrong_fill;
+    misses_before = u_l2.misses;
+    returns_before = returns;
+    case_misses.delete();
+    write_register(10'h100, 64'h1);
+    for (int index = 0; index < 256; index++) begin
+      for (int t = 0; t < 4; t++) begin
+        blocks[index][t] = aimed_request(0, index);
+        note_misses(blocks[index][t]);
+      end
+    end
+
+    // half the sets take their four blocks back to back, the other half one block per round
+    for (int index = 0; index < 256; index++) begin
+      if (index[3]) continue;
+      for (int t = 0; t < 4; t++) push(blocks[index][t]);
+    end
+    drain();
+    for (int t = 0; t < 4; t++) begin
+      for (int index = 0; index < 256; index++) begin
+        if (index[3]) push(blocks[index][t]);
+      end
+      drain();
+    end
+
+    for (int index = 0; index < 256; index++) begin
+      for (int t = 0; t < 4; t++) again.push_back(blocks[index][t]);
+    end
+    for (int i = again.size() - 1; i > 0; i--) begin
+      int j;
+      request_t keep;
+      j = random_below(seed, i + 1);
+      keep = again[i];
+      again[i] = again[j];
+      again[j] = keep;
+    end
+    foreach (again[i]) push(refresh(again[i]));
+    drain();
+
+    missed_again = 0;
+    wrong_fill = 0;
+    for (int index = 0; index < 256; index++) begin
+      for (int t = 0; t < 4; t++) begin
+        int count;
+        count = misses_since(blocks[index][t]);
+        if (count == 2) missed_again++;
+        if (count != 1) begin
+          wrong_fill++;
+          if (wrong_fill == 1) begin
+            fail($sformatf("RP-1: block %09h, one of four in set index %02h since the invalidate, sent %0d miss requests, expected 1",
+                           block_of(blocks[index][t]), index, count));
+          end
+        end
+      end
+    end
+    $display("case RP-1: 256 set indexes (every set of every bank) with 4 blocks each after an invalidate, half back to back, half one per round, 1024 lookups again in random order: %0d misses, %0d blocks missed again, %0d blocks without exactly 1 miss, %0d returns checked",
+             u_l2.misses - misses_before, missed_again, wrong_fill, returns - returns_before);
+  endtask
+
+  // RP-2: a miss never evicts the block of the set's latest lookup, in every set of every bank
+  task automatic case_rp2();
+    request_t blocks [256][7];
+    int touched [256];
+    int misses_before;
+    int returns_before;
+    int lost_touched;
+    int lost_latest;
+    int wrong;
+    misses_before = u_l2.misses;
+    returns_before = returns;
+    case_misses.delete();
+    write_register(10'h100, 64'h1);
+
+    // blocks 0 to 3 fill the set, 4 to 6 are the fifth, sixth and seventh
+    for (int index = 0; index < 256; index++) begin
+      touched[index] = (index >> 2) % 4;
+      for (int t = 0; t < 7; t++) begin
+        blocks[index][t] = aimed_request(0, index);
+        note_misses(blocks[index][t]);
+      end
+    end
+    for (int t = 0; t < 4; t++) begin
+      for (int index = 0; index < 256; index++) push(blocks[index][t]);
+    end
+    drain();
+
+    // one resident block looked up, then the fifth block, drained between or right behind it
+    for (int index = 0; index < 256; index++) begin
+      if (!index[4]) push(refresh(blocks[index][touched[index]]));
+    end
+    drain();
+    for (int index = 0; index < 256; index++) begin
+      if (index[4]) push(refresh(blocks[index][touched[index]]));
+      push(blocks[index][4]);
+    end
+    drain();
+    for (int index = 0; index < 256; index++) push(refresh(blocks[index][touched[index]]));
+    drain();
+
+    // two misses in a row, the first must survive the second
+    for (int index = 0; index < 256; index++) push(blocks[index][5]);
+    drain();
+    for (int index = 0; index < 256; index++) push(blocks[index][6]);
+    drain();
+    for (int index = 0; index < 256; index++) push(refresh(blocks[index][5]));
+    drain();
+
+    lost_touched = 0;
+    lost_latest = 0;
+    wrong = 0;
+    for (int index = 0; index < 256; index++) begin
+      int touched_misses;
+      int latest_misses;
+      touched_misses = misses_since(blocks[index][touched[index]]);
+      latest_misses = misses_since(blocks[index][5]);
+      if (touched_misses != 1) lost_touched++;
+      if (latest_misses != 1) lost_latest++;
+      for (int t = 4; t < 7; t++) begin
+        if (misses_since(blocks[index][t]) != 1) wrong++;
+      end
+      if ((touched_misses != 1 || latest_misses != 1) && lost_touched + lost_latest <= 2) begin
+        fail($sformatf("RP-2: set index %02h: block %0d of four, looked up last before a fifth block missed, sent %0d miss requests; a sixth block, missed just before a seventh, sent %0d; expected 1 each",
+                       index, touched[index], touched_misses, latest_misses));
+      end
+    end
+    if (wrong != 0) fail($sformatf("RP-2: %0d of 768 new blocks did not send exactly 1 miss request", wrong));
+    $display("case RP-2: 256 set indexes (every set of every bank), each block 0 to 3 looked up in 64 of them before a fifth block missed (128 drained between, 128 back to back), then a sixth and a seventh block missed in a row: %0d misses, %0d looked-up blocks and %0d sixth blocks missed again, %0d returns checked",
+             u_l2.misses - misses_before, lost_touched, lost_latest, returns - returns_before);
+  endtask
+
+  // RP-3: four sets with one history lose one block between them to a fifth block, whatever way it takes
+  task automatic case_rp3();
+    request_t blocks [256][5];
+    int lost_in_group [64];
+    int returns_before;
+    int misses_before;
+    int groups_wrong;
+    int lost_total;
+    misses_before = u_l2.misses;
+    returns_before = returns;
+    case_misses.delete();
+    write_register(10'h100, 64'h1);
+    for (int index = 0; index < 256; index++) begin
+      for (int t = 0; t < 5; t++) begin
+        blocks[index][t] = aimed_request(0, index);
+        note_misses(blocks[index][t]);
+      end
+    end
+    for (int t = 0; t < 4; t++) begin
+      for (int index = 0; index < 256; index++) push(blocks[index][t]);
+    end
+    drain();
+
+    // groups of four sets (index bits 7:6), the same lookups in each, block 0 to 3 or none looked up before the fifth
+    for (int index = 0; index < 256; index++) begin
+      int touched;
+      touched = (index % 64) % 5;
+      if (touched < 4) push(refresh(blocks[index][touched]));
+    end
+    drain();
+    for (int index = 0; index < 256; index++) push(blocks[index][4]);
+    drain();
+
+    // each set of a group looks up a different one of its first four blocks
+    for (int index = 0; index < 256; index++) push(refresh(blocks[index][index / 64]));
+    drain();
+    for (int group = 0; group < 64; group++) lost_in_group[group] = 0;
+    for (int index = 0; index < 256; index++) begin
+      if (misses_since(blocks[index][index / 64]) != 1) lost_in_group[index % 64]++;
+    end
+    groups_wrong = 0;
+    lost_total = 0;
+    for (int group = 0; group < 64; group++) begin
+      lost_total += lost_in_group[group];
+      if (lost_in_group[group] != 1) begin
+        groups_wrong++;
+        if (groups_wrong == 1) begin
+          fail($sformatf("RP-3: sets %02h, %02h, %02h and %02h, with one history, looked up blocks 0 to 3 after a fifth block missed: %0d of them missed, expected exactly 1",
+                         group, group + 64, group + 128, group + 192, lost_in_group[group]));
+        end
+      end
+    end
+    $display("case RP-3: 64 groups of 4 set indexes with one history each (4 blocks, one or none looked up, a fifth block), each set probing a different block: %0d blocks lost in all, %0d groups without exactly 1, %0d misses, %0d returns checked",
+             lost_total, groups_wrong, u_l2.misses - misses_before, returns - returns_before);
+  endtask
+
+  // RR-1: misses of all four banks waiting at a stalled miss port leave in round-robin order
+  task automatic case_rr1();
+    int first;
+    int waited;
+    int out_of_turn;
+    string order;
+    write_register(10'h100, 64'h1);
+    u_l2.ready_percent = 0;
+    for (int k = 0; k < 6; k++) begin
+      for (int bank = 0; bank < 4; bank++) push(aimed_request(0, fresh_index(bank)));
+    end
+    wait_requests_taken();
+    wait_edges(60);
+    first = u_l2.taken_banks.size();
+    u_l2.ready_percent = 50;
+    waited = 0;
+    while (u_l2.taken_banks.size() < first + 24 && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    u_l2.ready_percent = 100;
+    out_of_turn = 0;
+    order = "";
+    for (int i = first; i < u_l2.taken_banks.size(); i++) begin
+      order = {order, $sformatf("%0d", u_l2.taken_banks[i])};
+      if (i > first && u_l2.taken_banks[i] != (u_l2.taken_banks[i - 1] + 1) % 4) out_of_turn++;
+    end
+    if (u_l2.taken_banks.size() != first + 24 || out_of_turn != 0) begin
+      fail($sformatf("RR-1: 6 misses waiting in each bank, miss_ready at random: banks of the %0d misses taken %s, %0d out of round-robin turn",
+                     u_l2.taken_banks.size() - first, order, out_of_turn));
+    end
+    drain();
+    $display("case RR-1: 6 misses held in each bank behind a stopped miss port, then miss_ready at 50%%: banks in order %s, %0d out of turn",
+             order, out_of_turn);
+  endtask
+
   // misses, secondary hits, full miss entries, one set, evictions
   task automatic test_miss();
     int morton [8];
@@ -1191,6 +1442,12 @@ module tex_l1_tb;
     case_bp2(1);
     case_bp3(2, 1'b1);
     case_bp3(3, 1'b0);
+
+    // replacement rule, each case from an invalidate
+    case_rp1();
+    case_rp2();
+    case_rp3();
+    case_rr1();
 
     // secondary hits on blocks in flight
     u_l2.delay_min = 40;
@@ -1572,6 +1829,33 @@ module tex_l1_tb;
     drain();
   endtask
 
+  // BL-1: a backlog built behind a stopped return port drains at one footprint per cycle
+  task automatic case_backlog();
+    int misses_before;
+    int returns_before;
+    int window_start;
+    int backlog;
+    misses_before = u_l2.misses;
+    for (int i = 0; i < 700; i++) push(warm_pick());
+    wait_edges(40);
+    for (int k = 0; k < 100; k++) ret_ready_script.push_back(1'b0);
+    while (ret_ready_script.size() > 0) @(negedge clk);
+    backlog = board.size();
+    wait_edges(2);
+    window_start = returns;
+    wait_edges(300);
+    returns_before = returns - window_start;
+    if (req_queue.size() == 0) fail("bench error: the hit stream ended inside the backlog window");
+    if (u_l2.misses != misses_before) fail($sformatf("bench error: %0d misses in the cached backlog stream", u_l2.misses - misses_before));
+    if (returns_before != 300) begin
+      fail($sformatf("BL-1: %0d footprints returned in the first 300 cycles after ret_ready rose behind a backlog of %0d conflict-free hits, expected 300",
+                     returns_before, backlog));
+    end
+    $display("case BL-1: ret_ready low for 100 cycles in a conflict-free hit stream, backlog of %0d footprints: %0d returns in the next 300 cycles",
+             backlog, returns_before);
+    drain();
+  endtask
+
   // held returns and misses
   task automatic test_backpressure();
     set_descriptor(0, make_descriptor(KIND_2D, 2, 9, 9, WRAP_REPEAT, WRAP_REPEAT, 1, 0, 0, 20'h90000));
@@ -1583,6 +1867,7 @@ module tex_l1_tb;
     end
     foreach (warm_list[i]) push(warm_list[i]);
     drain();
+    case_backlog();
 
     // random pressure on both ports
     ret_ready_percent = 50;
@@ -1997,6 +2282,9 @@ module tex_l1_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
+    if (ready_rises != core_resets) begin
+      fail($sformatf("%0d core resets, req_ready rose after %0d of them", core_resets, ready_rises));
+    end
     @(negedge clk);
     if (!failed) begin
       print_summary();

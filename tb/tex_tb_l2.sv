@@ -39,8 +39,8 @@ module tex_tb_l2
   int          duplicate_percent = 0;
   bit          keep_stale = 1'b1;
   bit          junk_in_reset = 1'b0;
-  bit          strict_capacity = 1'b0;
   bit          hold_new = 1'b0;
+  bit          quiet = 1'b0;
   logic [63:0] seed = 64'h1234_5678_9abc_def1;
 
   // state
@@ -63,6 +63,7 @@ module tex_tb_l2
   bit          epoch_before_reset = 1'b0;
   bit          epoch_before_known = 1'b0;
   int          core_reset_edges = 0;
+  int          release_edges = 0;
   bit          core_ready = 1'b0;
   bit          held_valid = 1'b0;
   logic [49:0] held_payload = '0;
@@ -85,10 +86,12 @@ module tex_tb_l2
   int          stale_beats = 0;
   int          duplicate_beats = 0;
   int          junk_beats = 0;
+  int          early_beats = 0;
   int          evictions = 0;
   int          max_busy_bank = 0;
   int          bank_misses [4];
   int          block_misses [logic [35:0]];
+  int          taken_banks [$];
 
   function automatic void fail(input string message);
     $display("BENCH FAIL: memory side, cycle %0d: %s", cycle, message);
@@ -103,13 +106,11 @@ module tex_tb_l2
   // one lookup of a block, told at request acceptance
   function automatic void note_lookup(input logic [35:0] address, input logic [6:0] desc, input bit uncertain);
     int index;
-    int limit;
     logic [127:0] descs;
     descs = block_descs.exists(address) ? block_descs[address] : '0;
     descs[desc] = 1'b1;
     block_descs[address] = descs;
     index = int'(cache_index(address));
-    limit = strict_capacity ? 4 : 1;
     if (invalidate_window) window_blocks.push_back(address);
     if (uncertain) begin
       if (!history.exists(address) && !phantom.exists(address)) begin
@@ -118,7 +119,8 @@ module tex_tb_l2
       end
       add_optional(address);
     end else if (history.exists(address)) begin
-      if (set_count[index] > limit) add_optional(address);
+      // a set keeps its first four blocks
+      if (set_count[index] > 4) add_optional(address);
     end else if (phantom.exists(address)) begin
       phantom.delete(address);
       history[address] = 1'b1;
@@ -248,6 +250,7 @@ module tex_tb_l2
     misses++;
     bank = bank_of(address);
     bank_misses[bank]++;
+    taken_banks.push_back(bank);
     block_misses[address] = misses_of(address) + 1;
     if (int'(id[5:4]) != bank) begin
       fail($sformatf("miss_id %02h names bank %0d but miss_addr %09h hashes to bank %0d", id, id[5:4], address, bank));
@@ -367,8 +370,10 @@ module tex_tb_l2
       if (core_reset_edges != 0) begin
         epoch_after_both = both_in_reset;
         both_in_reset = 1'b0;
+        release_edges = 0;
       end
       core_reset_edges = 0;
+      release_edges++;
     end
     in_reset = !rst_n;
     settled = !rst_n && core_reset_edges >= RESET_SETTLE_EDGES;
@@ -382,7 +387,8 @@ module tex_tb_l2
         credits++;
         if (credits > 4) fail("fill_credit pulse with no beat owed (more than 4 credits)");
       end else if (!in_reset) begin
-        fail("fill_credit pulse after the core reset before any beat was sent");
+        fail($sformatf("fill_credit pulse after the core reset before any beat was sent (%0d ignored beats were sent at the second edge after the release)",
+                       early_beats));
       end
     end
 
@@ -429,13 +435,23 @@ module tex_tb_l2
       end else begin
         send_idle();
       end
+    end else if (!core_ready && release_edges == 1) begin
+      // a beat at the second edge after the release must be ignored, the cache takes beats from the third
+      logic [63:0] r;
+      r = random_next(seed);
+      fill_valid <= 1'b1;
+      fill_id <= r[6:0];
+      fill_beat <= r[7];
+      fill_data <= {4{random_next(seed)}};
+      credits = 4;
+      early_beats++;
     end else if (!core_ready) begin
       // the cache counts 4 free beats again once its banks are out of reset
       credits = 4;
       send_idle();
     end else if (credits == 0 || !random_percent(seed, beat_percent)) begin
       send_idle();
-    end else if (epoch_known && random_percent(seed, stale_percent)) begin
+    end else if (epoch_known && !quiet && random_percent(seed, stale_percent)) begin
       logic [63:0] r;
       r = random_next(seed);
       fill_valid <= 1'b1;

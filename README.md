@@ -19,8 +19,10 @@ its west end.
 
 The base revision is at trial-netlist stage: full-size RTL, testbench,
 constraints for every mode, and both levels placed at 909 ps. Nothing is
-routed yet, and nothing is signed off. Figures below come from commit
-`FIGURES_COMMIT` unless the row names another.
+routed yet, and nothing is signed off. The placement figures below come from
+the flow at commit c5a8a4b (the bank's repeated exactly in a clean checkout's
+CI run), the bench figures from the sign-off's bench check at the same
+commit, and the cell counts from record 001 at commit 8f9619c.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -38,8 +40,10 @@ routed yet, and nothing is signed off. Figures below come from commit
 
 Closed: the function checks that CI runs (`lock`, `design`, `bench`,
 `mutants` on both levels), the early constraint checks, equivalence of the
-placed bank netlist with the RTL, and the floorplan targets that the
-floorplan check holds. Open: clock trees, scan stitching, routing, metal
+placed bank netlist with the RTL, the floorplan targets that the floorplan
+check holds, and the four-state check that no control output is unknown
+after a reset. Line and branch coverage of the top's bench is 99.6% and
+99.0% (sign-off `coverage`, not yet in CI). Open: clock trees, scan stitching, routing, metal
 fill and GDS, hand-off views from a routed bank, the whole sign-off run in
 every mode, coverage, and the final revision. signoff/pending lists what the
 sign-off still fails.
