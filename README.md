@@ -39,11 +39,12 @@ commit, and the cell counts from record 001 at commit 8f9619c.
 | Sign-off | SIGNOFF PASS | open: placement only | |
 
 Closed: the function checks that CI runs (`lock`, `design`, `bench`,
-`mutants` on both levels), the early constraint checks, equivalence of the
-placed bank netlist with the RTL, the floorplan targets that the floorplan
-check holds, and the four-state check that no control output is unknown
-after a reset. Line and branch coverage of the top's bench is 99.6% and
-99.0% (sign-off `coverage`, not yet in CI). Open: clock trees, scan stitching, routing, metal
+`coverage` and `mutants` on both levels, with every drawn mutant caught),
+the early constraint checks, equivalence of the placed bank netlist with the
+RTL, the floorplan targets that the floorplan check holds, and the
+four-state check that no control output is unknown after a reset. Line and
+branch coverage is 99.6% and 99.0% over the top's RTL and 100% over the
+bank's. Open: clock trees, scan stitching, routing, metal
 fill and GDS, hand-off views from a routed bank, the whole sign-off run in
 every mode, coverage, and the final revision. signoff/pending lists what the
 sign-off still fails.
@@ -55,7 +56,8 @@ The test command, which CI runs:
     make check
 
 It runs the model's self-checks, the sign-off's function checks of both
-levels (bench and mutants), the bank flow through detailed placement with its
+levels (bench, coverage and mutants), the four-state reset check and its bad
+input, the bank flow through detailed placement with its
 constraint, macro and supply checks and their bad-input cases, equivalence
 of the placed bank netlist with the RTL, the floorplan check, and the early
 sign-off of both levels.
