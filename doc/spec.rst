@@ -290,7 +290,13 @@ Cycle  Stage  Level        Work
 15     R2     top          crossbar, border colors, return registers at the pins
 =====  =====  ===========  =====================================================
 
-The latency limit is 16. The bench measures the figure in its workload run
+The latency limit is 16, and the aim is 14, by removing a stage where
+timing allows and never adding one without taking another out. R1 is the
+candidate: the banks' ``texel_data`` leave registers 100 ps after the clock,
+and the wire to the crossbar at the die's center with the merge into the
+return registers would fit one cycle. Removing it also shortens the return
+queue's count of passes in flight. That change is open. The bench measures
+the figure in its workload run
 (``FIGURE hit_latency_cycles``), together with the throughput on
 conflict-free hits (``FIGURE hit_footprints_per_cycle``, one footprint per
 cycle).
