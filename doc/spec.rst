@@ -292,10 +292,11 @@ Cycle  Stage  Level        Work
 
 The latency limit is 16, and the aim is 14, by removing a stage where
 timing allows and never adding one without taking another out. R1 is the
-candidate: the banks' ``texel_data`` leave registers 100 ps after the clock,
-and the wire to the crossbar at the die's center with the merge into the
-return registers would fit one cycle. Removing it also shortens the return
-queue's count of passes in flight. That change is open. The bench measures
+candidate, since the banks' ``texel_data`` leave registers 100 ps after the
+clock and R2's merge is a few gates deep. Removing it also shortens the
+return queue's count of passes in flight. It has not been tried, so whether
+the wire from the farthest bank to the crossbar at the die's center and the
+merge fit one cycle is not known. The bench measures
 the figure in its workload run
 (``FIGURE hit_latency_cycles``), together with the throughput on
 conflict-free hits (``FIGURE hit_footprints_per_cycle``, one footprint per
