@@ -9,16 +9,24 @@ RUN_SYNTHESIS = gatesyn tools/synth.tcl
 # at the points that their names give
 RUN_ROUTER = ROUTER_HOOKS=tools/hooks laypnr -exit -no_splash -threads $(THREADS)
 
+# gate-level simulation of the scan flush, in four states without cell delays; the sources follow, and
+# the testbench's top is scan_flush_tb
+SIMULATE = poppy sim --top scan_flush_tb -nospecify --timescale 1ns/1ps --threads $(THREADS)
+export SIMULATE
+
 # equivalence of a netlist with the RTL
 # $(call run_equivalence,TOP,NETLIST,STAGES_DIR,WORK_DIR,SOURCES)
 # The checker refuses inputs reached through a link or lying in its working folder, so it runs in the
 # resolved work folder with its inputs one folder below.
+# The scan outputs carry the chains in the netlist and a constant in the RTL, so both sides lose them; the
+# netlist copy keeps them as wires.
 EQUIVALENCE_LIBS = $(shell tclsh scripts/lib_list.tcl)
+EQUIVALENCE_REMOVED_PORTS = scan_out
 define run_equivalence
 	rm -rf $(4)
 	mkdir -p $(4)/in
-	gatesyn ref --top $(1) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) -o $(4)/in/ref.v --findings $(4)/in/findings.txt $(5) > $(4)/ref.log 2>&1
-	cp $(2) $(4)/in/netlist.v
+	gatesyn ref --top $(1) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) $(foreach port,$(EQUIVALENCE_REMOVED_PORTS),--remove-port $(port)) -o $(4)/in/ref.v --findings $(4)/in/findings.txt $(5) > $(4)/ref.log 2>&1
+	sed $(foreach port,$(EQUIVALENCE_REMOVED_PORTS),-e 's/^ *$(port),$$//' -e 's/^ *output \(\[[0-9:]*\] \)\{0,1\}$(port);/wire \1$(port);/') $(2) > $(4)/in/netlist.v
 	cp -r $(3) $(4)/in/stages
 	printf '%s\n' \
 	  "input_paths:" \
