@@ -24,16 +24,21 @@ BLOCK_VIEWS_$(TOP) := $(BANK_VIEWS)
 
 # placement stages, each reading the database of the one before; macro placement and the power grid
 # are written for each level (flow/LEVEL_macros.tcl, flow/LEVEL_power.tcl), the others are shared
-STAGES := floorplan scan macros power global_place detail_place
+STAGES := floorplan scan macros power global_place scan_chains detail_place clock_tree global_route detail_route final
 LEVEL_STAGES := macros power
 stage_script = flow/$(if $(filter $(2),$(LEVEL_STAGES)),$(1)_)$(2).tcl
 PREVIOUS_scan := floorplan
 PREVIOUS_macros := scan
 PREVIOUS_power := macros
 PREVIOUS_global_place := power
-PREVIOUS_detail_place := global_place
+PREVIOUS_scan_chains := global_place
+PREVIOUS_detail_place := scan_chains
+PREVIOUS_clock_tree := detail_place
+PREVIOUS_global_route := clock_tree
+PREVIOUS_detail_route := global_route
+PREVIOUS_final := detail_route
 
-FLOW_COMMON := flow/setup.tcl flow/platform.tcl flow/macro_place.tcl flow/supply_checks.tcl $(wildcard tools/hooks/*.tcl)
+FLOW_COMMON := flow/setup.tcl flow/platform.tcl flow/macro_place.tcl flow/supply_checks.tcl flow/clock_report.tcl $(wildcard tools/hooks/*.tcl)
 
 # $(1) level
 define level_rules
@@ -58,7 +63,7 @@ $(BUILD)/$(1)/equivalence.ok: $(BUILD)/$(1)/equivalence.stamp
 	$$(call run_equivalence,$(1),$(BUILD)/$(1)/synth.v,$(BUILD)/$(1)/stages,$(BUILD)/$(1)/equivalence,$(RTL_$(1)))
 	touch $$@
 
-$(foreach stage,global_place detail_place,$(call check_rule,$(1),$(stage)))
+$(foreach stage,global_place detail_place final,$(call check_rule,$(1),$(stage)))
 endef
 
 # $(1) level, $(2) placement stage
@@ -103,27 +108,58 @@ $(BUILD)/$(1)/$(2)_timing.rpt: $(BUILD)/$(1)/$(2)_report.stamp
 
 endef
 
-# hand-off views of a hardened level, from its placed database: the abstract, and one timing view a corner,
-# each written in a session that has only that corner loaded
+# Hand-off views of a hardened level: the abstract, and one timing view a corner, each written in a
+# session that has only that corner loaded. They come from the routed level; CI, which routes nothing,
+# takes them from the placed one (VIEW_STAGE=detail_place).
+VIEW_STAGE ?= final
 define view_rules
-$(BUILD)/$(1)/abstract.stamp: $(BUILD)/$(1)/detail_place.odb FORCE
+$(BUILD)/$(1)/abstract.stamp: $(BUILD)/$(1)/$(VIEW_STAGE).odb FORCE
 	@scripts/stamp $$@ $$< flow/abstract.tcl flow/$(1).tcl $(FLOW_COMMON)
 
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/abstract.stamp
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(RUN_ROUTER) flow/abstract.tcl > $(BUILD)/$(1)/abstract.log 2>&1 || (tail -20 $(BUILD)/$(1)/abstract.log; exit 1)
+	VIEW_STAGE=$(VIEW_STAGE) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(RUN_ROUTER) flow/abstract.tcl > $(BUILD)/$(1)/abstract.log 2>&1 || (tail -20 $(BUILD)/$(1)/abstract.log; exit 1)
 
 $(foreach corner,$(VIEW_CORNERS),$(call timing_view_rule,$(1),$(corner)))
 endef
 
 # $(1) level, $(2) corner
 define timing_view_rule
-$(BUILD)/$(1)/$(1)_$(2).stamp: $(BUILD)/$(1)/detail_place.odb FORCE
+$(BUILD)/$(1)/$(1)_$(2).stamp: $(BUILD)/$(1)/$(VIEW_STAGE).odb FORCE
 	@scripts/stamp $$@ $$< flow/timing_view.tcl flow/$(1).tcl constraints/$(1)_func.sdc $(FLOW_COMMON)
 
 $(BUILD)/$(1)/$(1)_$(2).lib: $(BUILD)/$(1)/$(1)_$(2).stamp
-	CORNER=$(2) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(RUN_ROUTER) flow/timing_view.tcl > $(BUILD)/$(1)/timing_view_$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/timing_view_$(2).log; exit 1)
+	VIEW_STAGE=$(VIEW_STAGE) CORNER=$(2) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(RUN_ROUTER) flow/timing_view.tcl > $(BUILD)/$(1)/timing_view_$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/timing_view_$(2).log; exit 1)
 
 endef
+
+# GDS of a routed level: the final DEF streamed with the platform's layer map, the cells' layouts and the
+# hardened blocks' GDS merged in; the memories have no layout and stay empty cells
+PYTHON_EXE ?= python3
+define gds_rule
+$(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/final.odb scripts/gds_merge.py $(BLOCK_GDS_$(1))
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(BUILD)/$(1)/final.def --lyt $$$$(tclsh scripts/platform_files.tcl lyt) \
+	  --lef $$$$(tclsh scripts/platform_files.tcl lef) $(filter %.lef,$(BLOCK_VIEWS_$(1))) \
+	  --gds $$$$(tclsh scripts/platform_files.tcl gds) $(BLOCK_GDS_$(1)) --empty 'fake*' --out $$@ > $(BUILD)/$(1)/gds.log 2>&1 || (tail -5 $(BUILD)/$(1)/gds.log; exit 1)
+	@tail -1 $(BUILD)/$(1)/gds.log
+
+endef
+
+# Scan flush of a level's final netlist through every chain, and once more with one link cut, which
+# must fail
+define scan_flush_rule
+$(BUILD)/$(1)/scan_flush.stamp: $(BUILD)/$(1)/final.odb FORCE
+	@scripts/stamp $$@ $$< $(BUILD)/$(1)/final.v $(BUILD)/$(1)/scan_chains.txt scripts/scan_flush scripts/scan_flush.py tools/tools.mk
+
+$(BUILD)/$(1)/scan_flush.ok: $(BUILD)/$(1)/scan_flush.stamp
+	scripts/scan_flush $(BUILD)/$(1)/final.v $(BUILD)/$(1)/scan_chains.txt $(1) $(BUILD)/$(1)/scan_flush
+	touch $$@
+
+$(BUILD)/$(1)/scan_flush_cut.ok: $(BUILD)/$(1)/scan_flush.stamp
+	scripts/scan_flush $(BUILD)/$(1)/final.v $(BUILD)/$(1)/scan_chains.txt $(1) $(BUILD)/$(1)/scan_flush_cut $(SCAN_CUT_$(1))
+	touch $$@
+
+endef
+SCAN_CUT_$(BANK) := 2:700
 
 # early sign-off of a level, constraints in every mode and corner and the taps, on its placed layout or,
 # for a level that CI does not place, on its synthesized netlist; $(1) level, $(2) input, $(3) name of the run
@@ -152,6 +188,8 @@ endef
 
 $(eval $(call level_rules,$(BANK)))
 $(eval $(call view_rules,$(BANK)))
+$(eval $(call gds_rule,$(BANK)))
+$(eval $(call scan_flush_rule,$(BANK)))
 $(foreach level,$(BANK) $(TOP),$(foreach mode,$(MODES),$(eval $(call mode_rule,$(level),$(mode)))))
 $(eval $(call early_rule,$(BANK),$(BUILD)/$(BANK)/detail_place.def,early))
 $(eval $(call early_rule,$(TOP),$(BUILD)/$(TOP)/detail_place.def,early))
@@ -171,6 +209,11 @@ place-bank: global-place-bank detail-place-bank
 equivalence-bank: $(BUILD)/$(BANK)/equivalence.ok
 check-floorplan-bank: $(BUILD)/$(BANK)/detail_place_floorplan_check.ok
 views-bank: $(BANK_VIEWS)
+clock-tree-bank: $(BUILD)/$(BANK)/clock_tree.odb
+route-bank: $(BUILD)/$(BANK)/final.odb
+gds-bank: $(BUILD)/$(BANK)/$(BANK).gds
+scan-flush-bank: $(BUILD)/$(BANK)/scan_flush.ok $(BUILD)/$(BANK)/scan_flush_cut.ok
+equivalence-final-bank: $(BUILD)/$(BANK)/final_equivalence.ok
 
 # the flow check that CI runs: the bank through placement, its floorplan targets, and the equivalence of
 # its last netlist with the RTL; flow-cases shows each check failing on a bad input
@@ -187,7 +230,7 @@ early-synth-top: $(BUILD)/$(TOP)/early_synth.ok
 # placed bank, and that of the top on its netlist, since CI places the bank alone. Two steps run side by
 # side, each on its own threads.
 ci-flow:
-	$(MAKE) -j 2 flow-check-bank flow-cases early-bank early-synth-top
+	$(MAKE) -j 2 VIEW_STAGE=detail_place flow-check-bank flow-cases early-bank early-synth-top
 
 # top targets; these run once flow/tex_l1.tcl, flow/tex_l1_macros.tcl and flow/tex_l1_power.tcl hold the
 # top's floorplan, and once the bank's slow view exists for synthesis
@@ -224,5 +267,5 @@ clean:
 .PHONY: equivalence-bank check-floorplan-bank views-bank flow-check-bank flow-cases
 .PHONY: floorplan-top scan-top macros-top power-top global-place-top detail-place-top place-top
 .PHONY: equivalence-top check-floorplan-top image-top constraints-bank constraints-top early-bank early-top
-.PHONY: early-synth-top ci-flow
+.PHONY: early-synth-top ci-flow clock-tree-bank route-bank gds-bank scan-flush-bank equivalence-final-bank
 FORCE:

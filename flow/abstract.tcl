@@ -1,5 +1,9 @@
 source flow/setup.tcl
-read_db $build/detail_place.odb
+set view_stage final
+if {[info exists ::env(VIEW_STAGE)]} {
+  set view_stage $::env(VIEW_STAGE)
+}
+read_db $build/$view_stage.odb
 
 # signal pins, the supply straps as supply pins, and each layer in use blocked over the whole block
 set lef $build/$level.lef

@@ -9,21 +9,34 @@ if {[info exists ::env(SDC_FILE)]} {
   set sdc_file $::env(SDC_FILE)
 }
 
-# one corner a session, the slow one unless a view of another is written
+# One corner a session, the slow one unless a view of another is written. The stages from the clock
+# tree on repair setup and hold together, so they load the slow and the fast corner.
 set corner slow
 if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
 }
+if {![info exists stage_corners]} {
+  set stage_corners [list $corner]
+}
 array set corner_code {slow SS fast FF typical TT}
-foreach lib [concat [corner_libs $corner_code($corner)] $macro_libs] {
-  read_liberty $lib
+if {[llength $stage_corners] > 1} {
+  define_corners {*}$stage_corners
+}
+foreach stage_corner $stage_corners {
+  set corner_option [expr {[llength $stage_corners] > 1 ? [list -corner $stage_corner] : {}}]
+  foreach lib [concat [corner_libs $corner_code($stage_corner)] $macro_libs] {
+    read_liberty {*}$corner_option $lib
+  }
 }
 
 # hardened blocks, by the views that their own flow wrote
 set block_lefs {}
 foreach block $blocks {
   set block_dir [file join [file dirname $build] $block]
-  read_liberty $block_dir/${block}_$corner.lib
+  foreach stage_corner $stage_corners {
+    set corner_option [expr {[llength $stage_corners] > 1 ? [list -corner $stage_corner] : {}}]
+    read_liberty {*}$corner_option $block_dir/${block}_$stage_corner.lib
+  }
   lappend block_lefs $block_dir/$block.lef
 }
 
@@ -32,7 +45,9 @@ proc read_constraints {file} {
   utl::teeStringBegin
   read_sdc $file
   set messages [utl::teeStringEnd]
-  set faults [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $messages]
+  # The fast libraries lack a few arcs (STA-1122), which the timer reports when the constraints first
+  # build the timing graph; that says nothing of the constraints.
+  set faults [regexp -all -inline -line {^\[WARNING STA-(?!1122\])\d+\].*$} $messages]
   if {[llength $faults]} {
     error "constraints in $file do not apply as written:\n[join $faults \n]"
   }

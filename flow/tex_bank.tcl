@@ -11,8 +11,12 @@ set blocks {}
 set core_margin_x 0.216
 set core_margin_y 0.54
 
+# Memories stacked in a column stand a little apart, since the router cannot reach a pin at the top
+# corner of one that abuts the next.
+set memory_gap 0.96
+
 # south strip under the two 84 um rows of data memories
-set south_height [expr {$die_height - $core_margin_y - 2 * 84.0}]
+set south_height [expr {$die_height - $core_margin_y - 2 * 84.0 - $memory_gap}]
 
 # routing and supplies
 set min_layer M2
@@ -38,10 +42,48 @@ set pin_order {
   fill_valid fill_entry fill_beat fill_data
 }
 
-# power straps on the supply layer, over the whole bank
+# scan: chains by clock (clock, number of chains, first scan port), at most 1,500 flops each; the bank
+# has no synchronizer, so no chain end is barred
+set scan_chains {{clk 6 0}}
+set scan_chain_limit 1500
+set scan_chain_end_exclude {}
+set scan_block_chains {}
+set scan_band 1.62
+set scan_enable_fanout 24
+
+# Clock tree, built on M5 from strong LVT buffers. The skew limit keeps the port registers within the
+# 30 ps of the mean clock arrival that the sign-off allows on ASAP7.
+set clock_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 30
+set memory_clock_pins {clk wclk rclk}
+set memory_buffer_delay 40
+set memory_wire_delay 0.3
+set memory_clock_tolerance 10
+set early_output_ports {texel_*}
+set early_output_registers 10
+
+# Repair margins, in ps: the setup margin covers the step from estimated to extracted wires, the hold
+# margin the few ps that flat timing of the top finds worse inside a bank.
+set setup_margin 10
+set hold_margin 5
+
+# routing: the clock on M4 and M5, a quarter of each layer's tracks kept for the detailed router
+set clock_min_layer M4
+set route_adjustment 0.25
+set fill_cells {}
+foreach flavor {L R SL} {
+  foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${fill}_ASAP7_75t_$flavor
+  }
+}
+
+# Power straps on the supply layer, over the whole bank. At a 5.4 um pitch the static drop reached 0.83 %
+# against the bank's 0.5 % share, most of it along the M1 and M2 rails between straps.
 set strap_width 0.12
 set strap_spacing 0.072
-set strap_pitch 5.4
+set strap_pitch 2.7
 set strap_offset 1.5
 set tap_distance 25
 

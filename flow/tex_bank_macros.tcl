@@ -10,7 +10,7 @@ lassign [macro_size [lindex $data 0]] data_width data_height
 set core_top [expr {$die_height - $core_margin_y}]
 set east_x [expr {$die_width - $data_width}]
 foreach name $data column {west west east east} row {1 0 1 0} {
-  set y [expr {$core_top - (1 + $row) * $data_height}]
+  set y [expr {$core_top - (1 + $row) * $data_height - $row * $memory_gap}]
   if {$column eq "west"} {
     place_memory $name 0 $y MY
   } else {
@@ -22,10 +22,10 @@ foreach name $data column {west west east east} row {1 0 1 0} {
 set tags [macros_of fakeram7_64x28]
 lassign [macro_size [lindex $tags 0]] tag_width tag_height
 set tag_top [expr {$south_height - 2 * $macro_halo}]
-set y [expr {$tag_top - [llength $tags] * $tag_height}]
+set y [expr {$tag_top - [llength $tags] * $tag_height - ([llength $tags] - 1) * $memory_gap}]
 foreach name $tags {
   place_memory $name 0 $y MY
-  set y [expr {$y + $tag_height}]
+  set y [expr {$y + $tag_height + $memory_gap}]
 }
 
 # wait FIFO against the east edge of the south strip, pins west

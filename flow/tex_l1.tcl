@@ -54,6 +54,39 @@ set memory_channel 6.0
 set place_density 0.60
 set repair_setup 1
 
+# Scan: chains 0 to 23 run through the banks, six each; 24 to 30 hold the top's clk flops and 31 the
+# ring_clk flops, at most 1,500 each. No chain ends on a bit synchronizer's first stage.
+set scan_chains {{clk 7 24} {ring_clk 1 31}}
+set scan_chain_limit 1500
+set scan_chain_end_exclude {*_sync.stage1*}
+set scan_block_chains {{u_bank0 6 0} {u_bank1 6 6} {u_bank2 6 12} {u_bank3 6 18}}
+set scan_band 1.62
+set scan_enable_fanout 24
+
+# clock trees on M5, as in the bank
+set clock_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 30
+set memory_clock_pins {clk}
+set memory_buffer_delay 40
+set memory_wire_delay 0.3
+set memory_clock_tolerance 10
+set early_output_ports {}
+set early_output_registers 0
+set setup_margin 10
+set hold_margin 5
+
+# routing, with the clock on M4 and above
+set clock_min_layer M4
+set route_adjustment 0.25
+set fill_cells {}
+foreach flavor {L R SL} {
+  foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${fill}_ASAP7_75t_$flavor
+  }
+}
+
 # South pins by interface, each in its neighbor's bit order (the port list, every bus from bit 0) from west
 # to east. The return pins are centered on the die, the request pins lie west of them, miss and fill east.
 set request_pins {req_valid req_ready req_u req_v req_layer req_face req_mip req_desc req_mask req_tag}

@@ -1,5 +1,9 @@
 source flow/setup.tcl
-read_db $build/detail_place.odb
+set view_stage final
+if {[info exists ::env(VIEW_STAGE)]} {
+  set view_stage $::env(VIEW_STAGE)
+}
+read_db $build/$view_stage.odb
 
 # The view of one corner is timed from the functional constraints without the port driving cells, which
 # would otherwise be counted into every arc of the view.
@@ -9,7 +13,17 @@ set view_sdc $build/${level}_${corner}_view.sdc
 set channel [open $view_sdc w]
 puts $channel [regsub -all -line {^set_driving_cell .*$} $source_sdc {}]
 close $channel
-read_constraints $view_sdc
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+
+# A routed level is timed on extracted wires with its tree, so that each arc carries the clock's insertion
+# delay; a placed one on estimated wires with an ideal clock.
+if {$view_stage eq "final"} {
+  set ::clock_tree_built 1
+  read_constraints $view_sdc
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  read_constraints $view_sdc
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib
