@@ -69,10 +69,11 @@ set_input_delay {*}$ring_outside -min 0 [get_ports ring_in_*]
 set_output_delay {*}$ring_outside -max 2000 [get_ports ring_out_*]
 set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 
-# scan ports carry no data in this mode, so they get half a period on each side
-set_input_delay {*}$outside -max 450 [get_ports scan_in*]
+# Scan ports carry no data in this mode. The banks' chains cross the die between these pins and the
+# banks' own scan ports, which take half a period each, so these pins take 100 ps and leave the wire the rest.
+set_input_delay {*}$outside -max 100 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 450 [get_ports scan_out*]
+set_output_delay {*}$outside -max 100 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # resets, asserted at any time and released through a synchronizer in their own domain

@@ -19,8 +19,8 @@ Port                Dir    Width       Use
 ``ring_rst_n``      in     1           ring reset, active low, asynchronous assert
 ``scan_en``         in     1           scan shift enable
 ``test_mode``       in     1           test mode, bypasses reset synchronizers
-``scan_in``         in     30          scan chain inputs
-``scan_out``        out    30          scan chain outputs
+``scan_in``         in     32          scan chain inputs
+``scan_out``        out    32          scan chain outputs
 ``req_valid``       in     1           request valid
 ``req_ready``       out    1           request ready (registered)
 ``req_u``           in     25          signed 16.8 texel coordinate, x axis
@@ -56,7 +56,7 @@ The request payload is 98 bits, the return payload 274, the miss payload 50
 and the fill payload 264.
 
 Scan chains 0 to 23 belong to the banks (bank ``b`` owns chains ``6b`` to
-``6b+5``), chains 24 to 28 to the top's core clock domain, and chain 29 to the
+``6b+5``), chains 24 to 30 to the top's core clock domain, and chain 31 to the
 ring clock domain.
 
 Texture descriptor

@@ -475,8 +475,9 @@ Full scan uses SDFH flops, which have only an inverted output, so chains
 invert. No scan flop has an asynchronous reset, so resets are synchronous
 except in the reset synchronizers. Chains have at most 1,500 flops, never
 mix clock domains and never end on a synchronizer's first stage. Each bank
-has six chains on its own scan ports. The top has five chains in the core
-domain and one in the ring domain. Clock gates are ICG cells behind the
+has six chains on its own scan ports. The top has seven chains in the core
+domain and one in the ring domain: its 9,464 registers need seven chains to
+stay within 1,500 flops each. Clock gates are ICG cells behind the
 ``tex_clock_gate`` wrapper with their test enable on ``scan_en``.
 
 Protocol models

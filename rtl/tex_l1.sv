@@ -5,8 +5,8 @@ module tex_l1 (
   input  logic         ring_rst_n,
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [29:0]  scan_in,
-  output logic [29:0]  scan_out,
+  input  logic [31:0]  scan_in,
+  output logic [31:0]  scan_out,
 
   input  logic         req_valid,
   output logic         req_ready,

@@ -3,7 +3,13 @@ design = "designs/tex_bank.json"
 
 [files]
 synth = "build/tex_bank/synth.v"
-def = "build/tex_bank/detail_place.def"
+def = "build/tex_bank/final.def"
+gds = "build/tex_bank/tex_bank.gds"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the bank has no reset synchronizer to bypass; the port keeps the partition's test interface the same as the top's"
 
 [[mode]]
 name = "func"

@@ -13,8 +13,8 @@ module tex_l1_tb;
   // dut ports
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
-  logic [29:0]  scan_in = '0;
-  logic [29:0]  scan_out;
+  logic [31:0]  scan_in = '0;
+  logic [31:0]  scan_out;
   logic         req_valid = 1'b0;
   logic         req_ready;
   logic [24:0]  req_u = '0;

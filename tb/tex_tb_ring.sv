@@ -213,7 +213,9 @@ module tex_tb_ring
       core_low_cycles = 0;
     end
 
-    if (ring_cycle >= 2) check_output();
+    // the node's pass-through and response state are judged once its own reset has acted, three edges
+    // into the power-up reset, since a netlist may start from any state
+    if (ring_cycle >= 4) check_output();
 
     // the node forgets an access on its own reset
     if (!ring_rst_n && in_flight) begin

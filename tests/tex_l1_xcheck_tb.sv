@@ -10,7 +10,7 @@ module tex_l1_xcheck_tb;
   int           errors = 0;
   int           checked = 0;
 
-  logic [29:0]  scan_out;
+  logic [31:0]  scan_out;
   logic         req_ready;
   logic         ret_valid;
   logic [255:0] ret_texel;
