@@ -11,43 +11,45 @@ hardened bank partition `tex_bank` placed four times, with 38 SRAM macros.
 
 ![Placed top level](doc/tex_l1_placed.png)
 
-The picture shows the placed top: the four banks in a row on the strip of
-top-level logic along the south edge, with the descriptor and border SRAMs at
-its west end.
+The picture shows the placed top (commit f95b43d): the four banks in a row on
+the strip of top-level logic along the south edge, with the descriptor and
+border SRAMs at its west end.
 
 ## Status
 
-The base revision is at trial-netlist stage: full-size RTL, testbench,
-constraints for every mode, and both levels placed at 909 ps. Nothing is
-routed yet, and nothing is signed off. The placement figures below come from
-the flow at commit c5a8a4b (the bank's repeated exactly in a clean checkout's
-CI run), the bench figures from the sign-off's bench check at the same
-commit, and the cell counts from record 001 at commit 8f9619c.
+The base revision has full-size RTL, testbench, constraints for every mode,
+both levels placed at 909 ps with scan chains, and the bank routed to GDS
+with hand-off views. The top is not routed, and nothing is signed off.
+signoff/pending lists what the sign-off still fails, with its figure.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Hit throughput, conflict-free | 1 footprint/cycle | 1.000 | bench `test=workload` |
-| Hit latency | at most 16 cycles | 15 | bench `test=workload` |
-| Bank cells | about 20,000 | 20,277 synthesized, 22,510 placed | runs/001, runs/002 |
-| Top's own cells | about 18,000 | 20,911 synthesized, 23,552 placed | runs/003 |
-| Bank utilization (base) | near 51% | 50.9% | runs/002 |
+| Hit throughput, conflict-free | 1 footprint/cycle | 1.000 | bench `test=workload`, f95b43d |
+| Hit latency | at most 16 cycles | 15 | bench `test=workload`, f95b43d |
+| Bank cells | about 20,000 | 20,277 synthesized | runs/001, 8f9619c |
+| Top's own cells | about 18,000 | 20,911 synthesized, 24,054 placed | runs/003, runs/005, f95b43d |
+| Bank utilization (base) | near 51% | 50.9% placed, 55.5% routed | runs/002, runs/004 |
 | Channels between banks | at most 12 um | 10.0 um | runs/003 |
 | Outline | 1.3:1 | 348.4 x 268.1 um (1.2995) | runs/003 |
-| Placed WNS at SS, bank | within 45 ps of zero | 0 ps | runs/002 |
-| Placed WNS at SS, top | within 45 ps of zero | 0 ps (+87 ps worst) | runs/003 |
-| SLVT share of cells | at most 28% | 3.8% bank, 1.6% top | runs/002, runs/003 |
-| Sign-off | SIGNOFF PASS | open: placement only | |
+| Placed WNS at SS, bank | within 45 ps of zero | 0 ps | runs/002, c5a8a4b |
+| Placed WNS at SS, top | within 45 ps of zero | 0 ps (+81 ps worst) | runs/005, f95b43d |
+| Routed setup and hold, bank (sign-off) | not negative | +7.4 ps SS, +5.9 ps FF | runs/004, try 3, a00d131 |
+| Static IR drop, bank | 0.5% share | 0.70% / 0.83% run 1, pass run 2 | runs/004 |
+| SLVT share of cells | at most 28% | 4.7% bank, 2.9% top | runs/004, runs/005 |
+| Coverage, lines and branches | 90% | 99.6% / 99.0% top, 100% bank | sign-off `coverage`, f95b43d |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 at both levels | sign-off `mutants` |
+| Sign-off | SIGNOFF PASS | open: bank FAIL on its first layout, top not run | runs/004 |
 
 Closed: the function checks that CI runs (`lock`, `design`, `bench`,
-`coverage` and `mutants` on both levels, with every drawn mutant caught),
-the early constraint checks, equivalence of the placed bank netlist with the
-RTL, the floorplan targets that the floorplan check holds, and the
-four-state check that no control output is unknown after a reset. Line and
-branch coverage is 99.6% and 99.0% over the top's RTL and 100% over the
-bank's. Open: clock trees, scan stitching, routing, metal
-fill and GDS, hand-off views from a routed bank, the whole sign-off run in
-every mode, coverage, and the final revision. signoff/pending lists what the
-sign-off still fails.
+`coverage` and `mutants` on both levels), the early constraint checks,
+equivalence of the placed bank netlist with the RTL, the floorplan targets
+that the floorplan check holds, and the four-state check that no control
+output is unknown after a reset. On the routed bank: equivalence with the
+RTL, the scan flush of its six chains, DRC, LVS and routing (first layout).
+Open: a whole sign-off of the current bank layout, the top's clock trees
+with each bank's clock pin driven early by the bank's insertion delay,
+routing, GDS and sign-off of the top, flat timing across the hierarchy, RTL
+freeze and the outline derived from it, and the final revision.
 
 ## Use
 
@@ -63,8 +65,9 @@ of the placed bank netlist with the RTL, the floorplan check, and the early
 sign-off of both levels.
 
 Other targets: `make place-bank`, `make place-top` (both levels through
-detailed placement), `make views-bank` (the bank's abstract and timing
-views), `make model` (the two protocol models, outside CI), `make clean`.
+detailed placement), `make route-bank gds-bank` (the bank to GDS),
+`make scan-flush-bank`, `make views-bank` (the bank's abstract and timing
+views, from the routed bank), `make model` (the two protocol models, outside CI), `make clean`.
 Each stage keeps a stamp of its inputs' content and is redone only when that
 changes.
 
