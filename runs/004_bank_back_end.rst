@@ -47,7 +47,12 @@ Causes and fixes:
 - ``gatesim``: from a random start the top's ring pass-through register, which
   has no reset by design, put a word on ``ring_out`` before the node's reset
   had acted, and the bench judged it from ring cycle 2. The bench now judges
-  ring words from cycle 4.
+  ring words from cycle 4. A later ``--only gatesim`` run on try 3 passed
+  every run from random starts on both netlists, and failed every run from
+  all ones on the return path's assertion ``committed <= 6``: the assertion
+  is armed while the reset tree's registers still hold ones, two edges
+  before the reset reaches the units. Its enable must follow the pin's reset.
+  That is open.
 - Run 2's setup miss: the ``texel_data`` registers sit behind a clock gate,
   whose branch came out up to 40 ps after the registers' mean, and the
   100 ps output budget could not take it. Try 3 clocks those registers 10 ps
