@@ -7,6 +7,12 @@ of the specification (doc/spec.rst and doc/interface.rst), and the last
 column names the testbench run, model or layout run that covers it. Bench
 runs are named by their plusargs in design.json.
 
+Findings R13 to R17 came from a second reading of the plan once the base
+design was built. Each was turned into a directed bench case and run on the
+design as it stood. R14 passed there and the design was left alone. The
+others held. R13, R15 and R16 were fixed in the RTL. R17 left the requester
+waiting for ever and was fixed in the ring protocol, with no RTL change.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 28
@@ -114,3 +120,50 @@ runs are named by their plusargs in design.json.
        two-entry skid buffer, and the top's tree drives each bank's ``clk``
        pin early by the bank's insertion delay.
      - ``tex_l1`` placement timing of the miss port (runs/)
+   * - R13
+     - The L2 has used all four fill credits and the beats are in the
+       cache's fill path when the core alone is reset. The queue is cleared
+       and their credits never return, while the L2, which does not see the
+       reset, still holds none. The first miss after the reset is never
+       filled and the lockstep stops every bank.
+     - serious
+     - The fill path, its credit return and the owed-beat count run through
+       a core reset and are reset only at power-up. Every beat returns a
+       credit, also during the reset.
+     - bench ``test=reset`` case C1 (five resets); ``miss_fill.m``
+   * - R14
+     - Lookup C for block Y reads the tags, is held in L1 behind lookup B,
+       which waits for a miss entry, while A's allocation of X to Y's way
+       is written. C then compares stale tags and returns X's texels.
+     - none
+     - Already handled: a held pass keeps its match bits and folds the
+       pending tag write into them (R1). C misses and returns Y's texels.
+     - bench ``test=miss`` case C2 (two variants)
+   * - R15
+     - A border texel request is accepted, waits behind a miss, and a ring
+       write changes its border color before it pops. It returns the new
+       color although it was accepted before the write.
+     - moderate
+     - A border write holds ``req_ready`` low until every footprint accepted
+       before it has popped its last pass, then writes.
+     - bench ``test=border`` case C3; ``test=ring``
+   * - R16
+     - Two core resets within one L2 latency bring the one-bit epoch back to
+       its old value. A new miss takes the id of a miss from before the
+       resets, and the old beats fill it with another block.
+     - serious
+     - After a core reset no miss is sent and every beat is dropped until
+       the L2 has sent every beat that it owes. The epoch stays as a second
+       check.
+     - bench ``test=reset`` case C4; ``miss_fill.m`` and its copy without
+       the drain
+   * - R17
+     - The ring node alone is reset after it has taken a descriptor write
+       and before its response has gone out. The requester gets neither a
+       response nor a retry and cannot tell whether the write took place.
+     - moderate
+     - A ring reset cancels the node's access. The requester repeats any
+       request unanswered within 1,024 ``ring_clk`` cycles, and every
+       register access is safe to repeat (doc/interface.rst, Register
+       ring).
+     - bench ``test=reset`` case C5 (two variants)

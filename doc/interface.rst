@@ -261,22 +261,31 @@ Beat 0 holds bytes 0 to 31 of the block and beat 1 bytes 32 to 63.
 
 The L2 may send a beat only while it holds a fill credit. It holds 4 after
 its reset and the cache's fill queue holds 4 beats. Each beat that the cache
-receives outside its core reset returns exactly one ``fill_credit`` pulse,
-whether it is used or dropped. A beat is dropped if its epoch is not the
+receives returns exactly one ``fill_credit`` pulse, whether it is used or
+dropped, and also while the core is in reset. A beat is dropped if the core
+is in reset, if the cache is draining (below), if its epoch is not the
 current epoch, if its entry is not waiting for a fill, or if that entry
-already has that beat. Beats that arrive while the core is in reset are
-ignored and return no credit. The L2 must therefore set its credit count to
-4 while the cache's core reset is asserted, have no beat in flight at that
-moment, and send no beat until the reset has ended. The cache takes beats
-again from the third edge after ``rst_n`` rises.
+already has that beat.
+
+The fill queue, its credit return and the count of owed beats are reset
+only by a power-up reset, in which ``rst_n`` and ``ring_rst_n`` are both
+asserted. The L2 therefore keeps its credit count and its outstanding misses
+through a core reset and does not need to see that reset. Its own side of
+the miss and fill ports must be reset with a power-up reset (4 credits, no
+miss outstanding).
+
+The cache counts the beats that the L2 still owes, two for each miss taken
+at the port and one less for each beat received. A core reset starts a
+drain, which lasts until that count is zero. During the drain ``miss_valid``
+stays low and every beat is dropped with its credit returned. Since no miss
+is sent during the drain, every beat that arrives in it answers a miss from
+before the reset, and none can reach an entry allocated after the reset,
+however many core resets come before the L2 answers.
 
 The epoch is a bit of the core domain that toggles each time the core
-reset ends. It is cleared while both resets are asserted, as at power-up.
-A fill that answers a miss sent before a core reset therefore carries the
-old epoch and is dropped. The epoch is one bit, so it protects across one
-reset only: a core reset may begin only when the L2 has answered every miss
-sent before the previous core reset. Otherwise a miss of the same id in the
-new epoch could take the old fill.
+reset ends. It is cleared by a power-up reset. A fill that answers a miss
+sent before a core reset carries the old epoch, so the epoch check drops it
+too. It is a second guard behind the drain.
 
 Register ring
 -------------
@@ -312,6 +321,17 @@ data unchanged) when:
 - another access of this node is outstanding, or its response has not yet gone
   out
 
+A ring reset of the node alone cancels an access that the node has taken,
+and its response is lost (see Resets). A requester therefore repeats every
+request that has had neither a response nor a retry within 1,024
+``ring_clk`` cycles of being sent. Every register access is safe to repeat.
+A read changes nothing, a descriptor or border write writes the same word
+again, and a second invalidate only drops lines that refill on demand. A
+repeat that arrives while the first access is still outstanding, such as a
+border write waiting for the return path to drain, is passed on as a retry,
+so a time-out that is too short costs retries and never a second access in
+flight.
+
 Registers:
 
 ===========  ======================  ====  ====================================
@@ -345,9 +365,13 @@ Descriptor write against requests
     accepted before that cycle use the old descriptor and requests accepted
     after it use the new one.
 
-Border color write against returns
-    The write takes one cycle in which no pass is popped. Passes popped
-    before that cycle use the old color, passes popped after it the new one.
+Border color write against requests
+    ``req_ready`` is held low from the moment the write reaches the core
+    until every footprint accepted before it has popped its last pass, and
+    so has read its border colors. The write then takes one cycle in which
+    no pass is popped, and ``req_ready`` is released. Requests accepted
+    before the write use the old color and requests accepted after it the
+    new one. A border read holds only the pop, for one cycle.
 
 Invalidate against lookups and misses in flight
     The invalidate is attached to the next pass dispatched after the write.
@@ -384,25 +408,39 @@ Core reset against the ring
     whole, and the ring side waits for the handshake to return to idle.
 
 Ring reset against the core
-    An access that the core side had started completes, its response is
-    lost and the handshake returns to idle.
+    The reset cancels the node's outstanding access. An access that the
+    core side had started completes, its response is lost and the handshake
+    returns to idle. The requester learns of this only by its time-out
+    (below).
 
 Fill for a miss from before a core reset
-    Dropped by its epoch, with its credit returned.
+    Dropped during the drain that follows the reset, with its credit
+    returned. The epoch check would drop it as well.
+
+Beat during a core reset
+    Dropped, with its credit returned.
 
 Resets
 ------
 
 ``rst_n`` alone resets the core domain: the front end, the dispatch and
 credit counters, every bank's pipeline, valid bits, miss entries and wait
-FIFO, the miss and fill paths and the return path. The cache is empty after
+FIFO, the miss arbiter and the return path. The cache is empty after
 it. The descriptor and border SRAMs keep their contents. ``req_ready``,
-``ret_valid``, ``miss_valid`` and ``fill_credit`` are low during the reset,
+``ret_valid`` and ``miss_valid`` are low during the reset,
 and ``req_ready`` stays low until every bank has left reset. Counting the
 first ``clk`` edge at which ``rst_n`` is sampled high as edge 1,
-``req_ready`` rises no earlier than edge 5 and no later than edge 8, because
-the reset passes a two-stage synchronizer and a registered tree. A request
-offered earlier waits.
+``req_ready`` rises at edge 8, because the reset passes a two-stage
+synchronizer, a registered tree and the front end's registered ready. A request
+offered earlier waits. The fill port keeps running through a core reset
+and returns a credit for each beat (see Miss and fill), and ``miss_valid``
+stays low after the reset until the drain has ended.
+
+A power-up reset asserts ``rst_n`` and ``ring_rst_n`` together for at
+least 10 ``ring_clk`` cycles. It also clears the fill queue, the owed-beat
+count, the drain and the epoch, which a core reset alone leaves running. A
+core reset that begins while the node is still in ring reset counts as a
+power-up reset, so the L2 must be reset with it.
 
 ``ring_rst_n`` alone resets the ring node's own state. Words still pass
 through it, with those for this node passed on as retries. The node takes

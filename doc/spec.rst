@@ -202,17 +202,27 @@ loads an output register with a spare entry behind it, so the pin
 cycle, which is above what the fill port sustains: two beats a miss, one beat
 a cycle, for all banks together.
 
-Fill beats are registered at the pins. A beat whose epoch is not the current
-one is dropped, and every other beat is registered once more and sent on the
+Fill beats are registered at the pins. A beat is dropped while the core is
+in reset, while the cache drains after a core reset, or when its epoch is not
+the current one. Every other beat is registered once more and sent on the
 shared fill bus with a valid for its bank. The banks never stall a fill, so a
 beat always leaves the pin register in the next cycle. ``fill_credit``
 pulses as it leaves, whether it is sent on or dropped. The L2 holds 4 credits,
 so no more than 4 beats are ever unaccounted for, and the cache needs only
 the pin register and the fan-out register to hold them.
 
-The epoch is a flop that the core reset does not clear. It toggles each time
-the core reset's synchronizer releases, and it is cleared while the ring
-reset is asserted together with the core reset, as at power-up.
+The pin register's valid, the credit register, a count of owed beats, the
+drain flag and the epoch are reset only by a power-up reset (the core reset
+with the ring reset synchronized into the core domain), so a core reset
+alone neither loses a credit nor forgets a miss that the L2 still has to
+answer. The owed count adds two for each miss taken at the port and
+subtracts one for each beat in the pin register. It is 7 bits wide, since
+the 52 miss entries bound it to 104. The drain flag is set while the core
+is in reset and clears once the owed count is zero. While it is set the
+port's ``miss_valid`` is held low and every beat is dropped, so beats for
+misses sent before any number of core resets can never reach an entry
+allocated after them. The epoch toggles each time the core reset's
+synchronizer releases and stays as a second check.
 
 Register ring node
 ~~~~~~~~~~~~~~~~~~
@@ -248,8 +258,14 @@ Register access
 
 ``tex_config`` routes an access by its register address. A descriptor
 access goes to the front end, which holds ``req_ready`` low for a cycle and
-uses the descriptor SRAM then. A border access holds the pop for one cycle and
-uses the border SRAM. A control write with bit 0 set pulses the invalidate
+uses the descriptor SRAM then. A border read holds the pop for one cycle and
+uses the border SRAM. A border write first holds ``req_ready`` low and waits
+until no accepted footprint is left before its last pop, which an 8-bit
+count of footprints taken at the port less footprints whose last pass has
+popped shows. The write then holds the pop for one cycle like a read, and
+``req_ready`` is released with the acknowledgment. Every footprint accepted
+before the write has then read the old colors, and none accepted after it
+can read them. A control write with bit 0 set pulses the invalidate
 request. Other addresses complete at once, and reads of them return 0.
 
 Reset tree
@@ -259,10 +275,9 @@ Reset tree
 second ``clk`` edge after it rises. A root register and a leaf register for
 each bank and each top unit follow, so every unit leaves reset at the fourth
 edge after ``rst_n`` rises. Because the leaves assert two edges after the pin
-falls, ``req_ready``, ``ret_valid``, ``miss_valid`` and ``fill_credit`` are
-also gated by the synchronizer's output, and so are the matching inputs.
-The fill queue is reset by the synchronizer's output directly, so it takes
-beats again from the second edge after ``rst_n`` rises.
+falls, ``req_ready``, ``ret_valid`` and ``miss_valid`` are also gated by the
+synchronizer's output, and so are the matching inputs. The fill queue drops
+beats while that output is low and returns their credits.
 
 Pipeline and hit latency
 ------------------------
@@ -345,12 +360,12 @@ input. ``ring_rst_n`` is synchronized in the ring node. ``test_mode``
 bypasses both synchronizers. Every other register has a synchronous reset or
 none.
 
-A core reset alone empties the cache and every queue, returns the credit
-counts to their start values and toggles the epoch. It leaves the descriptor
-and border SRAMs as they were. While it lasts, and until every bank is out of
-reset, no port of the core domain accepts a transfer: ``req_ready``,
-``ret_valid``, ``miss_valid`` and ``fill_credit`` are low and fill beats are
-ignored. The ring node passes words for this node on as retries until the
+A core reset alone empties the cache and every queue, returns the lookup
+credit counts to their start values, starts the fill drain and toggles the
+epoch. It leaves the descriptor and border SRAMs as they were. While it
+lasts, and until every bank is out of reset, ``req_ready``, ``ret_valid``
+and ``miss_valid`` are low. The fill port keeps its own state, drops every
+beat and returns its credit, so the L2 does not need to see the core reset. The ring node passes words for this node on as retries until the
 core's side of its handshake is idle again.
 
 A ring reset alone clears the ring node's own state. The pass-through stage
@@ -414,17 +429,35 @@ Sizes and margins
 Bank outline. The bank's macros take 6,203 um2: four data SRAMs of
 16.72 x 84 um (5,618), four tag SRAMs of 14.63 x 6 um (351) and the register
 file of 8.36 x 28 um (234). Two data SRAMs stacked are 168 um tall, and the
-south part adds about 37 um, for a height of 205.7 um. The width is set by
-the cell area: the placed base revision must sit near 51% of the free area
-(core less macros), so that the final revision, about 8% larger, stays within
-55%. With ``MISS_ENTRIES`` at 13 the placed cells take 4,671 um2, which gives
-a width of 75.6 um (50.9%) and a center channel of about 42 um. The outline
-is fixed at RTL freeze from the synthesized cell area.
+south part adds about 37 um, for a height of 205.74 um (a core 204.66 um
+tall). The width follows from the synthesized cell area. Utilization is
+measured on the detail-placed bank, before the clock tree and hold repair,
+as standard-cell area over core area less the macros.
+
+=============================================  ============  ====================================
+Step                                           Value         Source
+=============================================  ============  ====================================
+Synthesized standard-cell area, base           3,661 um2     20,277 cells (runs/001)
+Growth from synthesis to detailed placement    1.276         scan flops, buffers, repair (runs/002)
+Placed cell area, base                         4,671 um2
+Final revision, 8% more cells                  5,045 um2
+Free core area at 55%                          9,172 um2
+Core area with the macros                      15,375 um2
+Core width at 204.66 um                        75.13 um
+Die width with 0.216 um margins, on the grid   75.6 um       base then placed at 50.9%
+=============================================  ============  ====================================
+
+The bank is therefore 75.6 x 205.74 um (15,554 um2). Hold buffers and the
+clock tree add about 4.6 points after placement (55.5% on the routed base,
+runs/004), which the 55% target, a placement figure, does not count.
 
 Die. Four banks of 75.6 um, three channels of 10 um (12 at most) and two
-edge margins of about 8 um give a width of 348.4 um. At 1.3:1 the height is
-268.1 um, and the strip takes what the banks leave after an 8 um north
-margin: 54 um, more than the 42 um that the buses across its center need.
+edge margins of 8 um give a width of 348.408 um on the 0.108 um site grid.
+At 1.3:1 the height is 268.11 um on the row grid, and the die is
+348.408 x 268.11 um, or 93,412 um2. The strip takes what the banks leave
+after an 8 um north margin: 54 um, more than the 42 um that the buses across
+its center need. The outline is fixed at RTL freeze, and the die area is a
+goal of the top's sign-off (``die_area_um2`` at most 93,412).
 
 Pins. About 700 signal pins on a south edge of about 334 um stand at a
 pitch of about 0.44 um, inside the reach of the M4 and M6 tracks.
@@ -488,14 +521,20 @@ pipeline before and beside the RTL. ``make model`` runs both with rumur
 (outside CI). Each takes under five minutes on four threads.
 
 ``model/murphi/miss_fill.m`` holds two banks with one miss entry each, two
-blocks, the fill queue of four beats and an L2 that keeps its pending misses
-across a core reset and answers each miss with two beats in either order. A
-core reset can happen at any moment and toggles the epoch. A message that a
-state does not expect is an error. It checks that an entry is filled only
-with its own block, that credits are conserved and that every miss
-completes. It leaves out cycle timing (the arbiter and its skid buffer are one
-unordered path), beats on the wires at a reset, and data other than the
-block's identity.
+blocks, the fill queue of four beats, the owed-beat count with its drain,
+and an L2 that answers each miss with two beats in either order. The L2 and
+the fill path do not see a core reset. Up to three core resets come at any
+moment, each toggling the epoch and starting the drain, so beats stay in
+flight across them. A model-only marker flags every answer to a miss from
+before the latest reset. The model checks that an entry is filled only with
+its own block, that no marked beat reaches an entry, that credits are
+conserved, that the owed count equals what the L2 still has to send, and
+that every miss completes. It leaves out cycle timing (the arbiter and its
+skid buffer are one unordered path, and the drain's end is an unordered
+step), the power-up reset, beats that the L2 does not owe, and data other
+than the block's identity. ``make model`` also runs a copy without the drain
+(``tests/cases/miss_fill_no_drain.patch``) and passes only if that copy
+fails, with an old fill reaching a new entry after two resets.
 
 ``model/murphi/bank_pipeline.m`` steps one bank cycle by cycle with two sets,
 two ways, four blocks, two miss entries, a lookup queue of three, a register
@@ -521,8 +560,8 @@ here and a case in the testbench.
      - After two core resets the one-bit epoch repeats while the L2 still
        holds a miss from before the first. The same id goes out again and the
        old beats fill the new entry.
-     - A core reset may begin only when the L2 has answered every miss sent
-       before the previous one (doc/interface.rst, Miss and fill).
+     - After a core reset no miss is sent and every beat is dropped until
+       the L2 has sent every beat it owes (doc/interface.rst, Miss and fill).
    * - BP-1
      - A lookup whose tag read falls on the allocation's edge reaches its
        compare after the pending tag write has drained, and compares a stale

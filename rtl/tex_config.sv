@@ -23,7 +23,11 @@ module tex_config (
   input  logic        border_done,
   input  logic [63:0] border_rdata,
 
-  output logic        inval_req
+  output logic        inval_req,
+
+  input  logic        request_taken,
+  input  logic        footprint_popped,
+  output logic        hold_requests
 );
 
   // address decode
@@ -52,13 +56,38 @@ module tex_config (
       served <= cfg_req && (served || finished);
   end
 
+  // footprints taken at the port that have not yet popped their last pass
+  logic [7:0] in_flight;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      in_flight <= '0;
+    else
+      in_flight <= in_flight + 8'(request_taken) - 8'(footprint_popped);
+  end
+
+  // a border write closes the request port and waits until every footprint accepted
+  // before it has read its border colors at the pop
+  logic border_write_open;
+  logic drained;
+
+  assign border_write_open = open && is_border && cfg_write;
+  assign drained = hold_requests && in_flight == 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      hold_requests <= 1'b0;
+    else
+      hold_requests <= border_write_open && !finished;
+  end
+
   // routing
   assign desc_req = open && is_descriptor;
   assign desc_write = cfg_write;
   assign desc_addr = cfg_addr[6:0];
   assign desc_wdata = cfg_wdata;
 
-  assign border_req = open && is_border;
+  assign border_req = open && is_border && (!cfg_write || drained);
   assign border_write = cfg_write;
   assign border_addr = cfg_addr[6:0];
   assign border_wdata = cfg_wdata;
@@ -85,5 +114,8 @@ module tex_config (
         cfg_rdata <= '0;
     end
   end
+
+  in_flight_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) request_taken |-> in_flight != 8'hff);
+  in_flight_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) footprint_popped && !request_taken |-> in_flight != 8'h00);
 
 endmodule

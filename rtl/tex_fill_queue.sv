@@ -9,6 +9,8 @@ module tex_fill_queue (
   input  logic [255:0] fill_data,
   output logic         fill_credit,
 
+  input  logic         miss_taken,
+  output logic         draining,
   output logic         epoch,
 
   output logic [3:0]   bank_fill_valid,
@@ -17,6 +19,12 @@ module tex_fill_queue (
   output logic [255:0] bank_fill_data
 );
 
+  // the credit loop and the owed count run through a core reset, since the l2 does not
+  // see that reset. only a power-up reset, both resets together, clears them.
+  logic power_up;
+
+  assign power_up = !rst_n && ring_reset;
+
   // epoch
   logic in_reset;
 
@@ -24,9 +32,8 @@ module tex_fill_queue (
     in_reset <= !rst_n;
   end
 
-  // not cleared by the core reset, the epoch toggles once as it ends
   always_ff @(posedge clk) begin
-    if (!rst_n && ring_reset)
+    if (power_up)
       epoch <= 1'b0;
     else if (rst_n && in_reset)
       epoch <= !epoch;
@@ -39,7 +46,7 @@ module tex_fill_queue (
   logic [255:0] beat_data;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (power_up)
       beat_valid <= 1'b0;
     else
       beat_valid <= fill_valid;
@@ -51,11 +58,34 @@ module tex_fill_queue (
     beat_data <= fill_data;
   end
 
-  // epoch check and bank decode
+  // beats the l2 still owes, two per miss taken at the port. a beat that is not owed
+  // breaks the l2's protocol and leaves the count at zero.
+  logic [6:0] owed;
+  logic       owed_beat;
+
+  assign owed_beat = beat_valid && owed != 7'd0;
+
+  always_ff @(posedge clk) begin
+    if (power_up)
+      owed <= '0;
+    else
+      owed <= owed + (miss_taken ? 7'd2 : 7'd0) - 7'(owed_beat);
+  end
+
+  // after a core reset no miss leaves and every beat is dropped until the l2 has
+  // answered every miss sent before it
+  always_ff @(posedge clk) begin
+    if (power_up)
+      draining <= 1'b0;
+    else
+      draining <= !rst_n || (draining && owed != 7'd0);
+  end
+
+  // drop and bank decode
   logic       beat_current;
   logic [3:0] beat_bank;
 
-  assign beat_current = beat_valid && (beat_id[6] == epoch);
+  assign beat_current = beat_valid && rst_n && !draining && (beat_id[6] == epoch);
 
   always_comb begin
     beat_bank = '0;
@@ -78,10 +108,12 @@ module tex_fill_queue (
 
   // credit as a beat leaves the pin register, forwarded or dropped
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (power_up)
       fill_credit <= 1'b0;
     else
       fill_credit <= beat_valid;
   end
+
+  owed_overflow: assert property (@(posedge clk) disable iff (power_up !== 1'b0) miss_taken |-> owed <= 7'd102);
 
 endmodule

@@ -75,10 +75,19 @@ module tex_l1 (
   logic arbiter_valid;
   logic queue_credit;
 
-  assign req_ready = front_req_ready && core_active;
+  logic request_open;
+  logic hold_requests;
+  logic miss_open;
+  logic draining;
+  logic footprint_popped;
+
+  assign request_open = core_active && !hold_requests;
+  assign miss_open = core_active && !draining;
+
+  assign req_ready = front_req_ready && request_open;
   assign ret_valid = return_valid && core_active;
-  assign miss_valid = arbiter_valid && core_active;
-  assign fill_credit = queue_credit && core_active;
+  assign miss_valid = arbiter_valid && miss_open;
+  assign fill_credit = queue_credit;
 
   // bank connections
   logic [3:0]        lookup_valid;
@@ -124,7 +133,7 @@ module tex_l1 (
     .clk               (clk),
     .rst_n             (front_rst_n),
     .scan_en           (scan_en),
-    .req_valid         (req_valid && core_active),
+    .req_valid         (req_valid && request_open),
     .req_ready         (front_req_ready),
     .req_u             (req_u),
     .req_v             (req_v),
@@ -345,6 +354,7 @@ module tex_l1 (
     .border_addr       (border_addr),
     .border_wdata      (border_wdata),
     .border_done       (border_done),
+    .last_pop          (footprint_popped),
     .border_rdata      (border_rdata),
     .ret_valid         (return_valid),
     .ret_ready         (ret_ready && core_active),
@@ -366,16 +376,15 @@ module tex_l1 (
     .bank_entry (bank_miss_entry),
     .bank_desc  (bank_miss_desc),
     .miss_valid (arbiter_valid),
-    .miss_ready (miss_ready && core_active),
+    .miss_ready (miss_ready && miss_open),
     .miss_addr  (miss_addr),
     .miss_id    (miss_id),
     .miss_desc  (miss_desc)
   );
 
   // fill path
-  // the fill queue leaves reset with the synchronizer, two edges before the tree, so a beat
-  // is refused only while rst_n is low or being synchronized. beats that reach a bank still
-  // in reset can only answer misses of the old epoch and are dropped before it.
+  // the fill queue drops beats while the synchronizer holds the core in reset and during
+  // the drain after it, and returns a credit for every beat.
   logic ring_reset_in_core;
 
   tex_fill_queue u_fill (
@@ -387,6 +396,8 @@ module tex_l1 (
     .fill_beat       (fill_beat),
     .fill_data       (fill_data),
     .fill_credit     (queue_credit),
+    .miss_taken      (miss_valid && miss_ready),
+    .draining        (draining),
     .epoch           (epoch),
     .bank_fill_valid (bank_fill_valid),
     .bank_fill_entry (bank_fill_entry),
@@ -423,7 +434,10 @@ module tex_l1 (
     .border_wdata (border_wdata),
     .border_done  (border_done),
     .border_rdata (border_rdata),
-    .inval_req    (inval_req)
+    .inval_req    (inval_req),
+    .request_taken    (req_valid && req_ready),
+    .footprint_popped (footprint_popped),
+    .hold_requests    (hold_requests)
   );
 
   tex_ring_node u_ring (

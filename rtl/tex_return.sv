@@ -19,6 +19,7 @@ module tex_return (
   input  logic [6:0]        border_addr,
   input  logic [63:0]       border_wdata,
   output logic              border_done,
+  output logic              last_pop,
   output logic [63:0]       border_rdata,
 
   output logic              ret_valid,
@@ -47,6 +48,8 @@ module tex_return (
     .present   (head_present),
     .head      ({head_tag, head_last, head_border, head_border_index, head_size})
   );
+
+  assign last_pop = adv_pop && head_last;
 
   // pop control
   logic border_access;

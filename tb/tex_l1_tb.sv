@@ -165,7 +165,6 @@ module tex_l1_tb;
     bit           write;
     logic [9:0]   register;
     logic [63:0]  value;
-    bit           lost_ok;
   } ring_command_t;
 
   bit           failed = 1'b0;
@@ -173,6 +172,7 @@ module tex_l1_tb;
   // run settings
   string        test_name = "random";
   string        vector_file = "";
+  string        case_only = "";
   int           seed_value = 1;
   logic [63:0]  seed = 64'h0;
   real          period_ns = 0.909;
@@ -191,7 +191,8 @@ module tex_l1_tb;
   int           ring_issued = 0;
   int           ring_completed = 0;
   logic [63:0]  ring_last_rdata = '0;
-  bit           ring_last_lost = 1'b0;
+  longint       ring_last_cycles = 0;
+  int           ring_last_timeouts = 0;
   int           drain_requested = 0;
   int           drain_finished = 0;
 
@@ -208,9 +209,12 @@ module tex_l1_tb;
   bit           measure_mode = 1'b0;
   bit           count_ready_low = 1'b0;
   int           ready_low_cycles = 0;
+  int           border_hold_cycles = 0;
+  int           border_holds [$];
   bit           vector_mode = 1'b0;
   vector_expect_t vector_expect [$];
   longint       steady_returns [$];
+  logic [255:0] returned_texel [logic [97:0]];
   int           latency_min = 1000000;
   int           latency_max = 0;
 
@@ -259,12 +263,13 @@ module tex_l1_tb;
     $display("SUMMARY %s: conflicts %0d (passes 2: %0d, 3: %0d, 4: %0d) border texels %0d seams %0d corners %0d empty masks %0d",
              test_name, conflicts, passes_count[2], passes_count[3], passes_count[4], border_texels, seams, corners,
              empty_masks);
-    $display("SUMMARY %s: fill beats %0d credits %0d dropped beats sent %0d (stale %0d, duplicate %0d) beats in reset %0d, at the second edge after it %0d, most entries in one bank %0d",
-             test_name, u_l2.beats, u_l2.credit_pulses, u_l2.stale_beats + u_l2.duplicate_beats, u_l2.stale_beats,
-             u_l2.duplicate_beats, u_l2.junk_beats, u_l2.early_beats, u_l2.max_busy_bank);
-    $display("SUMMARY %s: ring writes %0d reads %0d invalidates %0d responses %0d retries %0d (reset %0d, second access %0d) passed words %0d hop words %0d lost %0d",
+    $display("SUMMARY %s: fill beats %0d credits %0d, beats in core resets %0d (credits %0d), beats of misses from before a core reset %0d, duplicate beats %0d, fewest credits %0d, most entries in one bank %0d",
+             test_name, u_l2.beats, u_l2.credit_pulses, u_l2.reset_beats, u_l2.reset_credits, u_l2.stale_beats,
+             u_l2.duplicate_beats, u_l2.min_credits, u_l2.max_busy_bank);
+    $display("SUMMARY %s: ring writes %0d reads %0d invalidates %0d responses %0d retries %0d (reset %0d, second access %0d, answers %0d) passed words %0d hop words %0d cancelled %0d timed out %0d",
              test_name, ring_writes, ring_reads, invalidates, u_ring.responses, u_ring.retries, u_ring.reset_retries,
-             u_ring.probe_retries, u_ring.passed_words, u_ring.hop_words, u_ring.lost_accesses);
+             u_ring.probe_retries, u_ring.retry_answers, u_ring.passed_words, u_ring.hop_words, u_ring.cancels,
+             u_ring.timeouts);
     $display("SUMMARY %s: core resets %0d ring resets %0d, old/new switches seen %0d, req_ready rose %0d times, at edges %0d to %0d after reset",
              test_name, core_resets, ring_resets, old_new_switches, ready_rises, ready_delay_min, ready_delay_max);
   endfunction
@@ -282,6 +287,11 @@ module tex_l1_tb;
       $error("bench failure, first message above");
     end
   end
+
+  // +case= runs one case of a run and skips the others
+  function automatic bit want(input string name);
+    return case_only == "" || case_only == name;
+  endfunction
 
   function automatic string request_text(input request_t r);
     return $sformatf("u %07h v %07h layer %0d face %0d mip %0d desc %0d mask %h tag %05h",
@@ -378,6 +388,7 @@ module tex_l1_tb;
     bit border_switched;
     e = board.pop_front();
     returns++;
+    returned_texel[e.req] = texel;
     last_progress = edge_count;
     if (e.measure) steady_returns.push_back(edge_count + 1);
     if (e.measure && e.shown_edge >= 0) begin
@@ -520,13 +531,12 @@ module tex_l1_tb;
   endfunction
 
   // ring accesses run one at a time in their own process
-  task automatic ring_command(input bit write, input logic [9:0] register, input logic [63:0] value, input bit lost_ok);
+  task automatic ring_command(input bit write, input logic [9:0] register, input logic [63:0] value);
     ring_command_t c;
     int ticket;
     c.write = write;
     c.register = register;
     c.value = value;
-    c.lost_ok = lost_ok;
     ring_commands.push_back(c);
     ring_issued++;
     ticket = ring_issued;
@@ -534,11 +544,11 @@ module tex_l1_tb;
   endtask
 
   task automatic write_register(input logic [9:0] register, input logic [63:0] value);
-    ring_command(1'b1, register, value, 1'b0);
+    ring_command(1'b1, register, value);
   endtask
 
   task automatic read_register(input logic [9:0] register);
-    ring_command(1'b0, register, 64'd0, 1'b0);
+    ring_command(1'b0, register, 64'd0);
   endtask
 
   task automatic set_descriptor(input int index, input descriptor_t d);
@@ -554,7 +564,6 @@ module tex_l1_tb;
       ring_command_t c;
       logic [63:0] rdata;
       logic [63:0] expected;
-      bit lost;
       bit known;
       int group;
       bit invalidate;
@@ -573,9 +582,10 @@ module tex_l1_tb;
         g.last_old_accept = -1;
         groups.push_back(g);
         group = groups.size() - 1;
+        // footprints already accepted keep the old border color
         if (c.register[7]) begin
           pending_border_group = group;
-          foreach (board[i]) board[i].border_group = group;
+          border_hold_cycles = 0;
         end else begin
           pending_desc_group = group;
         end
@@ -586,25 +596,25 @@ module tex_l1_tb;
         u_l2.invalidate_begin(edge_count);
         note_uncertain_board();
       end
-      u_ring.access(c.write, c.register, c.value, rdata, lost);
-      if (lost && !c.lost_ok) fail($sformatf("access of register %03h lost with no ring reset", c.register));
+      u_ring.access(c.write, c.register, c.value, rdata);
       if (c.write) begin
         ring_writes++;
       end else begin
         ring_reads++;
         expected = register_value(c.register, known);
-        if (!lost && known && rdata != expected) begin
+        if (known && rdata != expected) begin
           fail($sformatf("read of register %03h returned %016h, expected %016h", c.register, rdata, expected));
         end
       end
       if (group >= 0) begin
         if (c.register[7]) begin
           border_table[c.register[6:0]] = c.value;
-          border_known[c.register[6:0]] = !lost;
+          border_known[c.register[6:0]] = 1'b1;
           pending_border_group = -1;
+          if (count_ready_low) border_holds.push_back(border_hold_cycles);
         end else begin
           desc_table[c.register[6:0]] = descriptor_t'(c.value);
-          desc_known[c.register[6:0]] = !lost;
+          desc_known[c.register[6:0]] = 1'b1;
           pending_desc_group = -1;
         end
       end
@@ -613,7 +623,8 @@ module tex_l1_tb;
         invalidate_pending = 1'b0;
       end
       ring_last_rdata = rdata;
-      ring_last_lost = lost;
+      ring_last_cycles = u_ring.request_cycles;
+      ring_last_timeouts = u_ring.request_timeouts;
       void'(ring_commands.pop_front());
       ring_completed++;
     end
@@ -646,7 +657,6 @@ module tex_l1_tb;
         // edge 1 is the first edge that samples rst_n high
         if (req_ready) begin
           core_ready = 1'b1;
-          u_l2.core_out_of_reset();
           ready_rises++;
           if (post_reset_edges > ready_delay_max) ready_delay_max = post_reset_edges;
           if (post_reset_edges < ready_delay_min) ready_delay_min = post_reset_edges;
@@ -715,7 +725,9 @@ module tex_l1_tb;
         void'(req_gap.pop_front());
         presenting = 1'b0;
       end else if (count_ready_low && rst_n) begin
-        ready_low_cycles++;
+        // a border write holds the port until the footprints before it have popped
+        if (pending_border_group >= 0) border_hold_cycles++;
+        else ready_low_cycles++;
       end
     end else begin
       junk = random_next(seed);
@@ -767,10 +779,7 @@ module tex_l1_tb;
                          board.size(), u_l2.pending.size(), u_l2.credits));
         end
       end
-      // no unsolicited stale beat while the credit count is judged
-      u_l2.quiet = 1'b1;
       repeat (24) @(negedge clk);
-      u_l2.quiet = 1'b0;
       if (u_l2.required_left() != 0) begin
         fail($sformatf("%0d lookups that had to miss sent no miss request (block %s)", u_l2.required_left(),
                        u_l2.required_example()));
@@ -996,6 +1005,28 @@ module tex_l1_tb;
     return r;
   endfunction
 
+  // the texels r asks for, read from another block, as a fill into the wrong line would return them
+  function automatic logic [255:0] texels_in_block(input request_t r, input logic [35:0] block);
+    descriptor_t d;
+    footprint_t f;
+    logic [255:0] texels;
+    int m;
+    d = desc_table[r.desc];
+    f = current_footprint(r);
+    m = mip_level(r, d);
+    texels = '0;
+    for (int s = 0; s < 4; s++) begin
+      int x;
+      int y;
+      bit outside;
+      if (!f.access[s]) continue;
+      wrap_axis(first_texel(r.u) + (s & 1), level_width_log2(d, m), d.wrap_u, x, outside);
+      wrap_axis(first_texel(r.v) + (s >> 1), level_height_log2(d, m), d.wrap_v, y, outside);
+      texels[64*s +: 64] = texel_value(d, block, x, y);
+    end
+    return texels;
+  endfunction
+
   function automatic logic [35:0] block_of(input request_t r);
     footprint_t f;
     f = current_footprint(r);
@@ -1014,20 +1045,6 @@ module tex_l1_tb;
       waited++;
       if (waited == 2000) begin
         fail($sformatf("bank %0d sent %0d misses in 2000 cycles, %0d expected", bank, u_l2.bank_misses[bank], target));
-        return;
-      end
-    end
-  endtask
-
-  task automatic wait_stale_answered();
-    int waited;
-    waited = 0;
-    while (u_l2.stale_pending() != 0 || u_l2.credits != 4) begin
-      @(negedge clk);
-      waited++;
-      if (waited == 2000) begin
-        fail($sformatf("stale fills not settled after 2000 cycles: %0d misses left, %0d credits held",
-                       u_l2.stale_pending(), u_l2.credits));
         return;
       end
     end
@@ -1425,6 +1442,77 @@ module tex_l1_tb;
              order, out_of_turn);
   endtask
 
+  // C2: a lookup of an evicted block right behind a lookup that waits for a free miss entry
+  task automatic case_c2(input int bank, input bit same_set);
+    int index;
+    request_t y;
+    request_t w [3];
+    request_t x;
+    request_t b;
+    request_t c;
+    int misses_before;
+    int returns_before;
+    int busy;
+    string place;
+    string verdict;
+    index = fresh_index(bank);
+    y = aimed_request(0, index);
+    for (int t = 0; t < 3; t++) w[t] = aimed_request(0, index);
+    x = aimed_request(0, index);
+    b = aimed_request(0, same_set ? index : fresh_index(bank));
+    place = "another set";
+    if (same_set) place = "the same set";
+
+    // Y takes way 0 of the empty set, the other blocks ways 1 to 3
+    push(y);
+    drain();
+    for (int t = 0; t < 3; t++) push(w[t]);
+    drain();
+    note_misses(y);
+    note_misses(x);
+    note_misses(b);
+
+    // every miss entry but one busy with held fills
+    misses_before = u_l2.bank_misses[bank];
+    returns_before = returns;
+    u_l2.hold_new = 1'b1;
+    for (int k = 0; k < MISS_ENTRIES - 1; k++) push(aimed_request(0, fresh_index(bank)));
+    wait_requests_taken();
+    wait_bank_misses(bank, misses_before + MISS_ENTRIES - 1);
+    wait_edges(10);
+
+    // ways 1 to 3 used after way 0, so X evicts Y; B and C follow X with no gap
+    for (int t = 0; t < 3; t++) push(refresh(w[t]));
+    c = refresh(y);
+    push(x);
+    push(b);
+    push(c);
+    wait_requests_taken();
+    wait_bank_misses(bank, misses_before + MISS_ENTRIES);
+    wait_edges(60);
+    busy = u_l2.busy_in_bank(bank);
+    if (u_l2.bank_misses[bank] != misses_before + MISS_ENTRIES || busy != MISS_ENTRIES || misses_since(x) != 1) begin
+      fail($sformatf("C2: bank %0d sent %0d misses (%0d unanswered, %0d for X) with every fill held, expected %0d with X's the last",
+                     bank, u_l2.bank_misses[bank] - misses_before, busy, misses_since(x), MISS_ENTRIES));
+    end
+    if (returns != returns_before) begin
+      fail($sformatf("C2: %0d footprints returned while the oldest miss was held", returns - returns_before));
+    end
+    u_l2.release_all();
+    u_l2.hold_new = 1'b0;
+    drain();
+    verdict = texel_verdict(c, footprint_texels(current_footprint(c)), texels_in_block(c, block_of(x)),
+                            "X's block");
+    if (misses_since(y) != 1 || misses_since(x) != 1 || misses_since(b) != 1 || verdict != "right") begin
+      fail($sformatf("C2: Y (evicted by X) sent %0d miss requests, X %0d, B %0d, expected 1 each; the lookup of Y returned %s",
+                     misses_since(y), misses_since(x), misses_since(b), verdict));
+    end
+    $display("case C2: bank %0d, set index %02h, Y in way 0 and ways 1 to 3 used after it, %0d miss entries busy, X takes the last entry and evicts Y, B in %s waits for an entry, C looks up Y right behind B: misses Y %0d X %0d B %0d, C returned %s, %0d returns checked",
+             bank, index, MISS_ENTRIES - 1, place, misses_since(y), misses_since(x), misses_since(b),
+             verdict == "right" ? "Y's texels" : verdict,
+             returns - returns_before);
+  endtask
+
   // misses, secondary hits, full miss entries, one set, evictions
   task automatic test_miss();
     int morton [8];
@@ -1438,16 +1526,23 @@ module tex_l1_tb;
     // model counterexamples in a cold cache, each in its own bank
     u_l2.delay_min = 2;
     u_l2.delay_max = 12;
-    case_bp1(0);
-    case_bp2(1);
-    case_bp3(2, 1'b1);
-    case_bp3(3, 1'b0);
+    if (want("bp1")) case_bp1(0);
+    if (want("bp2")) case_bp2(1);
+    if (want("bp3")) begin
+      case_bp3(2, 1'b1);
+      case_bp3(3, 1'b0);
+    end
+    if (want("c2")) begin
+      case_c2(1, 1'b0);
+      case_c2(0, 1'b1);
+    end
 
     // replacement rule, each case from an invalidate
-    case_rp1();
-    case_rp2();
-    case_rp3();
-    case_rr1();
+    if (want("rp1")) case_rp1();
+    if (want("rp2")) case_rp2();
+    if (want("rp3")) case_rp3();
+    if (want("rr1")) case_rr1();
+    if (case_only != "") return;
 
     // secondary hits on blocks in flight
     u_l2.delay_min = 40;
@@ -1655,6 +1750,149 @@ module tex_l1_tb;
     if (seam_edges_seen != 24'hffffff) fail($sformatf("bench error: seam edges reached %06h", seam_edges_seen));
   endtask
 
+  // C3: a border write against footprints that wait behind a held miss
+  task automatic case_c3();
+    descriptor_t d;
+    logic [63:0] old_color;
+    logic [63:0] new_color;
+    logic [63:0] last_color;
+    int pairs [$];
+    int x0;
+    request_t f;
+    request_t r;
+    request_t g;
+    request_t f_after;
+    request_t r_after;
+    request_t stream [$];
+    int completed_before;
+    int misses_before;
+    int returns_before;
+    bit acknowledged_early;
+    bit g_waited;
+    int stream_old;
+    int stream_new;
+    string f_verdict;
+    string r_verdict;
+    string g_verdict;
+    string after_verdict;
+    string held_text;
+    string acknowledged_text;
+    returns_before = returns;
+    old_color = random_next(seed);
+    new_color = old_color ^ {32'h0, 32'(random_next(seed)) | 32'h1};
+    last_color = new_color ^ 64'h0000_0000_8000_0001;
+    set_border(40, old_color);
+    d = make_descriptor(KIND_2D, 2, 8, 8, WRAP_REPEAT, WRAP_BORDER, 0, 0, 40, 20'h7c000);
+    set_descriptor(10, d);
+
+    // footprints with slots 0 and 1 above the texture and slots 2 and 3 in two blocks of one bank
+    for (int bx = 0; bx < 63; bx++) begin
+      footprint_t fp;
+      fp = footprint(make_request(4 * bx + 3, -1, 10, 0, 0, 0, 15, 0), d, old_color);
+      if (fp.passes == 3'd2 && fp.border == 4'b0011) pairs.push_back(4 * bx + 3);
+    end
+    if (pairs.size() < 3) begin
+      fail($sformatf("bench error: C3 found %0d two-pass footprints with border texels", pairs.size()));
+      return;
+    end
+    x0 = pairs[0];
+
+    // F's first block cached, its second block missed and held; R hits and waits behind F
+    push(texel_request(10, x0, 0, 0, 0, 0, 1));
+    drain();
+    f = texel_request(10, x0, -1, 0, 0, 0, 15);
+    r = texel_request(10, x0 - 2, -1, 0, 0, 0, 15);
+    g = refresh(r);
+    misses_before = u_l2.misses;
+    u_l2.hold_new = 1'b1;
+    push(f);
+    push(r);
+    wait_requests_taken();
+    wait_misses(misses_before + 1, 500);
+    wait_edges(40);
+
+    // the write must wait for F's last pass and for R
+    completed_before = ring_completed;
+    acknowledged_early = 1'b0;
+    g_waited = 1'b0;
+    fork
+      set_border(40, new_color);
+      begin
+        wait_edges(100);
+        push(g);
+        wait_edges(60);
+        acknowledged_early = ring_completed != completed_before;
+        g_waited = req_queue.size() > 0;
+        u_l2.release_all();
+        u_l2.hold_new = 1'b0;
+      end
+    join
+    if (acknowledged_early) begin
+      fail("C3: the border write was acknowledged while a footprint accepted before it still waited for its last pass");
+    end
+    held_text = "held back";
+    if (!g_waited) held_text = "accepted";
+    acknowledged_text = "not acknowledged";
+    if (acknowledged_early) acknowledged_text = "acknowledged";
+    if (!g_waited) fail("C3: a request offered after the border write was issued was accepted while a footprint accepted before the write still waited for its last pass");
+    f_after = refresh(f);
+    r_after = refresh(r);
+    push(f_after);
+    push(r_after);
+    drain();
+    f_verdict = texel_verdict(f, footprint_texels(footprint(f, d, old_color)), footprint_texels(footprint(f, d, new_color)),
+                              "the new color");
+    r_verdict = texel_verdict(r, footprint_texels(footprint(r, d, old_color)), footprint_texels(footprint(r, d, new_color)),
+                              "the new color");
+    g_verdict = texel_verdict(g, footprint_texels(footprint(g, d, new_color)), footprint_texels(footprint(g, d, old_color)),
+                              "the old color");
+    after_verdict = texel_verdict(f_after, footprint_texels(footprint(f_after, d, new_color)),
+                                  footprint_texels(footprint(f_after, d, old_color)), "the old color");
+    if (after_verdict == "right") begin
+      after_verdict = texel_verdict(r_after, footprint_texels(footprint(r_after, d, new_color)),
+                                    footprint_texels(footprint(r_after, d, old_color)), "the old color");
+    end
+    if (f_verdict != "right" || r_verdict != "right" || g_verdict != "right" || after_verdict != "right") begin
+      fail($sformatf("C3: two-pass F accepted before the write returned %s, R %s (both must show the old color); G offered during the write returned %s, the requests after it %s (new color expected)",
+                     f_verdict, r_verdict, g_verdict, after_verdict));
+    end
+
+    // two-pass border footprints streaming across a third write, never one color in one slot and another in the next
+    for (int i = 0; i < 80; i++) begin
+      request_t s;
+      s = texel_request(10, pairs[random_below(seed, pairs.size())], -1, 0, 0, 0, 15);
+      stream.push_back(s);
+      push(s);
+    end
+    fork
+      begin
+        wait_edges(30);
+        set_border(40, last_color);
+      end
+      drain();
+    join
+    drain();
+    stream_old = 0;
+    stream_new = 0;
+    foreach (stream[i]) begin
+      string v;
+      v = texel_verdict(stream[i], footprint_texels(footprint(stream[i], d, new_color)),
+                        footprint_texels(footprint(stream[i], d, last_color)), "new");
+      if (v == "right") stream_old++;
+      else if (v == "new") stream_new++;
+    end
+    if (stream_old + stream_new != stream.size() || stream_old == 0 || stream_new == 0) begin
+      fail($sformatf("C3: of %0d two-pass border footprints around a border write %0d returned the color before it and %0d the one after it; both must appear and nothing else",
+                     stream.size(), stream_old, stream_new));
+    end
+    $display("case C3: two-pass F (first pass a hit, second a held miss) and one-pass R with border texels accepted, border write issued: %s while they waited, a request offered meanwhile %s; F returned %s, R %s, the held request %s, requests after the write %s; %0d two-pass border footprints across another write: %0d before, %0d after, none mixed; %0d returns checked",
+             acknowledged_text, held_text,
+             f_verdict == "right" ? "the old color" : f_verdict,
+             r_verdict == "right" ? "the old color" : r_verdict, g_verdict == "right" ? "the new color" : g_verdict,
+             after_verdict == "right" ? "the new color" : after_verdict, stream.size(), stream_old, stream_new,
+             returns - returns_before);
+  endtask
+
   // border colors, all-border footprints, empty masks
   task automatic test_border();
     int index [5];
@@ -1663,6 +1901,10 @@ module tex_l1_tb;
     index[2] = 64;
     index[3] = 0;
     index[4] = 99;
+    if (case_only != "") begin
+      if (want("c3")) case_c3();
+      return;
+    end
     for (int i = 0; i < 5; i++) set_border(index[i], random_next(seed));
     set_descriptor(0, make_descriptor(KIND_2D, 0, 3, 3, WRAP_BORDER, WRAP_BORDER, 0, 0, 3, 20'h70000));
     set_descriptor(1, make_descriptor(KIND_2D, 1, 4, 2, WRAP_BORDER, WRAP_BORDER, 1, 0, 127, 20'h71000));
@@ -1691,6 +1933,7 @@ module tex_l1_tb;
       end
     end
     drain();
+    case_c3();
   endtask
 
   // register ring: map, retries, hops, writes against a hit stream, invalidate, ring reset
@@ -1758,6 +2001,7 @@ module tex_l1_tb;
 
     count_ready_low = 1'b1;
     ready_low_cycles = 0;
+    border_holds.delete();
     desc_writes = 0;
     for (int i = 0; i < 2200; i++) begin
       request_t r;
@@ -1786,9 +2030,24 @@ module tex_l1_tb;
     if (req_queue.size() == 0) fail("bench error: the hit stream ended before the last register write");
     wait_requests_taken();
     count_ready_low = 1'b0;
-    $display("ring: %0d descriptor writes during the hit stream, req_ready low in %0d cycles", desc_writes, ready_low_cycles);
-    if (ready_low_cycles != desc_writes) begin
-      fail($sformatf("req_ready was low in %0d cycles of a hit stream with %0d descriptor writes", ready_low_cycles, desc_writes));
+    begin
+      string holds;
+      int shortest;
+      holds = "";
+      shortest = 1000000;
+      foreach (border_holds[i]) begin
+        holds = {holds, i == 0 ? "" : ",", $sformatf("%0d", border_holds[i])};
+        if (border_holds[i] < shortest) shortest = border_holds[i];
+      end
+      $display("ring: %0d descriptor writes during the hit stream, req_ready low in %0d cycles; %0d border writes held req_ready low for %s cycles",
+               desc_writes, ready_low_cycles, border_holds.size(), holds);
+      if (ready_low_cycles != desc_writes) begin
+        fail($sformatf("req_ready was low in %0d cycles of a hit stream with %0d descriptor writes", ready_low_cycles, desc_writes));
+      end
+      if (border_holds.size() != 4 || shortest < 1) begin
+        fail($sformatf("%0d border writes in a hit stream held req_ready low for %s cycles, each must hold it until the footprints before it have popped",
+                       border_holds.size(), holds));
+      end
     end
     drain();
 
@@ -1911,89 +2170,275 @@ module tex_l1_tb;
   endtask
 
 
-  // MF-1: the one-bit epoch across two core resets
-  task automatic case_mf1(input int bank);
-    request_t r;
-    logic [6:0] held_id;
-    logic [6:0] next_id;
-    int misses_before;
-    int stale_before;
-    int credits_before;
-    int beats_before;
-    int stale_sent [2];
-    int credits_back [2];
+  // waits up to limit edges for the L2 to come back to 4 credits with nothing pending and every return in
+  task automatic wait_settled(input int limit, output int waited);
+    waited = 0;
+    while ((!u_l2.idle() || board.size() > 0 || req_queue.size() > 0 || presenting) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_misses(input int target, input int limit);
+    int waited;
+    waited = 0;
+    while (u_l2.misses < target && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (u_l2.misses < target) fail($sformatf("%0d misses taken in %0d cycles, %0d expected", u_l2.misses, limit, target));
+  endtask
+
+  // the L2's state is sampled just after it has acted at the falling edge
+  task automatic wait_l2_credits(input int target, input int limit, output bit reached);
+    int waited;
+    waited = 0;
+    reached = 1'b0;
+    while (!reached && waited < limit) begin
+      @(negedge clk);
+      #0.001;
+      waited++;
+      reached = u_l2.credits == target;
+    end
+  endtask
+
+  function automatic string texel_verdict(input request_t r, input logic [255:0] expected, input logic [255:0] other,
+                                          input string other_name);
+    if (!returned_texel.exists(r)) return "no return";
+    if (returned_texel[r] == expected) return "right";
+    if (returned_texel[r] == other) return other_name;
+    return $sformatf("wrong texels %s", hex256(returned_texel[r]));
+  endfunction
+
+  // C1: core resets that fall while the L2 has no credit left and keeps sending
+  task automatic case_c1(input int rounds);
+    string beats_text;
+    string settle_text;
+    int after_misses;
     int returns_before;
-    bit waiting [2];
     returns_before = returns;
-    set_descriptor(3, make_descriptor(KIND_2D, 0, 12, 12, WRAP_REPEAT, WRAP_REPEAT, 0, 0, 0, 20'hb0000));
+    after_misses = 0;
+    beats_text = "";
+    settle_text = "";
+    u_l2.delay_min = 0;
+    u_l2.delay_max = 0;
+    u_l2.credit_delay = 3;
+    drain();
+    for (int round = 0; round < rounds; round++) begin
+      int misses_before;
+      int beats_before;
+      int credits_before;
+      int waited;
+      bit reached;
+      misses_before = u_l2.misses;
+      beats_before = u_l2.reset_beats;
+      credits_before = u_l2.reset_credits;
+
+      // eight misses held, two in each bank
+      u_l2.hold_new = 1'b1;
+      for (int k = 0; k < 8; k++) push(aimed_request(3, fresh_index(k % 4)));
+      wait_requests_taken();
+      wait_misses(misses_before + 8, 2000);
+      wait_edges(10);
+
+      // four answered at once, the reset falls as the fourth beat takes the last credit or up to two cycles later
+      u_l2.release_some(4);
+      wait_l2_credits(0, 100, reached);
+      if (!reached) begin
+        fail($sformatf("C1: round %0d: the L2 kept %0d credits with four misses released (credit return %0d cycles late)",
+                       round, u_l2.credits, u_l2.credit_delay));
+        return;
+      end
+      repeat (round % 3) @(negedge clk);
+      rst_n <= 1'b0;
+      wait_edges(10);
+      u_l2.release_some(2);
+      wait_edges(60);
+      rst_n <= 1'b1;
+
+      // the last two misses are answered during the drain, new misses follow
+      u_l2.hold_new = 1'b0;
+      u_l2.release_all();
+      misses_before = u_l2.misses;
+      for (int k = 0; k < 6; k++) push(aimed_request(3, fresh_index(k % 4)));
+      wait_settled(3000, waited);
+      if (!u_l2.idle() || board.size() > 0) begin
+        fail($sformatf("C1: round %0d: %0d cycles after the core reset ended the L2 holds %0d credits with %0d misses unanswered, %0d returns outstanding (%0d beats sent during the reset, %0d credits came back in it)",
+                       round, waited, u_l2.credits, u_l2.pending.size(), board.size(), u_l2.reset_beats - beats_before,
+                       u_l2.reset_credits - credits_before));
+        return;
+      end
+      if (u_l2.reset_beats == beats_before) fail($sformatf("bench error: C1: round %0d sent no beat during the reset", round));
+      after_misses += u_l2.misses - misses_before;
+      beats_text = {beats_text, round == 0 ? "" : ",", $sformatf("%0d/%0d", u_l2.reset_beats - beats_before,
+                                                                  u_l2.reset_credits - credits_before)};
+      settle_text = {settle_text, round == 0 ? "" : ",", $sformatf("%0d", waited)};
+    end
+    if (after_misses != 6 * rounds) begin
+      fail($sformatf("C1: %0d misses sent for the %0d new blocks looked up after the resets", after_misses, 6 * rounds));
+    end
+    drain();
+    u_l2.credit_delay = 0;
+    $display("case C1: %0d core resets, falling 0, 1 or 2 cycles after the fourth beat took the L2's last credit (credits seen 3 cycles late): beats/credits inside each reset %s, L2 idle with 4 credits %s cycles after each reset, %0d misses after the resets all filled, %0d returns checked",
+             rounds, beats_text, settle_text, after_misses, returns - returns_before);
+  endtask
+
+  // C4 (MF-1): two core resets while the L2 holds a miss, then a miss with the same id
+  task automatic case_c4(input int bank);
+    request_t x;
+    request_t z;
+    logic [6:0] x_id;
+    logic [6:0] z_id;
+    logic [255:0] x_texels;
+    logic [255:0] z_texels;
+    longint x_done;
+    longint z_taken;
+    int misses_before;
+    int returns_before;
+    int high_cycles;
+    string verdict;
+    returns_before = returns;
     u_l2.delay_min = 2;
     u_l2.delay_max = 12;
-    drain();
 
-    // a miss held open across the first reset
+    // X is the first miss of its bank after a reset
+    core_reset_pulse(70);
+    wait_core_ready();
+    drain();
     u_l2.hold_new = 1'b1;
     misses_before = u_l2.bank_misses[bank];
-    r = aimed_request(3, fresh_index(bank));
-    push(r);
+    x = aimed_request(3, fresh_index(bank));
+    push(x);
     wait_requests_taken();
     wait_bank_misses(bank, misses_before + 1);
-    held_id = u_l2.miss_id_of[block_of(r)];
+    x_id = u_l2.miss_id_of[block_of(x)];
     wait_edges(10);
 
-    for (int round = 0; round < 2; round++) begin
-      core_reset_pulse(70);
-      wait_core_ready();
+    // the second reset falls in the drain of the first, the epoch comes back to X's
+    core_reset_pulse(70);
+    wait_edges(20);
+    core_reset_pulse(70);
+    wait_core_ready();
 
-      // every entry of the bank waits in the new epoch, then the old beats arrive
-      misses_before = u_l2.bank_misses[bank];
-      for (int k = 0; k < MISS_ENTRIES; k++) push(aimed_request(3, fresh_index(bank)));
-      wait_requests_taken();
-      wait_bank_misses(bank, misses_before + MISS_ENTRIES);
-      wait_edges(10);
-      waiting[round] = u_l2.busy[round == 0 ? {~held_id[6], held_id[5:0]} : held_id];
-      if (!waiting[round]) begin
-        fail($sformatf("MF-1: entry %0d of bank %0d is not among the %0d misses of the new epoch",
-                       held_id[3:0], bank, MISS_ENTRIES));
-      end
-      stale_before = u_l2.stale_beats;
-      credits_before = u_l2.credit_pulses;
-      beats_before = u_l2.beats;
-      u_l2.release_stale();
-      wait_stale_answered();
-      stale_sent[round] = u_l2.stale_beats - stale_before;
-      credits_back[round] = u_l2.credit_pulses - credits_before;
-      if (stale_sent[round] != 2 || credits_back[round] != 2 || u_l2.beats != beats_before + 2) begin
-        fail($sformatf("MF-1: %0d stale beats of %0d sent with every new fill held, %0d credits returned, expected 2 and 2",
-                       stale_sent[round], u_l2.beats - beats_before, credits_back[round]));
-      end
-      u_l2.release_all();
-      drain();
-
-      // a miss of this epoch stays open across the second reset
-      if (round == 0) begin
-        misses_before = u_l2.bank_misses[bank];
-        r = aimed_request(3, fresh_index(bank));
-        push(r);
-        wait_requests_taken();
-        wait_bank_misses(bank, misses_before + 1);
-        next_id = u_l2.miss_id_of[block_of(r)];
-        wait_edges(10);
-      end
+    // Z is again the first miss of the bank and waits for X's beats
+    misses_before = u_l2.bank_misses[bank];
+    z = aimed_request(3, fresh_index(bank));
+    z_texels = footprint_texels(current_footprint(z));
+    x_texels = texels_in_block(z, block_of(x));
+    push(z);
+    wait_requests_taken();
+    high_cycles = 0;
+    for (int k = 0; k < 100; k++) begin
+      @(negedge clk);
+      if (miss_valid) high_cycles++;
     end
+    if (high_cycles != 0 || u_l2.bank_misses[bank] != misses_before) begin
+      fail($sformatf("C4: miss_valid high in %0d of 100 cycles and %0d misses taken while the beats of miss_id %02h from before both resets were still owed",
+                     high_cycles, u_l2.bank_misses[bank] - misses_before, x_id));
+    end
+    // beat 0 of X first, beat 1 40 cycles later, the drain must last until both have arrived
+    u_l2.release_first_beat(block_of(x));
+    wait_edges(40);
+    if (u_l2.bank_misses[bank] != misses_before) begin
+      fail($sformatf("C4: Z's miss taken after the first of X's two beats (miss_id %02h)", x_id));
+    end
+    u_l2.release_block(block_of(x));
+    wait_bank_misses(bank, misses_before + 1);
+    x_done = u_l2.last_stale_beat;
+    z_taken = u_l2.miss_cycle[block_of(z)];
+    z_id = u_l2.miss_id_of[block_of(z)];
+    if (z_id != x_id) begin
+      fail($sformatf("C4: Z went out as miss_id %02h and X as %02h, so the case did not reach the id it meant to reuse",
+                     z_id, x_id));
+    end
+    wait_edges(20);
+    u_l2.release_all();
     u_l2.hold_new = 1'b0;
-    $display("case MF-1: bank %0d, miss_id %02h held across a core reset: %0d stale beats dropped with %0d credits while its entry waited in the new epoch; miss_id %02h held across the second reset: %0d beats dropped with %0d credits while miss_id %02h waited again; %0d returns checked",
-             bank, held_id, stale_sent[0], credits_back[0], next_id, stale_sent[1], credits_back[1], held_id,
+    drain();
+    verdict = texel_verdict(z, z_texels, x_texels, "X's block");
+    if (verdict != "right") fail($sformatf("C4: Z returned %s", verdict));
+    $display("case C4 (MF-1): bank %0d, X held as miss_id %02h across two core resets 20 cycles apart, Z looked up after them: miss_valid high in %0d of 100 cycles before X's beats, none in the 40 cycles between X's two beats, X's second beat sent at cycle %0d, Z taken at cycle %0d as miss_id %02h, Z returned %s, %0d returns checked",
+             bank, x_id, high_cycles, x_done, z_taken, z_id, verdict == "right" ? "its own texels" : verdict,
              returns - returns_before);
   endtask
 
-  // core reset, ring reset, both, stale fills
+  // C5: a ring reset cancels a descriptor write that the node has taken, either at once or while its
+  // acknowledgment waits for an empty slot on a full ring
+  task automatic case_c5(input bit full_ring, input descriptor_t old_desc, input descriptor_t new_desc);
+    request_t probes [$];
+    int cancels_before;
+    int responses_before;
+    int right;
+    int old_seen;
+    bit answered_early;
+    longint took;
+    int timeouts;
+    string moment;
+    moment = "the edge after the take";
+    if (full_ring) moment = "20 cycles after the take, the ring kept full so that the acknowledgment waits for a slot";
+    set_descriptor(100, old_desc);
+    u_l2.delay_min = 4;
+    u_l2.delay_max = 30;
+    u_ring.foreign_percent = full_ring ? 100 : 40;
+    u_ring.probe_percent = 0;
+    cancels_before = u_ring.cancels;
+    answered_early = 1'b0;
+    for (int i = 0; i < 200; i++) push(warm_pick());
+    fork
+      set_descriptor(100, new_desc);
+      begin
+        wait (u_ring.in_flight);
+        responses_before = u_ring.responses;
+        if (full_ring) repeat (20) @(negedge ring_clk);
+        answered_early = u_ring.responses != responses_before || !u_ring.in_flight;
+        ring_rst_n <= 1'b0;
+        ring_resets++;
+        repeat (12) @(negedge ring_clk);
+        ring_rst_n <= 1'b1;
+        u_ring.foreign_percent = 40;
+      end
+    join
+    took = ring_last_cycles;
+    timeouts = ring_last_timeouts;
+    if (answered_early) fail("bench error: C5: the write was answered before the ring reset");
+    if (u_ring.cancels != cancels_before + 1 || timeouts != 1 || took < 1024) begin
+      fail($sformatf("C5: the write was cancelled %0d times, timed out %0d times and took %0d ring cycles, expected 1, 1 and at least 1024",
+                     u_ring.cancels - cancels_before, timeouts, took));
+    end
+    read_register(10'd100);
+    if (ring_last_rdata != 64'(new_desc)) begin
+      fail($sformatf("C5: descriptor 100 reads %016h after the repeated write, expected %016h", ring_last_rdata, 64'(new_desc)));
+    end
+    for (int i = 0; i < 8; i++) begin
+      request_t r;
+      r = texel_request(100, random_below(seed, 256), random_below(seed, 64), 0, 0, 0, 15);
+      probes.push_back(r);
+      push(r);
+    end
+    drain();
+    right = 0;
+    old_seen = 0;
+    foreach (probes[i]) begin
+      if (texel_verdict(probes[i], footprint_texels(footprint(probes[i], new_desc, 64'd0)),
+                        footprint_texels(footprint(probes[i], old_desc, 64'd0)), "old") == "right") right++;
+      if (returned_texel.exists(probes[i]) &&
+          returned_texel[probes[i]] == footprint_texels(footprint(probes[i], old_desc, 64'd0))) old_seen++;
+    end
+    if (right != probes.size()) begin
+      fail($sformatf("C5: %0d of %0d requests on descriptor 100 returned the new descriptor's texels (%0d the old one's)",
+                     right, probes.size(), old_seen));
+    end
+    $display("case C5: descriptor write taken by the node, ring_rst_n low for 12 cycles from %s: cancelled %0d, no answer, timed out %0d, answered %0d ring cycles after it was first sent; descriptor 100 reads back the new value, %0d of %0d requests on it return the new descriptor's texels",
+             moment, u_ring.cancels - cancels_before, timeouts, took, right, probes.size());
+  endtask
+
+  // core reset, ring reset, both, the fill drain and the ring time-out
   task automatic test_reset();
-    logic [63:0] old_value;
-    logic [63:0] new_value;
     descriptor_t second;
     set_border(1, random_next(seed));
     set_descriptor(0, make_descriptor(KIND_2D, 0, 10, 10, WRAP_REPEAT, WRAP_REPEAT, 1, 0, 1, 20'ha0000));
     set_descriptor(1, make_descriptor(KIND_2D, 3, 8, 8, WRAP_EDGE, WRAP_BORDER, 0, 0, 1, 20'ha1000));
+    set_descriptor(3, make_descriptor(KIND_2D, 0, 12, 12, WRAP_REPEAT, WRAP_REPEAT, 0, 0, 0, 20'hb0000));
     second = make_descriptor(KIND_2D, 3, 8, 8, WRAP_MIRROR, WRAP_MIRROR, 0, 0, 1, 20'ha2000);
     u_l2.delay_min = 4;
     u_l2.delay_max = 30;
@@ -2003,93 +2448,87 @@ module tex_l1_tb;
     foreach (warm_list[i]) push(warm_list[i]);
     drain();
 
-    // core reset alone, misses in flight, a descriptor write during it
-    u_l2.delay_min = 60;
-    u_l2.delay_max = 100;
-    u_l2.keep_stale = 1'b1;
-    for (int i = 0; i < 120; i++) begin
-      if (random_percent(seed, 50)) push(warm_pick());
-      else push(random_request(random_below(seed, 2), 0));
+    // core reset alone, misses in flight answered through it, a descriptor write during it
+    if (want("core")) begin
+      int pending_before;
+      int beats_before;
+      int credits_before;
+      u_l2.delay_min = 60;
+      u_l2.delay_max = 100;
+      for (int i = 0; i < 120; i++) begin
+        if (random_percent(seed, 50)) push(warm_pick());
+        else push(random_request(random_below(seed, 2), 0));
+      end
+      wait_edges(60);
+      pending_before = u_l2.pending.size();
+      beats_before = u_l2.reset_beats;
+      credits_before = u_l2.reset_credits;
+      fork
+        core_reset_pulse(70);
+        begin
+          wait_edges(25);
+          set_descriptor(1, second);
+        end
+      join
+      wait_core_ready();
+      read_register(10'h000);
+      read_register(10'h001);
+      foreach (warm_list[i]) push(refresh(warm_list[i]));
+      for (int i = 0; i < 40; i++) push(random_request(1, 0));
+      drain();
+      $display("reset: core reset with %0d misses unanswered: %0d beats sent during it and %0d credits returned in it",
+               pending_before, u_l2.reset_beats - beats_before, u_l2.reset_credits - credits_before);
     end
-    wait_edges(60);
-    fork
-      core_reset_pulse(70);
-      begin
-        wait_edges(20);
-        u_l2.junk_in_reset = 1'b1;
-        wait_edges(30);
-        u_l2.junk_in_reset = 1'b0;
-      end
-      begin
-        wait_edges(25);
-        set_descriptor(1, second);
-      end
-    join
-    wait_core_ready();
-    read_register(10'h000);
-    read_register(10'h001);
-    foreach (warm_list[i]) push(refresh(warm_list[i]));
-    for (int i = 0; i < 40; i++) push(random_request(1, 0));
-    drain();
 
-    // ring reset alone, with an access in flight and traffic on the core
-    u_l2.delay_min = 4;
-    u_l2.delay_max = 30;
-    u_ring.foreign_percent = 40;
-    set_descriptor(100, descriptor_t'(64'h0123_4567_89ab_cdef));
-    old_value = 64'h0123_4567_89ab_cdef;
-    new_value = random_next(seed);
-    for (int i = 0; i < 200; i++) push(warm_pick());
-    fork
-      ring_command(1'b1, 10'd100, new_value, 1'b1);
-      begin
-        while (!u_ring.in_flight) @(negedge ring_clk);
+    // ring reset alone with the node's access outstanding, then with one waiting for its end
+    if (want("c5")) begin
+      case_c5(1'b0, make_descriptor(KIND_2D, 1, 7, 7, WRAP_REPEAT, WRAP_REPEAT, 0, 0, 0, 20'hc1000),
+              make_descriptor(KIND_2D, 2, 8, 6, WRAP_MIRROR, WRAP_EDGE, 1, 0, 0, 20'hc2000));
+      case_c5(1'b1, make_descriptor(KIND_2D, 2, 8, 6, WRAP_MIRROR, WRAP_EDGE, 1, 0, 0, 20'hc2000),
+              make_descriptor(KIND_2D, 0, 8, 8, WRAP_REPEAT, WRAP_MIRROR, 0, 0, 0, 20'hc3000));
+      u_ring.resend_gap_max = 0;
+      fork
         ring_reset_pulse(12);
-      end
-    join
-    ring_command(1'b0, 10'd100, 64'd0, 1'b0);
-    if (ring_last_rdata != old_value && ring_last_rdata != new_value) begin
-      fail($sformatf("descriptor 100 reads %016h after a write cut by a ring reset, expected %016h or %016h",
-                     ring_last_rdata, old_value, new_value));
+        begin
+          repeat (4) @(negedge ring_clk);
+          set_descriptor(100, descriptor_t'(random_next(seed)));
+        end
+      join
+      u_ring.resend_gap_max = 2;
+      read_register(10'd100);
+      drain();
     end
-    u_ring.resend_gap_max = 0;
-    fork
-      ring_reset_pulse(12);
-      begin
-        repeat (4) @(negedge ring_clk);
-        set_descriptor(100, descriptor_t'(new_value));
-      end
-    join
-    u_ring.resend_gap_max = 2;
-    read_register(10'd100);
-    drain();
 
     // both resets, the L2 leaving reset later
-    u_l2.delay_min = 20;
-    u_l2.delay_max = 60;
-    for (int i = 0; i < 80; i++) push(random_request(random_below(seed, 2), 0));
-    wait_edges(40);
-    @(negedge clk);
-    rst_n <= 1'b0;
-    l2_rst_n <= 1'b0;
-    ring_rst_n <= 1'b0;
-    ring_resets++;
-    wait_edges(80);
-    @(negedge ring_clk);
-    ring_rst_n <= 1'b1;
-    wait_edges(5);
-    rst_n <= 1'b1;
-    wait_edges(40);
-    l2_rst_n <= 1'b1;
-    wait_core_ready();
-    foreach (warm_list[i]) push(refresh(warm_list[i]));
-    drain();
-    read_register(10'h000);
-    read_register(10'h001);
-    read_register(10'h081);
+    if (want("both")) begin
+      u_l2.delay_min = 20;
+      u_l2.delay_max = 60;
+      for (int i = 0; i < 80; i++) push(random_request(random_below(seed, 2), 0));
+      wait_edges(40);
+      @(negedge clk);
+      rst_n <= 1'b0;
+      l2_rst_n <= 1'b0;
+      ring_rst_n <= 1'b0;
+      ring_resets++;
+      wait_edges(80);
+      @(negedge ring_clk);
+      ring_rst_n <= 1'b1;
+      wait_edges(5);
+      rst_n <= 1'b1;
+      wait_edges(40);
+      l2_rst_n <= 1'b1;
+      wait_core_ready();
+      foreach (warm_list[i]) push(refresh(warm_list[i]));
+      drain();
+      read_register(10'h000);
+      read_register(10'h001);
+      read_register(10'h081);
+    end
 
-    case_mf1(1);
+    if (want("c4")) case_c4(0);
+    if (want("c1")) case_c1(5);
   endtask
+
 
   // vector file from the reference model
   task automatic test_vectors();
@@ -2201,7 +2640,6 @@ module tex_l1_tb;
     u_l2.delay_max = u_l2.delay_min + random_range(seed, 5, 80);
     u_l2.ready_percent = random_range(seed, 60, 100);
     u_l2.beat_percent = random_range(seed, 60, 100);
-    u_l2.stale_percent = 3;
     u_l2.duplicate_percent = 10;
     ret_ready_percent = random_range(seed, 60, 100);
     valid_percent = random_range(seed, 60, 100);
@@ -2244,6 +2682,7 @@ module tex_l1_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed_value));
     void'($value$plusargs("file=%s", vector_file));
+    void'($value$plusargs("case=%s", case_only));
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
     seed = mix64(64'(seed_value) ^ 64'h7465_785f_6c31_0000);
     foreach (test_name[i]) seed = mix64(seed ^ 64'(test_name[i]));

@@ -28,6 +28,7 @@ module tex_tb_l2
     bit          duplicate;
     bit          stale;
     bit          held;
+    bit          second_held;
   } pending_t;
 
   // knobs, set by the bench top
@@ -35,17 +36,15 @@ module tex_tb_l2
   int          beat_percent = 100;
   int          delay_min = 4;
   int          delay_max = 30;
-  int          stale_percent = 0;
+  int          credit_delay = 0;
   int          duplicate_percent = 0;
-  bit          keep_stale = 1'b1;
-  bit          junk_in_reset = 1'b0;
   bit          hold_new = 1'b0;
-  bit          quiet = 1'b0;
   logic [63:0] seed = 64'h1234_5678_9abc_def1;
 
   // state
   longint      cycle = 0;
   int          credits = 4;
+  longint      credit_due [$];
   pending_t    pending [$];
   bit          busy [128];
   int          unanswered [logic [35:0]];
@@ -63,11 +62,13 @@ module tex_tb_l2
   bit          epoch_before_reset = 1'b0;
   bit          epoch_before_known = 1'b0;
   int          core_reset_edges = 0;
-  int          release_edges = 0;
-  bit          core_ready = 1'b0;
   bit          held_valid = 1'b0;
   logic [49:0] held_payload = '0;
+  bit          ready_driven = 1'b0;
   longint      last_invalidate_cycle = -100000;
+  int          short_beats = 0;
+  longint      last_stale_beat = -1;
+  longint      last_miss = -1;
 
   // miss expectations
   int          required [logic [35:0]];
@@ -83,12 +84,13 @@ module tex_tb_l2
   int          misses = 0;
   int          beats = 0;
   int          credit_pulses = 0;
+  int          reset_credits = 0;
   int          stale_beats = 0;
+  int          reset_beats = 0;
   int          duplicate_beats = 0;
-  int          junk_beats = 0;
-  int          early_beats = 0;
   int          evictions = 0;
   int          max_busy_bank = 0;
+  int          min_credits = 4;
   int          bank_misses [4];
   int          block_misses [logic [35:0]];
   int          taken_banks [$];
@@ -182,7 +184,7 @@ module tex_tb_l2
   endfunction
 
   function automatic bit idle();
-    return pending.size() == 0 && credits == 4;
+    return pending.size() == 0 && credits == 4 && credit_due.size() == 0;
   endfunction
 
   function automatic int misses_of(input logic [35:0] address);
@@ -208,6 +210,7 @@ module tex_tb_l2
     return total;
   endfunction
 
+  // misses from before the last core reset with a beat not yet sent
   function automatic int stale_pending();
     int total;
     total = 0;
@@ -217,29 +220,46 @@ module tex_tb_l2
     return total;
   endfunction
 
+  function automatic bit pending_block(input logic [35:0] address);
+    foreach (pending[i]) begin
+      if (pending[i].address == address) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void release_all();
     foreach (pending[i]) pending[i].held = 1'b0;
   endfunction
 
-  function automatic void release_stale();
-    foreach (pending[i]) begin
-      if (pending[i].stale) pending[i].held = 1'b0;
-    end
-  endfunction
-
   function automatic void release_block(input logic [35:0] address);
     foreach (pending[i]) begin
-      if (pending[i].address == address) pending[i].held = 1'b0;
+      if (pending[i].address == address) begin
+        pending[i].held = 1'b0;
+        pending[i].second_held = 1'b0;
+      end
     end
   endfunction
 
-  function automatic int pending_fresh();
-    int total;
-    total = 0;
+  // beat 0 only, beat 1 stays held until release_block
+  function automatic void release_first_beat(input logic [35:0] address);
     foreach (pending[i]) begin
-      if (!pending[i].stale) total++;
+      if (pending[i].address == address) begin
+        pending[i].held = 1'b0;
+        pending[i].second_held = 1'b1;
+      end
     end
-    return total;
+  endfunction
+
+  // releases the first count held misses, oldest first
+  function automatic void release_some(input int count);
+    int left;
+    left = count;
+    foreach (pending[i]) begin
+      if (left > 0 && pending[i].held) begin
+        pending[i].held = 1'b0;
+        left--;
+      end
+    end
   endfunction
 
   // miss transfer, seen at the edge that takes it
@@ -248,12 +268,17 @@ module tex_tb_l2
     int bank;
     int in_bank;
     misses++;
+    last_miss = cycle;
     bank = bank_of(address);
     bank_misses[bank]++;
     taken_banks.push_back(bank);
     block_misses[address] = misses_of(address) + 1;
     if (int'(id[5:4]) != bank) begin
       fail($sformatf("miss_id %02h names bank %0d but miss_addr %09h hashes to bank %0d", id, id[5:4], address, bank));
+    end
+    if (stale_pending() != 0) begin
+      fail($sformatf("miss_id %02h (block %09h) taken while %0d misses from before the core reset still wait for beats (the drain)",
+                     id, address, stale_pending()));
     end
     if (!epoch_known) begin
       epoch_known = 1'b1;
@@ -270,7 +295,7 @@ module tex_tb_l2
       fail($sformatf("miss_id epoch %0d, expected %0d", id[6], epoch));
     end
     if (busy[id]) begin
-      fail($sformatf("miss_id %02h reused while its entry waits for a fill", id));
+      fail($sformatf("miss_id %02h reused while its earlier miss still waits for beats", id));
     end
     // a second miss needs an eviction, so another allocation in the set, or an invalidate
     if (unanswered.exists(address) && unanswered[address] > 0) begin
@@ -316,30 +341,26 @@ module tex_tb_l2
     p.duplicate = random_percent(seed, duplicate_percent);
     p.stale = 1'b0;
     p.held = hold_new;
+    p.second_held = 1'b0;
     pending.push_back(p);
   endfunction
 
+  // The L2 does not see a core reset. The bench only learns from it that the cache has
+  // forgotten its lookups, and that beats still owed now answer misses from before it.
   function automatic void core_reset_start();
     epoch_before_reset = epoch;
     epoch_before_known = epoch_known;
     core_was_reset = 1'b1;
     epoch_known = 1'b0;
-    // the epoch is one bit, so a miss from before the previous reset must be answered by now
-    for (int i = pending.size() - 1; i >= 0; i--) begin
-      if (pending[i].stale) begin
-        fail($sformatf("bench error: core reset while miss_id %02h (block %09h) from before the previous core reset is unanswered",
-                       pending[i].id, pending[i].address));
-        pending.delete(i);
-      end else if (!keep_stale) begin
-        pending.delete(i);
-      end else begin
-        pending[i].stale = 1'b1;
-      end
+    if (!ring_rst_n && l2_rst_n) begin
+      fail("bench error: a core reset began during the ring reset, which makes it a power-up reset, and the L2 was not reset with it");
     end
-    foreach (busy[i]) busy[i] = 1'b0;
+    if (short_beats != 0) begin
+      fail($sformatf("bench error: core reset after %0d duplicate beats left the cache's owed count short", short_beats));
+    end
+    foreach (pending[i]) pending[i].stale = 1'b1;
     unanswered.delete();
     clear_expectations();
-    held_valid = 1'b0;
   endfunction
 
   function automatic void send_idle();
@@ -353,8 +374,24 @@ module tex_tb_l2
     fill_data <= {r0, r1, ~r0, r1 ^ 64'h5555};
   endfunction
 
+  function automatic void power_up_reset();
+    pending.delete();
+    credit_due.delete();
+    credits = 4;
+    foreach (busy[i]) busy[i] = 1'b0;
+    unanswered.delete();
+    short_beats = 0;
+    held_valid = 1'b0;
+  endfunction
+
   // per cycle
   always @(posedge clk) cycle <= cycle + 1;
+
+  // the transfer is judged at the edge itself, since a core reset that falls in the cycle
+  // before drops miss_valid before the edge
+  always @(posedge clk) begin
+    if (l2_rst_n && miss_valid && miss_ready) take_miss(miss_addr, miss_id, miss_desc);
+  end
 
   always @(negedge clk) begin
     bit in_reset;
@@ -365,35 +402,36 @@ module tex_tb_l2
       if (core_reset_edges == 0) core_reset_start();
       if (!ring_rst_n) both_in_reset = 1'b1;
       core_reset_edges++;
-      core_ready = 1'b0;
     end else begin
       if (core_reset_edges != 0) begin
         epoch_after_both = both_in_reset;
         both_in_reset = 1'b0;
-        release_edges = 0;
       end
       core_reset_edges = 0;
-      release_edges++;
     end
     in_reset = !rst_n;
     settled = !rst_n && core_reset_edges >= RESET_SETTLE_EDGES;
 
-    // fill credits
-    if (fill_credit) begin
-      if (settled) begin
-        fail("fill_credit high during the core reset");
-      end else if (!in_reset && core_ready) begin
-        credit_pulses++;
-        credits++;
-        if (credits > 4) fail("fill_credit pulse with no beat owed (more than 4 credits)");
-      end else if (!in_reset) begin
-        fail($sformatf("fill_credit pulse after the core reset before any beat was sent (%0d ignored beats were sent at the second edge after the release)",
-                       early_beats));
-      end
+    // fill credits, each counted credit_delay cycles after its pulse
+    if (!l2_rst_n) begin
+      power_up_reset();
+    end else if (fill_credit) begin
+      credit_due.push_back(cycle + 64'(credit_delay));
+      if (in_reset) reset_credits++;
+    end
+    while (credit_due.size() > 0 && credit_due[0] <= cycle) begin
+      void'(credit_due.pop_front());
+      credit_pulses++;
+      credits++;
+      if (credits > 4) fail("fill_credit pulse with no beat owed (more than 4 credits)");
     end
 
     // miss port
     if (settled && miss_valid) fail("miss_valid high during the core reset");
+    if (miss_valid && stale_pending() != 0 && l2_rst_n && !in_reset) begin
+      fail($sformatf("miss_valid high (miss_id %02h, block %09h) while %0d misses from before the core reset still wait for beats (the drain)",
+                     miss_id, miss_addr, stale_pending()));
+    end
     if (!in_reset && held_valid) begin
       if (!miss_valid) begin
         fail("miss_valid fell before the miss was taken");
@@ -401,71 +439,25 @@ module tex_tb_l2
         fail($sformatf("miss payload changed while stalled: %013h became %013h", held_payload, {miss_addr, miss_id, miss_desc}));
       end
     end
-    if (in_reset || !l2_rst_n) begin
-      miss_ready <= 1'b0;
-      held_valid = miss_valid && !in_reset;
-      held_payload = {miss_addr, miss_id, miss_desc};
-    end else begin
-      bit ready;
-      ready = random_percent(seed, ready_percent);
-      miss_ready <= ready;
-      if (miss_valid && ready) begin
-        take_miss(miss_addr, miss_id, miss_desc);
-        held_valid = 1'b0;
-      end else begin
-        held_valid = miss_valid;
-        held_payload = {miss_addr, miss_id, miss_desc};
-      end
-    end
-
-    // fill beats
     if (!l2_rst_n) begin
-      pending.delete();
-      credits = 4;
+      ready_driven = 1'b0;
+    end else begin
+      ready_driven = random_percent(seed, ready_percent);
+    end
+    miss_ready <= ready_driven;
+    held_valid = miss_valid && !ready_driven && !in_reset;
+    held_payload = {miss_addr, miss_id, miss_desc};
+
+    // fill beats, also while the core is in reset
+    if (!l2_rst_n || credits == 0 || !random_percent(seed, beat_percent)) begin
       send_idle();
-    end else if (in_reset) begin
-      if (junk_in_reset && settled && random_percent(seed, 50)) begin
-        logic [63:0] r;
-        r = random_next(seed);
-        fill_valid <= 1'b1;
-        fill_id <= r[6:0];
-        fill_beat <= r[7];
-        fill_data <= {4{random_next(seed)}};
-        junk_beats++;
-      end else begin
-        send_idle();
-      end
-    end else if (!core_ready && release_edges == 1) begin
-      // a beat at the second edge after the release must be ignored, the cache takes beats from the third
-      logic [63:0] r;
-      r = random_next(seed);
-      fill_valid <= 1'b1;
-      fill_id <= r[6:0];
-      fill_beat <= r[7];
-      fill_data <= {4{random_next(seed)}};
-      credits = 4;
-      early_beats++;
-    end else if (!core_ready) begin
-      // the cache counts 4 free beats again once its banks are out of reset
-      credits = 4;
-      send_idle();
-    end else if (credits == 0 || !random_percent(seed, beat_percent)) begin
-      send_idle();
-    end else if (epoch_known && !quiet && random_percent(seed, stale_percent)) begin
-      logic [63:0] r;
-      r = random_next(seed);
-      fill_valid <= 1'b1;
-      fill_id <= {~epoch, r[5:0]};
-      fill_beat <= r[6];
-      fill_data <= {4{random_next(seed)}};
-      credits--;
-      stale_beats++;
     end else begin
       int ready_list [$];
       ready_list.delete();
       foreach (pending[i]) begin
         if (pending[i].held) continue;
-        if ((!pending[i].sent[0] && pending[i].due0 <= cycle) || (!pending[i].sent[1] && pending[i].due1 <= cycle)) begin
+        if ((!pending[i].sent[0] && pending[i].due0 <= cycle) ||
+            (!pending[i].sent[1] && !pending[i].second_held && pending[i].due1 <= cycle)) begin
           ready_list.push_back(i);
         end
       end
@@ -477,41 +469,42 @@ module tex_tb_l2
         i = ready_list[random_below(seed, ready_list.size())];
         if (!pending[i].sent[0] && pending[i].due0 <= cycle) begin
           beat = 0;
-          if (!pending[i].sent[1] && pending[i].due1 <= cycle && random_percent(seed, 50)) beat = 1;
+          if (!pending[i].sent[1] && !pending[i].second_held && pending[i].due1 <= cycle && random_percent(seed, 50)) beat = 1;
         end else begin
           beat = 1;
         end
         fill_valid <= 1'b1;
         fill_id <= pending[i].id;
         credits--;
+        if (credits < min_credits) min_credits = credits;
         beats++;
-        if (pending[i].duplicate && (pending[i].sent[0] ^ pending[i].sent[1])) begin
-          // second copy of the beat already sent, while the other beat is still owed
+        if (in_reset) reset_beats++;
+        if (pending[i].duplicate && (pending[i].sent[0] ^ pending[i].sent[1]) && !pending[i].stale) begin
+          // a protocol violation kept on purpose: a second copy of the beat already sent, which
+          // the cache drops. It leaves the cache's owed count short until the L2 is idle again.
           fill_beat <= pending[i].sent[1];
           fill_data <= {4{random_next(seed)}};
           pending[i].duplicate = 1'b0;
           duplicate_beats++;
+          short_beats++;
         end else begin
           fill_beat <= beat[0];
           fill_data <= block_beat(pending[i].address, beat[0]);
           pending[i].sent = pending[i].sent | (2'b01 << beat);
-          if (pending[i].stale) stale_beats++;
+          if (pending[i].stale) begin
+            stale_beats++;
+            last_stale_beat = cycle;
+          end
           if (pending[i].sent[0] && pending[i].sent[1]) begin
-            if (!pending[i].stale) begin
-              busy[pending[i].id] = 1'b0;
-              if (unanswered.exists(pending[i].address)) unanswered[pending[i].address]--;
-            end
+            busy[pending[i].id] = 1'b0;
+            if (!pending[i].stale && unanswered.exists(pending[i].address)) unanswered[pending[i].address]--;
             pending.delete(i);
           end
         end
       end
     end
+    if (pending.size() == 0) short_beats = 0;
   end
-
-  // the bench top tells when the core's banks are out of reset
-  function automatic void core_out_of_reset();
-    core_ready = 1'b1;
-  endfunction
 
   initial begin
     miss_ready = 1'b0;

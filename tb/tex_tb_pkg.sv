@@ -47,7 +47,7 @@ package tex_tb_pkg;
   // outputs may lag an asynchronous rst_n assertion by this many edges
   localparam int RESET_SETTLE_EDGES = 4;
   localparam int HIT_LATENCY = 15;
-  localparam int READY_EARLIEST_EDGE = 5;
+  localparam int READY_EARLIEST_EDGE = 8;
   localparam int READY_AFTER_RESET_EDGES = 8;
   localparam int MISS_ENTRIES = 13;
 

@@ -17,6 +17,7 @@ module tex_tb_ring
   timeprecision 1ps;
 
   localparam logic [9:0] PROBE_REGISTER = 10'h3ff;
+  localparam int TIMEOUT_CYCLES = 1024;
 
   // knobs, set by the bench top
   int          foreign_percent = 0;
@@ -30,19 +31,23 @@ module tex_tb_ring
   logic [9:0]  request_register = '0;
   logic [63:0] request_data = '0;
   bit          request_done = 1'b0;
-  bit          request_lost = 1'b0;
   logic [63:0] request_rdata = '0;
   longint      request_start = 0;
+  int          request_timeouts = 0;
+  int          request_takes = 0;
+  longint      request_cycles = 0;
 
   // node state as the bench sees it
   bit          in_flight = 1'b0;
-  bit          in_flight_write = 1'b0;
   logic [15:0] in_flight_addr = '0;
   longint      in_flight_since = 0;
+  bit          cancelled = 1'b0;
+  bit          timed_out = 1'b0;
   longint      ring_cycle = 0;
   longint      last_response = -1000;
   longint      last_ring_reset = -1000;
   longint      last_core_reset = -1000;
+  longint      last_cancel = -1000;
   int          core_low_cycles = 0;
   int          resend_wait = 0;
 
@@ -58,10 +63,12 @@ module tex_tb_ring
   int          responses = 0;
   int          retries = 0;
   int          reset_retries = 0;
+  int          retry_answers = 0;
   int          probe_retries = 0;
   int          passed_words = 0;
   int          hop_words = 0;
-  int          lost_accesses = 0;
+  int          cancels = 0;
+  int          timeouts = 0;
 
   function automatic void fail(input string message);
     $display("BENCH FAIL: ring cycle %0d: %s", ring_cycle, message);
@@ -84,48 +91,71 @@ module tex_tb_ring
     end
   endfunction
 
+  function automatic void finish_access(input logic [63:0] rdata);
+    in_flight = 1'b0;
+    timed_out = 1'b0;
+    request_pending = 1'b0;
+    request_rdata = rdata;
+    request_cycles = ring_cycle - request_start;
+    request_done = 1'b1;
+  endfunction
+
+  // a word in a slot that the bench left empty: a response, or a retry that answers an access
+  // the core's reset interrupted
   function automatic void take_response();
     logic [2:0] kind;
-    if (!in_flight) begin
+    bit waiting;
+    waiting = in_flight || timed_out;
+    kind = request_write ? 3'd3 : 3'd2;
+    if (waiting && !cancelled && ring_out_kind == {1'b1, 1'b0, request_write} &&
+        ring_out_addr == {6'd0, request_register}) begin
+      in_flight = 1'b0;
+      retry_answers++;
+      request_pending = 1'b1;
+      resend_wait = random_below(seed, resend_gap_max + 1);
+      return;
+    end
+    if (!waiting) begin
       fail($sformatf("ring_out %s with no access outstanding",
                      word_text(ring_out_valid, ring_out_kind, ring_out_addr, ring_out_data)));
       return;
     end
-    kind = in_flight_write ? 3'd3 : 3'd2;
-    if (ring_out_kind != kind || ring_out_addr != in_flight_addr) begin
-      fail($sformatf("ring_out %s, expected the %s of register %03h",
-                     word_text(ring_out_valid, ring_out_kind, ring_out_addr, ring_out_data),
-                     in_flight_write ? "write acknowledgment" : "read response", in_flight_addr[9:0]));
+    if (cancelled) begin
+      fail($sformatf("ring_out %s answers the access of register %03h that a ring reset cancelled",
+                     word_text(ring_out_valid, ring_out_kind, ring_out_addr, ring_out_data), request_register));
       return;
     end
-    if (in_flight_write && ring_out_data != 64'd0) begin
-      fail($sformatf("write acknowledgment of register %03h carries data %016h", in_flight_addr[9:0], ring_out_data));
+    if (ring_out_kind != kind || ring_out_addr != {6'd0, request_register}) begin
+      fail($sformatf("ring_out %s, expected the %s of register %03h",
+                     word_text(ring_out_valid, ring_out_kind, ring_out_addr, ring_out_data),
+                     request_write ? "write acknowledgment" : "read response", request_register));
+      return;
     end
-    in_flight = 1'b0;
+    if (request_write && ring_out_data != 64'd0) begin
+      fail($sformatf("write acknowledgment of register %03h carries data %016h", request_register, ring_out_data));
+    end
     last_response = ring_cycle;
     responses++;
-    request_rdata = ring_out_data;
-    request_lost = 1'b0;
-    request_done = 1'b1;
+    finish_access(ring_out_data);
   endfunction
 
-  // one access, retried until the node takes it
+  // one access, repeated after a retry or a time-out until it is answered
   task automatic access(input bit write, input logic [9:0] register, input logic [63:0] data,
-                        output logic [63:0] rdata, output bit lost);
+                        output logic [63:0] rdata);
     request_write = write;
     request_register = register;
     request_data = data;
     request_done = 1'b0;
-    request_lost = 1'b0;
     request_start = ring_cycle;
+    request_timeouts = 0;
+    request_takes = 0;
     request_pending = 1'b1;
     while (!request_done) @(negedge ring_clk);
     rdata = request_rdata;
-    lost = request_lost;
   endtask
 
   function automatic bit idle();
-    return !request_pending && !in_flight && !(sent_valid && sent_own);
+    return !request_pending && !in_flight && !timed_out && !(sent_valid && sent_own);
   endfunction
 
   function automatic void check_output();
@@ -143,8 +173,8 @@ module tex_tb_ring
                 ring_out_data == sent_data;
       if (retried) begin
         bit cause;
-        cause = in_flight || (ring_cycle - last_response) <= 8 || (ring_cycle - last_ring_reset) <= 6 ||
-                (ring_cycle - last_core_reset) <= 16;
+        cause = in_flight || timed_out || (ring_cycle - last_response) <= 8 || (ring_cycle - last_ring_reset) <= 6 ||
+                (ring_cycle - last_core_reset) <= 16 || (ring_cycle - last_cancel) <= 40;
         if (!cause) begin
           fail($sformatf("request for register %03h passed on as a retry with no access outstanding and no reset",
                          sent_addr[9:0]));
@@ -172,9 +202,11 @@ module tex_tb_ring
         end
         if (sent_own) begin
           in_flight = 1'b1;
-          in_flight_write = sent_kind[0];
           in_flight_addr = sent_addr;
           in_flight_since = ring_cycle;
+          cancelled = 1'b0;
+          timed_out = 1'b0;
+          request_takes++;
         end
       end
     end
@@ -217,20 +249,32 @@ module tex_tb_ring
     // into the power-up reset, since a netlist may start from any state
     if (ring_cycle >= 4) check_output();
 
-    // the node forgets an access on its own reset
-    if (!ring_rst_n && in_flight) begin
-      in_flight = 1'b0;
-      lost_accesses++;
-      request_lost = 1'b1;
-      request_done = 1'b1;
+    // A ring reset cancels the node's access. The bench still waits for the time-out, as a
+    // requester that cannot see the reset must, and from now on no answer may come.
+    if (!ring_rst_n && in_flight && !cancelled) begin
+      cancelled = 1'b1;
+      cancels++;
+      last_cancel = ring_cycle;
     end
 
-    // watchdogs
-    if (in_flight && rst_n && ring_cycle - in_flight_since > 200) begin
-      fail($sformatf("no response to the access of register %03h after 200 cycles", in_flight_addr[9:0]));
+    // time-out and repeat
+    if (in_flight && ring_cycle - in_flight_since >= TIMEOUT_CYCLES) begin
+      if (!cancelled) begin
+        fail($sformatf("no answer to the access of register %03h within %0d cycles, and no ring reset cancelled it",
+                       in_flight_addr[9:0], TIMEOUT_CYCLES));
+      end
+      in_flight = 1'b0;
+      timed_out = !cancelled;
+      cancelled = 1'b0;
+      timeouts++;
+      request_timeouts++;
+      request_pending = 1'b1;
+      resend_wait = 0;
     end
-    if (request_pending && ring_cycle - request_start > 600) begin
-      fail($sformatf("access of register %03h not taken after 600 cycles", request_register));
+    if (!request_done && (request_pending || in_flight || timed_out) &&
+        ring_cycle - request_start == 3 * TIMEOUT_CYCLES) begin
+      fail($sformatf("access of register %03h not answered after %0d cycles (%0d takes, %0d time-outs)",
+                     request_register, 3 * TIMEOUT_CYCLES, request_takes, request_timeouts));
     end
 
     // next word
@@ -247,7 +291,7 @@ module tex_tb_ring
       sent_own = 1'b1;
       sent_probe = 1'b0;
       request_pending = 1'b0;
-    end else if (in_flight && random_percent(seed, probe_percent)) begin
+    end else if (in_flight && !cancelled && random_percent(seed, probe_percent)) begin
       ring_in_valid <= 1'b1;
       ring_in_kind <= 3'd0;
       ring_in_addr <= {6'd0, PROBE_REGISTER};

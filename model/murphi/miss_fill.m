@@ -6,16 +6,21 @@ const
   BLOCKS: 2;
   CREDITS: 4;
   FILL_QUEUE: 4;
+  L2_SLOTS: 4;
+  RESETS: 3;
 
 type
-  Bank: 0..BANKS-1;
-  Entry: 0..ENTRIES-1;
-  Block: 0..BLOCKS-1;
+  Bank: scalarset(BANKS);
+  Entry: scalarset(ENTRIES);
+  Block: scalarset(BLOCKS);
+  L2Slot: scalarset(L2_SLOTS);
   Beat: 0..1;
   Epoch: 0..1;
   CreditCount: 0..CREDITS;
   QueueIndex: 0..FILL_QUEUE-1;
   QueueCount: 0..FILL_QUEUE;
+  OwedCount: 0..2*L2_SLOTS;
+  ResetCount: 0..RESETS;
 
   -- issue: request on the cache's miss path, wait: taken by the L2,
   -- done: both beats in the line buffer, line write pending
@@ -28,29 +33,41 @@ type
     line: array[Beat] of Block;
   end;
 
+  -- stale is a ghost bit that the cache never sees. It marks the answer to a
+  -- miss sent before the latest core reset, which no entry may take.
   FillBeat: record
     epoch: Epoch;
     bank: Bank;
     entry: Entry;
     beat: Beat;
     data: Block;
+    stale: boolean;
   end;
 
-  -- the L2 keeps its misses by id, so a second miss with a pending id is caught
+  -- the L2 holds its misses in slots and does not look at the id, so it also
+  -- answers two misses with one id
   L2Miss: record
     pending: boolean;
+    epoch: Epoch;
+    bank: Bank;
+    entry: Entry;
     block: Block;
     sent: array[Beat] of boolean;
+    stale: boolean;
   end;
 
 var
   epoch: Epoch;
+  in_reset: boolean;
+  draining: boolean;
+  owed: OwedCount;
   entries: array[Bank] of array[Entry] of MissEntry;
   fill_queue: array[QueueIndex] of FillBeat;
   fill_count: QueueCount;
   credit_wire: CreditCount;
   l2_credits: CreditCount;
-  l2_misses: array[Epoch] of array[Bank] of array[Entry] of L2Miss;
+  l2_misses: array[L2Slot] of L2Miss;
+  resets: ResetCount;
   resets_done: boolean;
 
 procedure ClearEntry(var e: MissEntry);
@@ -66,18 +83,14 @@ end;
 procedure ClearL2Miss(var m: L2Miss);
 begin
   m.pending := false;
+  undefine m.epoch;
+  undefine m.bank;
+  undefine m.entry;
   undefine m.block;
   for b: Beat do
     m.sent[b] := false;
   endfor;
-end;
-
-procedure ClearFillQueue();
-begin
-  for i: QueueIndex do
-    undefine fill_queue[i];
-  endfor;
-  fill_count := 0;
+  m.stale := false;
 end;
 
 function BlockBusy(bank: Bank; blk: Block): boolean;
@@ -87,42 +100,66 @@ begin
   endexists;
 end;
 
+function BeatsUnsent(): OwedCount;
+var
+  count: OwedCount;
+begin
+  count := 0;
+  for s: L2Slot do
+    for b: Beat do
+      if l2_misses[s].pending & !l2_misses[s].sent[b] then
+        count := count + 1;
+      endif;
+    endfor;
+  endfor;
+  return count;
+end;
+
+function StalePending(): boolean;
+begin
+  return exists s: L2Slot do l2_misses[s].pending & l2_misses[s].stale endexists;
+end;
+
 function AllIdle(): boolean;
 begin
-  return fill_count = 0
+  return !in_reset
+    & !draining
+    & owed = 0
+    & fill_count = 0
     & credit_wire = 0
     & l2_credits = CREDITS
     & (forall b: Bank do forall n: Entry do entries[b][n].state = Free endforall endforall)
-    & (forall p: Epoch do forall b: Bank do forall n: Entry do
-         !l2_misses[p][b][n].pending
-       endforall endforall endforall);
+    & (forall s: L2Slot do !l2_misses[s].pending endforall);
 end;
 
 startstate "power up"
 begin
   epoch := 0;
+  in_reset := false;
+  draining := false;
+  owed := 0;
   for b: Bank do
     for n: Entry do
       ClearEntry(entries[b][n]);
     endfor;
   endfor;
-  ClearFillQueue();
+  for i: QueueIndex do
+    undefine fill_queue[i];
+  endfor;
+  fill_count := 0;
   credit_wire := 0;
   l2_credits := CREDITS;
-  for p: Epoch do
-    for b: Bank do
-      for n: Entry do
-        ClearL2Miss(l2_misses[p][b][n]);
-      endfor;
-    endfor;
+  for s: L2Slot do
+    ClearL2Miss(l2_misses[s]);
   endfor;
+  resets := 0;
   resets_done := false;
 end;
 
--- bank: a lookup misses and takes a free entry
+-- bank: a lookup misses and takes a free entry, also during the drain
 ruleset b: Bank; n: Entry; blk: Block do
   rule "allocate"
-    entries[b][n].state = Free & !BlockBusy(b, blk)
+    !in_reset & entries[b][n].state = Free & !BlockBusy(b, blk)
   ==>
   begin
     entries[b][n].state := Issue;
@@ -130,50 +167,55 @@ ruleset b: Bank; n: Entry; blk: Block do
   end;
 endruleset;
 
--- miss port: the L2 takes the request
-ruleset b: Bank; n: Entry do
+-- miss port: closed during the drain, the L2 takes the request into any free slot
+ruleset b: Bank; n: Entry; s: L2Slot do
   rule "miss accepted"
-    entries[b][n].state = Issue
+    !in_reset & !draining & entries[b][n].state = Issue & !l2_misses[s].pending
   ==>
   begin
-    if l2_misses[epoch][b][n].pending then
-      error "L2 receives a miss whose id it still holds";
-    endif;
-    l2_misses[epoch][b][n].pending := true;
-    l2_misses[epoch][b][n].block := entries[b][n].block;
+    l2_misses[s].pending := true;
+    l2_misses[s].epoch := epoch;
+    l2_misses[s].bank := b;
+    l2_misses[s].entry := n;
+    l2_misses[s].block := entries[b][n].block;
+    l2_misses[s].stale := false;
+    owed := owed + 2;
     entries[b][n].state := Wait;
   end;
 endruleset;
 
 -- L2: one beat of a pending miss, in either order, only with a credit
-ruleset p: Epoch; b: Bank; n: Entry; beat: Beat do
+ruleset s: L2Slot; beat: Beat do
   rule "l2 sends beat"
-    l2_misses[p][b][n].pending & !l2_misses[p][b][n].sent[beat] & l2_credits > 0
+    l2_misses[s].pending & !l2_misses[s].sent[beat] & l2_credits > 0
   ==>
   begin
     if fill_count = FILL_QUEUE then
       error "fill beat arrives at a full fill queue";
     endif;
     l2_credits := l2_credits - 1;
-    fill_queue[fill_count].epoch := p;
-    fill_queue[fill_count].bank := b;
-    fill_queue[fill_count].entry := n;
+    fill_queue[fill_count].epoch := l2_misses[s].epoch;
+    fill_queue[fill_count].bank := l2_misses[s].bank;
+    fill_queue[fill_count].entry := l2_misses[s].entry;
     fill_queue[fill_count].beat := beat;
-    fill_queue[fill_count].data := l2_misses[p][b][n].block;
+    fill_queue[fill_count].data := l2_misses[s].block;
+    fill_queue[fill_count].stale := l2_misses[s].stale;
     fill_count := fill_count + 1;
-    l2_misses[p][b][n].sent[beat] := true;
-    if l2_misses[p][b][n].sent[1 - beat] then
-      ClearL2Miss(l2_misses[p][b][n]);
+    l2_misses[s].sent[beat] := true;
+    if l2_misses[s].sent[1 - beat] then
+      ClearL2Miss(l2_misses[s]);
     endif;
   end;
 endruleset;
 
--- fill queue head: used or dropped, one credit back either way
+-- pin register: the beat is counted off, used or dropped, and returns one credit
+-- either way, in reset too
 rule "fill beat leaves queue"
   fill_count > 0
 ==>
 var
   f: FillBeat;
+  taken: boolean;
 begin
   f := fill_queue[0];
   for i: QueueIndex do
@@ -189,9 +231,27 @@ begin
   endif;
   credit_wire := credit_wire + 1;
 
-  if f.epoch = epoch
-     & entries[f.bank][f.entry].state = Wait
-     & !entries[f.bank][f.entry].have[f.beat] then
+  if owed = 0 then
+    error "beat arrives that the L2 does not owe";
+  endif;
+  owed := owed - 1;
+
+  -- the bank takes a beat into any allocated entry that lacks it, also into
+  -- one whose miss has not yet left the cache
+  taken := !in_reset
+    & !draining
+    & f.epoch = epoch
+    & entries[f.bank][f.entry].state != Free
+    & !entries[f.bank][f.entry].have[f.beat];
+
+  if taken & f.stale then
+    error "fill for a miss from before a core reset reaches an entry";
+  endif;
+  if !taken & !f.stale then
+    error "beat of a live miss dropped";
+  endif;
+
+  if taken then
     if f.data != entries[f.bank][f.entry].block then
       error "miss entry filled with another block's data";
     endif;
@@ -200,9 +260,6 @@ begin
     if entries[f.bank][f.entry].have[1 - f.beat] then
       entries[f.bank][f.entry].state := Done;
     endif;
-  elsif f.epoch = epoch then
-    -- the current epoch has exactly one answer per miss, so nothing here may be dropped
-    error "beat of the current epoch not awaited";
   endif;
 end;
 
@@ -233,19 +290,10 @@ ruleset b: Bank; n: Entry do
   end;
 endruleset;
 
-function OldEpochPending(): boolean;
-begin
-  return exists b: Bank do exists n: Entry do
-    l2_misses[1 - epoch][b][n].pending
-  endexists endexists;
-end;
-
--- core reset at any moment, the L2 not reset. The L2's credit count must be
--- set back to 4 with the core reset, and no beat may be in flight then.
--- The epoch is one bit, so the L2 must have answered every miss from before
--- the previous core reset when the next one starts.
-rule "core reset"
-  !resets_done & !OldEpochPending()
+-- core reset at any moment, also during a drain. The L2 and the fill path do
+-- not see it. Every answer still owed belongs to a miss that is now gone.
+rule "core reset begins"
+  !resets_done & !in_reset & resets < RESETS
 ==>
 begin
   for b: Bank do
@@ -253,10 +301,34 @@ begin
       ClearEntry(entries[b][n]);
     endfor;
   endfor;
-  ClearFillQueue();
-  credit_wire := 0;
-  l2_credits := CREDITS;
+  for s: L2Slot do
+    if l2_misses[s].pending then
+      l2_misses[s].stale := true;
+    endif;
+  endfor;
+  for i: QueueIndex do
+    if i < fill_count then
+      fill_queue[i].stale := true;
+    endif;
+  endfor;
+  in_reset := true;
+  draining := true;
+  resets := resets + 1;
+end;
+
+rule "core reset ends"
+  in_reset
+==>
+begin
+  in_reset := false;
   epoch := 1 - epoch;
+end;
+
+rule "drain ends"
+  !in_reset & draining & owed = 0
+==>
+begin
+  draining := false;
 end;
 
 -- from here on no more resets, so that the liveness check below cannot be
@@ -271,18 +343,26 @@ end;
 invariant "credits conserved"
   l2_credits + credit_wire + fill_count = CREDITS;
 
-invariant "current epoch misses belong to live entries"
-  forall b: Bank do forall n: Entry do
-    l2_misses[epoch][b][n].pending
-      -> (entries[b][n].state = Wait & l2_misses[epoch][b][n].block = entries[b][n].block)
-  endforall endforall;
+invariant "owed count matches the beats the L2 still has to deliver"
+  owed = fill_count + BeatsUnsent();
+
+invariant "live misses at the L2 belong to waiting entries"
+  forall s: L2Slot do
+    (l2_misses[s].pending & !l2_misses[s].stale)
+      -> (l2_misses[s].epoch = epoch
+          & entries[l2_misses[s].bank][l2_misses[s].entry].state = Wait
+          & entries[l2_misses[s].bank][l2_misses[s].entry].block = l2_misses[s].block)
+  endforall;
 
 liveness "every miss completes without a reset"
   resets_done & AllIdle();
 
 -- the model must reach the cases it was sized for
 cover "stale beat at the fill queue head"
-  fill_count > 0 & fill_queue[0].epoch != epoch;
+  fill_count > 0 & fill_queue[0].stale;
+
+cover "stale beat with the current epoch at the fill queue head"
+  fill_count > 0 & fill_queue[0].stale & fill_queue[0].epoch = epoch & !in_reset;
 
 cover "fill queue full"
   fill_count = FILL_QUEUE;
@@ -292,6 +372,9 @@ cover "beat 1 before beat 0"
     entries[b][n].state = Wait & entries[b][n].have[1] & !entries[b][n].have[0]
   endexists endexists;
 
-cover "misses of both epochs pending at the L2"
-  OldEpochPending()
-  & exists b: Bank do exists n: Entry do l2_misses[epoch][b][n].pending endexists endexists;
+cover "entry waits at the miss port during the drain"
+  draining & !in_reset & StalePending()
+  & exists b: Bank do exists n: Entry do entries[b][n].state = Issue endexists endexists;
+
+cover "miss still pending after every core reset"
+  resets = RESETS & StalePending();

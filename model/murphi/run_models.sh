@@ -6,7 +6,7 @@ root=$(cd "$here/../.." && pwd)
 out=${MODEL_BUILD:-$root/build/model}
 limit=300
 
-for tool in rumur cc timeout; do
+for tool in rumur cc timeout patch; do
   if ! command -v "$tool" > /dev/null 2>&1; then
     echo "run_models: $tool not found" >&2
     exit 1
@@ -14,21 +14,24 @@ for tool in rumur cc timeout; do
 done
 mkdir -p "$out" || exit 1
 
-status=0
-for name in miss_fill bank_pipeline; do
+# translate, build and run one model, leaving rc, seconds and states behind
+verify() {
+  name=$1
+  model=$2
   log=$out/$name.log
+  rc=1
+  seconds=0
+  states=
 
   # one liveness property per model, so the stuck-state check stays off
   if ! rumur --quiet --threads 4 --deadlock-detection off --pack-state off \
-       --output "$out/$name.c" "$here/$name.m"; then
+       --output "$out/$name.c" "$model"; then
     echo "$name: FAIL (rumur could not translate the model)"
-    status=1
-    continue
+    return 1
   fi
   if ! cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread; then
     echo "$name: FAIL (verifier did not compile)"
-    status=1
-    continue
+    return 1
   fi
 
   start=$(date +%s)
@@ -36,6 +39,15 @@ for name in miss_fill bank_pipeline; do
   rc=$?
   seconds=$(( $(date +%s) - start ))
   states=$(sed -n 's/^[[:space:]]*\([0-9][0-9]*\) states, .*/\1/p' "$log" | tail -n 1)
+  return 0
+}
+
+status=0
+for name in miss_fill bank_pipeline; do
+  if ! verify "$name" "$here/$name.m"; then
+    status=1
+    continue
+  fi
 
   if [ "$rc" -eq 0 ] && grep -q "No error found" "$log"; then
     echo "$name: pass, ${states:-?} states, ${seconds} s"
@@ -49,5 +61,30 @@ for name in miss_fill bank_pipeline; do
     status=1
   fi
 done
+
+# bad input: the fill model without its drain must fail with the message the patch names
+case=$root/tests/cases/miss_fill_no_drain.patch
+name=$(basename "$case" .patch)
+copy=$out/$name.copy
+expect=$(sed -n 's/^expect: //p' "$case")
+rm -rf "$copy"
+mkdir -p "$copy/model/murphi" || exit 1
+cp "$here/miss_fill.m" "$copy/model/murphi/" || exit 1
+
+if [ -z "$expect" ]; then
+  echo "$name: FAIL (no expected message in $case)"
+  status=1
+elif ! sed -n '/^--- /,$p' "$case" | (cd "$copy" && patch -s -p1); then
+  echo "$name: FAIL (the patch does not apply)"
+  status=1
+elif ! verify "$name" "$copy/model/murphi/miss_fill.m"; then
+  status=1
+elif [ "$rc" -ne 0 ] && [ "$rc" -ne 124 ] && grep -qF "$expect" "$log"; then
+  echo "$name: fails as expected after ${states:-?} states, ${seconds} s: $expect"
+  grep -E '^(Startstate|Rule) ' "$log" | sed 's/^/  /'
+else
+  echo "$name: FAIL (no \"$expect\" from the model without the drain, see $log)"
+  status=1
+fi
 
 exit $status
