@@ -1442,16 +1442,21 @@ module tex_l1_tb;
              order, out_of_turn);
   endtask
 
-  // C2: a lookup of an evicted block right behind a lookup that waits for a free miss entry
-  task automatic case_c2(input int bank, input bit same_set);
+  // C2: a lookup of an evicted block right behind a lookup that waits for a free miss entry. B reads
+  // another texture than C, so a held B that took C's descriptor would send a wrong miss_desc.
+  task automatic case_c2(input int bank, input bit same_set, input int other_desc);
     int index;
     request_t y;
     request_t w [3];
     request_t x;
     request_t b;
     request_t c;
+    request_t fillers [$];
     int misses_before;
     int returns_before;
+    int case_misses_before;
+    int checks_before;
+    int checks;
     int busy;
     string place;
     string verdict;
@@ -1459,9 +1464,20 @@ module tex_l1_tb;
     y = aimed_request(0, index);
     for (int t = 0; t < 3; t++) w[t] = aimed_request(0, index);
     x = aimed_request(0, index);
-    b = aimed_request(0, same_set ? index : fresh_index(bank));
+    b = aimed_request(other_desc, same_set ? index : fresh_index(bank));
+    c = refresh(y);
+    for (int k = 0; k < MISS_ENTRIES - 1; k++) fillers.push_back(aimed_request(0, fresh_index(bank)));
     place = "another set";
     if (same_set) place = "the same set";
+
+    // every miss of the case has one lookup that can send it
+    case_misses_before = u_l2.misses;
+    checks_before = u_l2.desc_checks;
+    u_l2.expect_desc(block_of(y), y.desc);
+    for (int t = 0; t < 3; t++) u_l2.expect_desc(block_of(w[t]), w[t].desc);
+    u_l2.expect_desc(block_of(x), x.desc);
+    u_l2.expect_desc(block_of(b), b.desc);
+    foreach (fillers[k]) u_l2.expect_desc(block_of(fillers[k]), fillers[k].desc);
 
     // Y takes way 0 of the empty set, the other blocks ways 1 to 3
     push(y);
@@ -1476,14 +1492,13 @@ module tex_l1_tb;
     misses_before = u_l2.bank_misses[bank];
     returns_before = returns;
     u_l2.hold_new = 1'b1;
-    for (int k = 0; k < MISS_ENTRIES - 1; k++) push(aimed_request(0, fresh_index(bank)));
+    foreach (fillers[k]) push(fillers[k]);
     wait_requests_taken();
     wait_bank_misses(bank, misses_before + MISS_ENTRIES - 1);
     wait_edges(10);
 
     // ways 1 to 3 used after way 0, so X evicts Y; B and C follow X with no gap
     for (int t = 0; t < 3; t++) push(refresh(w[t]));
-    c = refresh(y);
     push(x);
     push(b);
     push(c);
@@ -1507,9 +1522,21 @@ module tex_l1_tb;
       fail($sformatf("C2: Y (evicted by X) sent %0d miss requests, X %0d, B %0d, expected 1 each; the lookup of Y returned %s",
                      misses_since(y), misses_since(x), misses_since(b), verdict));
     end
-    $display("case C2: bank %0d, set index %02h, Y in way 0 and ways 1 to 3 used after it, %0d miss entries busy, X takes the last entry and evicts Y, B in %s waits for an entry, C looks up Y right behind B: misses Y %0d X %0d B %0d, C returned %s, %0d returns checked",
-             bank, index, MISS_ENTRIES - 1, place, misses_since(y), misses_since(x), misses_since(b),
-             verdict == "right" ? "Y's texels" : verdict,
+
+    // B's block must be reached through its own descriptor alone
+    if (u_l2.block_descs[block_of(b)] != 128'd1 << other_desc) begin
+      fail($sformatf("bench error: C2: B's block %09h is touched by descriptors %032h, expected %0d alone",
+                     block_of(b), u_l2.block_descs[block_of(b)], other_desc));
+    end
+    checks = u_l2.desc_checks - checks_before;
+    if (checks != u_l2.misses - case_misses_before) begin
+      fail($sformatf("C2: %0d of the case's %0d misses were compared with their lookup's descriptor",
+                     checks, u_l2.misses - case_misses_before));
+    end
+    u_l2.forget_descs();
+    $display("case C2: bank %0d, set index %02h, Y in way 0 and ways 1 to 3 used after it, %0d miss entries busy, X takes the last entry and evicts Y, B (descriptor %0d) in %s waits for an entry, C looks up Y (descriptor %0d) right behind B: misses Y %0d X %0d B %0d, C returned %s, miss_desc exact on %0d misses, %0d returns checked",
+             bank, index, MISS_ENTRIES - 1, other_desc, place, c.desc, misses_since(y), misses_since(x), misses_since(b),
+             verdict == "right" ? "Y's texels" : verdict, checks,
              returns - returns_before);
   endtask
 
@@ -1523,6 +1550,10 @@ module tex_l1_tb;
     set_descriptor(0, make_descriptor(KIND_2D, 0, 12, 12, WRAP_REPEAT, WRAP_REPEAT, 0, 0, 0, 20'h10000));
     set_descriptor(1, make_descriptor(KIND_2D, 3, 10, 10, WRAP_REPEAT, WRAP_MIRROR, 2, 0, 0, 20'h20000));
 
+    // copies of descriptor 0 over other memory, with indexes that differ from 0 and from each other in every bit
+    set_descriptor(42, make_descriptor(KIND_2D, 0, 12, 12, WRAP_REPEAT, WRAP_REPEAT, 0, 0, 0, 20'h18000));
+    set_descriptor(85, make_descriptor(KIND_2D, 0, 12, 12, WRAP_REPEAT, WRAP_REPEAT, 0, 0, 0, 20'h1c000));
+
     // model counterexamples in a cold cache, each in its own bank
     u_l2.delay_min = 2;
     u_l2.delay_max = 12;
@@ -1533,8 +1564,10 @@ module tex_l1_tb;
       case_bp3(3, 1'b0);
     end
     if (want("c2")) begin
-      case_c2(1, 1'b0);
-      case_c2(0, 1'b1);
+      case_c2(1, 1'b0, 85);
+      case_c2(0, 1'b1, 42);
+      case_c2(3, 1'b0, 42);
+      case_c2(2, 1'b1, 85);
     end
 
     // replacement rule, each case from an invalidate

@@ -79,6 +79,7 @@ module tex_tb_l2
   logic [35:0] window_blocks [$];
   bit          invalidate_window = 1'b0;
   logic [127:0] block_descs [logic [35:0]];
+  logic [6:0]  expected_desc [logic [35:0]];
 
   // counts
   int          misses = 0;
@@ -94,6 +95,7 @@ module tex_tb_l2
   int          bank_misses [4];
   int          block_misses [logic [35:0]];
   int          taken_banks [$];
+  int          desc_checks = 0;
 
   function automatic void fail(input string message);
     $display("BENCH FAIL: memory side, cycle %0d: %s", cycle, message);
@@ -109,7 +111,10 @@ module tex_tb_l2
   function automatic void note_lookup(input logic [35:0] address, input logic [6:0] desc, input bit uncertain);
     int index;
     logic [127:0] descs;
-    descs = block_descs.exists(address) ? block_descs[address] : '0;
+    // Under --x-initial unique, Verilator's ?: on a vector this wide returns the random default of the
+    // missing entry, so the read is guarded by an if.
+    descs = '0;
+    if (block_descs.exists(address)) descs = block_descs[address];
     descs[desc] = 1'b1;
     block_descs[address] = descs;
     index = int'(cache_index(address));
@@ -132,6 +137,15 @@ module tex_tb_l2
       set_count[index]++;
       required[address] = (required.exists(address) ? required[address] : 0) + 1;
     end
+  endfunction
+
+  // a case that knows which lookup misses on a block names its descriptor here
+  function automatic void expect_desc(input logic [35:0] address, input logic [6:0] desc);
+    expected_desc[address] = desc;
+  endfunction
+
+  function automatic void forget_descs();
+    expected_desc.delete();
   endfunction
 
   function automatic bit block_in_flight(input logic [35:0] address);
@@ -307,6 +321,12 @@ module tex_tb_l2
     end
     if (!block_descs.exists(address)) begin
       fail($sformatf("miss for block %09h that no request touched", address));
+    end else if (expected_desc.exists(address)) begin
+      desc_checks++;
+      if (desc != expected_desc[address]) begin
+        fail($sformatf("miss_desc %0d for block %09h (miss_id %02h), the lookup that missed uses descriptor %0d",
+                       desc, address, id, expected_desc[address]));
+      end
     end else if (!block_descs[address][desc]) begin
       fail($sformatf("miss_desc %0d for block %09h, which only descriptors %032h touch", desc, address, block_descs[address]));
     end
