@@ -24,9 +24,23 @@ BLOCK_VIEWS_$(TOP) := $(BANK_VIEWS)
 
 # placement stages, each reading the database of the one before; macro placement and the power grid
 # are written for each level (flow/LEVEL_macros.tcl, flow/LEVEL_power.tcl), the others are shared
-STAGES := floorplan scan macros power global_place scan_chains detail_place clock_tree global_route detail_route final
+STAGES := floorplan scan macros power global_place scan_chains detail_place clock_tree global_route detail_route eco final
 LEVEL_STAGES := macros power
-stage_script = flow/$(if $(filter $(2),$(LEVEL_STAGES)),$(1)_)$(2).tcl
+stage_script = flow/$(if $(filter $(2),$(LEVEL_STAGES) $(LEVEL_STAGES_$(1))),$(1)_)$(2).tcl
+
+# The top's clock tree drives each bank's clock pin early by the bank's insertion delay, measured on the
+# routed bank; its global route balances the banks again on the routed wires, and its final stage adds
+# the banks' registers to the clock report.
+LEVEL_STAGES_$(TOP) := clock_tree global_route final
+STAGE_INPUTS_$(TOP)_clock_tree := $(BUILD)/$(TOP)/bank_insertion.txt flow/tex_l1_bank_clock.tcl
+STAGE_INPUTS_$(TOP)_global_route := $(BUILD)/$(TOP)/bank_insertion.txt flow/tex_l1_bank_clock.tcl
+STAGE_INPUTS_$(TOP)_final := $(BUILD)/$(TOP)/bank_insertion.txt flow/tex_l1_bank_clock.tcl flow/final.tcl
+
+# The equivalence check takes the scan outputs off the netlist's port list line by line, which misses the
+# last port of the list, where the top's scan_out stands, so the top's final netlist is checked from a
+# copy that lists scan_out before scan_in.
+equivalence_netlist = $(or $(EQUIVALENCE_NETLIST_$(1)_$(2)),$(BUILD)/$(1)/$(2).v)
+EQUIVALENCE_NETLIST_$(TOP)_final := $(BUILD)/$(TOP)/final_equivalence.v
 PREVIOUS_scan := floorplan
 PREVIOUS_macros := scan
 PREVIOUS_power := macros
@@ -36,7 +50,8 @@ PREVIOUS_detail_place := scan_chains
 PREVIOUS_clock_tree := detail_place
 PREVIOUS_global_route := clock_tree
 PREVIOUS_detail_route := global_route
-PREVIOUS_final := detail_route
+PREVIOUS_eco := detail_route
+PREVIOUS_final := eco
 
 FLOW_COMMON := flow/setup.tcl flow/platform.tcl flow/macro_place.tcl flow/supply_checks.tcl flow/clock_report.tcl $(wildcard tools/hooks/*.tcl)
 
@@ -68,11 +83,11 @@ endef
 
 # $(1) level, $(2) placement stage
 define check_rule
-$(BUILD)/$(1)/$(2)_equivalence.stamp: $(BUILD)/$(1)/$(2).odb FORCE
-	@scripts/stamp $$@ $$< $(BUILD)/$(1)/$(2).v tools/tools.mk $(RTL_$(1))
+$(BUILD)/$(1)/$(2)_equivalence.stamp: $(BUILD)/$(1)/$(2).odb $(EQUIVALENCE_NETLIST_$(1)_$(2)) FORCE
+	@scripts/stamp $$@ $$< $(call equivalence_netlist,$(1),$(2)) tools/tools.mk $(RTL_$(1))
 
 $(BUILD)/$(1)/$(2)_equivalence.ok: $(BUILD)/$(1)/$(2)_equivalence.stamp
-	$$(call run_equivalence,$(1),$(BUILD)/$(1)/$(2).v,$(BUILD)/$(1)/stages,$(BUILD)/$(1)/$(2)_equivalence,$(RTL_$(1)))
+	$$(call run_equivalence,$(1),$(call equivalence_netlist,$(1),$(2)),$(BUILD)/$(1)/stages,$(BUILD)/$(1)/$(2)_equivalence,$(RTL_$(1)))
 	touch $$@
 
 $(BUILD)/$(1)/$(2)_floorplan_check.stamp: $(BUILD)/$(1)/$(2).odb FORCE
@@ -87,8 +102,8 @@ endef
 
 # $(1) level, $(2) stage
 define stage_stamp
-$(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(PREVIOUS_$(2)).odb FORCE
-	@scripts/stamp $$@ $$< $(call stage_script,$(1),$(2)) flow/$(1).tcl constraints/$(1)_func.sdc $(FLOW_COMMON) $(BLOCK_VIEWS_$(1))
+$(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(PREVIOUS_$(2)).odb $(STAGE_INPUTS_$(1)_$(2)) FORCE
+	@scripts/stamp $$@ $$< $(call stage_script,$(1),$(2)) flow/$(1).tcl constraints/$(1)_func.sdc $(FLOW_COMMON) $(BLOCK_VIEWS_$(1)) $(STAGE_INPUTS_$(1)_$(2))
 
 endef
 
@@ -122,13 +137,15 @@ $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/abstract.stamp
 $(foreach corner,$(VIEW_CORNERS),$(call timing_view_rule,$(1),$(corner)))
 endef
 
-# $(1) level, $(2) corner
+# $(1) level, $(2) corner. A routed level's view also takes each input's wire inside the level into its pin
+# capacitance, which the router's view leaves out.
 define timing_view_rule
 $(BUILD)/$(1)/$(1)_$(2).stamp: $(BUILD)/$(1)/$(VIEW_STAGE).odb FORCE
-	@scripts/stamp $$@ $$< flow/timing_view.tcl flow/$(1).tcl constraints/$(1)_func.sdc $(FLOW_COMMON)
+	@scripts/stamp $$@ $$< flow/timing_view.tcl flow/$(1).tcl constraints/$(1)_func.sdc $(FLOW_COMMON) scripts/view_port_caps.py
 
 $(BUILD)/$(1)/$(1)_$(2).lib: $(BUILD)/$(1)/$(1)_$(2).stamp
 	VIEW_STAGE=$(VIEW_STAGE) CORNER=$(2) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(RUN_ROUTER) flow/timing_view.tcl > $(BUILD)/$(1)/timing_view_$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/timing_view_$(2).log; exit 1)
+	$(if $(filter final,$(VIEW_STAGE)),$(PYTHON_EXE) scripts/view_port_caps.py --lib $$@ --spef $(BUILD)/$(1)/final.spef)
 
 endef
 
@@ -197,6 +214,49 @@ $(eval $(call early_rule,$(TOP),$(BUILD)/$(TOP)/synth.v,early_synth))
 $(BUILD)/$(BANK)/detail_place.def $(BUILD)/$(TOP)/detail_place.def: %/detail_place.def: %/detail_place.odb
 $(eval $(call level_rules,$(TOP)))
 
+# the bank's insertion delay at each corner, measured on its routed layout, for the top's clock tree
+$(BUILD)/$(TOP)/bank_insertion.stamp: $(BUILD)/$(BANK)/final.odb FORCE
+	@scripts/stamp $@ $< $(BUILD)/$(BANK)/final.spef flow/tex_l1_bank_insertion.tcl flow/$(BANK).tcl constraints/$(BANK)_func.sdc $(FLOW_COMMON)
+
+$(BUILD)/$(TOP)/bank_insertion.txt: $(BUILD)/$(TOP)/bank_insertion.stamp
+	BANK_INSERTION_FILE=$@ LEVEL=$(BANK) BUILD_DIR=$(BUILD)/$(BANK) $(RUN_ROUTER) flow/tex_l1_bank_insertion.tcl > $(BUILD)/$(TOP)/bank_insertion.log 2>&1 || (tail -20 $(BUILD)/$(TOP)/bank_insertion.log; exit 1)
+	@grep '^bank insertion' $(BUILD)/$(TOP)/bank_insertion.log
+
+BLOCK_GDS_$(TOP) := $(BUILD)/$(BANK)/$(BANK).gds
+$(eval $(call gds_rule,$(TOP)))
+
+$(BUILD)/$(TOP)/final_equivalence.v: $(BUILD)/$(TOP)/final.odb
+	sed -e '/^ *scan_in,$$/{N;s/^\( *\)scan_in,\n *scan_out);$$/\1scan_out,\n\1scan_in);/}' $(BUILD)/$(TOP)/final.v > $@
+	@grep -q '^ *scan_out,$$' $@ || (echo "$@: scan_out is not on a line of its own in the port list"; exit 1)
+
+# The top's equivalence takes each bank as the cell of its slow view, as synthesis does, by a path
+# resolved for the checker, which works in its own folder. Both clocks are named, since the ring node's
+# registers run on ring_clk.
+TOP_EQUIVALENCE := $(foreach stage,equivalence detail_place_equivalence global_place_equivalence final_equivalence,$(BUILD)/$(TOP)/$(stage).ok)
+$(TOP_EQUIVALENCE): EQUIVALENCE_LIBS += $(realpath $(BUILD)/$(BANK)/$(BANK)_slow.lib)
+$(TOP_EQUIVALENCE): EQUIVALENCE_CLOCKS = clk ring_clk
+
+# Scan flush of the top's final netlist with the banks' routed one: its own chains and those through the
+# banks, then once more with a link of a core chain cut, which must fail
+SCAN_CUT_$(TOP) := 26:700
+$(BUILD)/$(TOP)/scan_flush.stamp: $(BUILD)/$(TOP)/final.odb FORCE
+	@scripts/stamp $@ $< $(BUILD)/$(TOP)/final.v $(BUILD)/$(TOP)/scan_chains.txt $(BUILD)/$(BANK)/final.v $(BUILD)/$(BANK)/scan_chains.txt \
+	  flow/$(TOP).tcl scripts/tex_l1_scan_flush.py scripts/scan_flush scripts/scan_flush.py tools/tools.mk
+
+$(BUILD)/$(TOP)/scan_flush_in/chains.txt: $(BUILD)/$(TOP)/scan_flush.stamp
+	$(PYTHON_EXE) scripts/tex_l1_scan_flush.py --netlist $(BUILD)/$(TOP)/final.v --chains $(BUILD)/$(TOP)/scan_chains.txt \
+	  --block-netlist $(BUILD)/$(BANK)/final.v --block-chains $(BUILD)/$(BANK)/scan_chains.txt --top $(TOP) \
+	  --first $$(echo 'source flow/$(TOP).tcl; puts [lmap chains $$scan_block_chains { lindex $$chains 2 }]' | tclsh) \
+	  --out $(BUILD)/$(TOP)/scan_flush_in
+
+$(BUILD)/$(TOP)/scan_flush.ok: $(BUILD)/$(TOP)/scan_flush_in/chains.txt
+	scripts/scan_flush $(BUILD)/$(TOP)/scan_flush_in/netlist.v $< $(TOP)_flush $(BUILD)/$(TOP)/scan_flush
+	touch $@
+
+$(BUILD)/$(TOP)/scan_flush_cut.ok: $(BUILD)/$(TOP)/scan_flush_in/chains.txt
+	scripts/scan_flush $(BUILD)/$(TOP)/scan_flush_in/netlist.v $< $(TOP)_flush $(BUILD)/$(TOP)/scan_flush_cut $(SCAN_CUT_$(TOP))
+	touch $@
+
 # bank targets
 synth-bank: $(BUILD)/$(BANK)/synth.v
 floorplan-bank: $(BUILD)/$(BANK)/floorplan.odb
@@ -244,6 +304,11 @@ detail-place-top: $(BUILD)/$(TOP)/detail_place.odb $(BUILD)/$(TOP)/detail_place_
 place-top: global-place-top detail-place-top
 equivalence-top: $(BUILD)/$(TOP)/equivalence.ok
 check-floorplan-top: $(BUILD)/$(TOP)/detail_place_floorplan_check.ok
+clock-tree-top: $(BUILD)/$(TOP)/clock_tree.odb
+route-top: $(BUILD)/$(TOP)/final.odb
+gds-top: $(BUILD)/$(TOP)/$(TOP).gds
+scan-flush-top: $(BUILD)/$(TOP)/scan_flush.ok $(BUILD)/$(TOP)/scan_flush_cut.ok
+equivalence-final-top: $(BUILD)/$(TOP)/final_equivalence.ok
 
 # picture of the placed top for the documents
 image-top: doc/tex_l1_placed.png
@@ -252,6 +317,17 @@ doc/tex_l1_placed.png: $(BUILD)/$(TOP)/detail_place.odb scripts/layout_image.tcl
 	  IMAGE_FILE=$(BUILD)/$(TOP)/detail_place_wide.png openroad -exit -no_splash -threads $(THREADS) scripts/layout_image.tcl \
 	  > $(BUILD)/$(TOP)/image.log 2>&1 || (tail -5 $(BUILD)/$(TOP)/image.log; exit 1)
 	magick $(BUILD)/$(TOP)/detail_place_wide.png -resize 800x -colors 32 $@
+
+# picture of the routed top, its wires without the supply grid and the fill
+image-routed-top: doc/tex_l1_routed.png
+doc/tex_l1_routed.png: $(BUILD)/$(TOP)/final.odb scripts/tex_l1_routed_image.tcl
+	QT_QPA_PLATFORM=offscreen BLOCK_LEFS="$(BUILD)/$(BANK)/$(BANK).lef" DEF_FILE=$(BUILD)/$(TOP)/final.def \
+	  IMAGE_FILE=$(BUILD)/$(TOP)/final_wide.png openroad -exit -no_splash -threads $(THREADS) scripts/tex_l1_routed_image.tcl \
+	  > $(BUILD)/$(TOP)/image_routed.log 2>&1 || (tail -5 $(BUILD)/$(TOP)/image_routed.log; exit 1)
+	magick $(BUILD)/$(TOP)/final_wide.png -resize 800x -colors 32 $@
+
+# the project's own checks of the routed levels: flat timing and the targets the sign-off does not measure
+-include scripts/checks.mk
 
 # the project's test command, which CI runs
 check:
@@ -268,4 +344,5 @@ clean:
 .PHONY: floorplan-top scan-top macros-top power-top global-place-top detail-place-top place-top
 .PHONY: equivalence-top check-floorplan-top image-top constraints-bank constraints-top early-bank early-top
 .PHONY: early-synth-top ci-flow clock-tree-bank route-bank gds-bank scan-flush-bank equivalence-final-bank
+.PHONY: clock-tree-top route-top gds-top scan-flush-top equivalence-final-top image-routed-top
 FORCE:

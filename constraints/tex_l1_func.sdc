@@ -76,9 +76,11 @@ set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 100 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
-# resets, asserted at any time and released through a synchronizer in their own domain
-set_input_delay {*}$outside 0 [get_ports rst_n]
-set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+# Resets are asserted at any time and released through a synchronizer in their own domain. Their paths
+# are bounded below with the clock latency left out, so these delays count from the clock's edge at its
+# port: taken from the registers' mean arrival, they would add the whole tree's insertion to each path.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 
 # The core reset is asynchronous and only reaches the first two stages of its synchronizer, which take
 # one core period to settle, so its path is bounded by that period and has no hold check.

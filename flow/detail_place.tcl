@@ -27,6 +27,13 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers added: $port_buffers"
 
+# setup repair after the tree removes buffers it finds on a path, these too, so they are kept fixed
+foreach inst [$block getInsts] {
+  if {[string match port_buffer* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # slew, capacitance and fanout repair on the placed wires, then legal sites
 estimate_parasitics -placement
 repair_design

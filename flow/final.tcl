@@ -2,7 +2,7 @@ set stage_corners {slow fast}
 source flow/setup.tcl
 source flow/clock_report.tcl
 source flow/supply_checks.tcl
-read_db $build/detail_route.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]

@@ -68,6 +68,11 @@ set early_output_registers 10
 # margin the few ps that flat timing of the top finds worse inside a bank.
 set setup_margin 10
 set hold_margin 5
+# Setup slack that the routed eco aims for with threshold swaps. The router reads port paths about 30 ps
+# worse than the sign-off, so the aim is past that.
+set eco_setup_margin 30
+# hold slack that a hold buffer's output must keep before the eco takes the buffer out
+set eco_hold_keep 30
 
 # routing: the clock on M4 and M5, a quarter of each layer's tracks kept for the detailed router
 set clock_min_layer M4

@@ -36,7 +36,7 @@ set core_margin_y 0.54
 set min_layer M2
 set max_layer M7
 set supply_layer M9
-set bus_layers M6-M7
+set bus_layers M4-M7
 
 # keep-outs around the banks and memories, and a half-density strip beside the memory pins
 set block_halo 1.0
@@ -72,10 +72,24 @@ set memory_clock_pins {clk}
 set memory_buffer_delay 40
 set memory_wire_delay 0.3
 set memory_clock_tolerance 10
+
+# The banks' clock pins are driven early by the banks' own insertion delay, on a branch from the port, so
+# the reports list them apart from the registers, like the memories.
+lappend macro_names tex_bank
+set bank_clock_buffer BUFx16f_ASAP7_75t_L
+set bank_clock_sizes {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set bank_repeater_distance 100
+set bank_clock_layers M6-M7
+set bank_delay_buffer BUFx4_ASAP7_75t_L
+set bank_delay_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set bank_clock_tolerance 20
 set early_output_ports {}
 set early_output_registers 0
 set setup_margin 10
 set hold_margin 5
+# setup slack that the routed eco aims for with threshold swaps alone
+set eco_setup_margin 10
+set eco_hold_keep 30
 
 # routing, with the clock on M4 and above
 set clock_min_layer M4

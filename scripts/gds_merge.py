@@ -9,8 +9,10 @@ stay empty cells of their name, which the decks take as black boxes.
 
 import argparse
 import fnmatch
+import os
 import re
 import sys
+import tempfile
 
 import klayout.db as db
 
@@ -41,7 +43,8 @@ def main():
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
     config.dbu = unit.dbu
-    config.lef_files = args.lef
+    # the reader takes relative LEF paths from the DEF's folder
+    config.lef_files = [os.path.abspath(lef) for lef in args.lef]
     config.read_lef_with_def = False
     config.layer_map = layer_map(args.lyt)
     config.create_other_layers = False
@@ -51,11 +54,21 @@ def main():
     top = layout.top_cell()
     masters = {layout.cell(index).name for index in top.each_child_cell()}
 
-    # the cells' layouts, added into the empty cells of the same name
+    # The cells' layouts, added into the empty cells of the same name. A hardened block's GDS also holds
+    # the standard cells and vias that the layout has by then, which would be drawn twice, so those are
+    # emptied in a copy of it first.
     merge = db.LoadLayoutOptions()
     merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.AddToCell
-    for gds in args.gds:
-        layout.read(gds, merge)
+    with tempfile.TemporaryDirectory() as scratch:
+        for gds in args.gds:
+            part = db.Layout()
+            part.read(gds)
+            for cell in part.each_cell():
+                if layout.has_cell(cell.name) and not layout.cell(cell.name).is_empty():
+                    cell.clear()
+            copy = os.path.join(scratch, "part.gds")
+            part.write(copy)
+            layout.read(copy, merge)
 
     # nothing but the top and what it uses
     used = set(top.called_cells()) | {top.cell_index()}

@@ -1,0 +1,107 @@
+set stage_corners {slow fast}
+source flow/setup.tcl
+read_db $build/detail_route.odb
+read_guides $build/global_route.guide
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use [lsearch -all -inline -not $dont_use_cells SDF*]
+set_routing_layers -signal ${min_layer}-${max_layer} -clock ${clock_min_layer}-${max_layer}
+set_global_routing_layer_adjustment ${min_layer}-${max_layer} $route_adjustment
+run_hooks route_layers
+
+# parasitics of the routed wires at both corners
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/eco.spef
+foreach stage_corner $stage_corners {
+  read_spef -corner $stage_corner $build/eco.spef
+}
+
+proc slack_line {label} {
+  puts [format "%s: setup %.1f ps, tns %.1f ps, hold %.1f ps" $label [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+}
+slack_line "before the eco"
+
+# Threshold swaps and the removal of buffers that hold no longer needs, on the paths that miss setup on
+# the routed wires. Cells keep their places. Every net whose cells or connections changed is routed
+# again, and hold is checked after.
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]/[[[$iterm getInst] getMaster] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+set block [ord::get_db_block]
+set before [net_pins $block]
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_cell_moves -setup_margin $eco_setup_margin
+
+# Hold buffers that a path missing setup passes, and whose output keeps more hold slack than such a buffer
+# takes at the fast corner, came from an earlier stage's wires and are taken out again.
+set removable {}
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set inst [$pin instance]
+    set name [get_full_name $inst]
+    if {[string match hold* $name] && [get_property $pin direction] eq "output" && $name ni $removable} {
+      lappend removable $name
+    }
+  }
+}
+
+# one at a time, since each removal takes hold slack from the buffers behind it on the same path
+set removed {}
+foreach name $removable {
+  set output [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0]
+  if {[get_property $output slack_min] > $eco_hold_keep} {
+    remove_buffers $name
+    lappend removed $name
+  }
+}
+puts "eco: [llength $removed] of [llength $removable] hold buffers on paths that miss setup taken out: $removed"
+detailed_placement
+set changed 0
+dict for {name pins} [net_pins $block] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set net [$block findNet $name]
+  incr changed
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: $changed nets changed"
+global_route -end_incremental
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+puts "eco detailed route violations: $violations"
+if {$violations > 0} {
+  error "the eco's routing left $violations violations (see $build/eco_drc.rpt)"
+}
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/eco.spef
+foreach stage_corner $stage_corners {
+  read_spef -corner $stage_corner $build/eco.spef
+}
+slack_line "after the eco"
+if {[worst_slack -min] < 0} {
+  error "the eco broke hold: [format %.1f [worst_slack -min]] ps"
+}
+
+write_db $build/eco.odb

@@ -1,0 +1,88 @@
+set stage_corners {slow fast}
+source flow/setup.tcl
+source flow/clock_report.tcl
+source flow/tex_l1_bank_clock.tcl
+read_db $build/clock_tree.odb
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+
+# The banks are balanced on estimates from the global routes, which foretell the final extraction only
+# once they know its rules. On the plain layer values, extraction brought the register tree some 20 ps
+# further forward than the branch, and the banks' registers ended 27 ps late.
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+
+set_dont_use [lsearch -all -inline -not $dont_use_cells SDF*]
+
+# Layers, and the share of each layer's tracks that the global router keeps back for the detailed
+# router's vias and pin access. The clock stays on the upper layers, the banks' branch on the thickest.
+set_routing_layers -signal ${min_layer}-${max_layer} -clock ${clock_min_layer}-${max_layer}
+set_global_routing_layer_adjustment ${min_layer}-${max_layer} $route_adjustment
+run_hooks route_layers
+set_net_routing -layers $bank_clock_layers [get_nets clock_bank_*]
+
+# Any overflow stops the stage here, with the congested cells in the report, before detailed routing.
+# The route is blind to timing: routed by slack, the branch's long nets took other layers from one run to
+# the next, as the timings that happened to be fresh changed, and the banks moved by 10 ps and more.
+global_route -congestion_report_file $build/global_route_congestion.rpt -critical_nets_percentage 0 -verbose
+
+# repair on the global routes, then the routes of the cells that moved
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/global_route_congestion.rpt
+check_placement -verbose
+
+# The banks are balanced again on the routed branch, whose wires the placement's estimate prices only
+# roughly, and routes of their own replace the estimate after every change. Setup and hold are repaired
+# again where the shift moved an edge, on the routes of the legalized cells: detailed placement drops the
+# estimate of the global routes for that of the placement.
+set insertion [read_bank_insertion $build/bank_insertion.txt]
+global_route -start_incremental
+balance_bank_clocks $insertion {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/global_route_congestion.rpt
+check_placement -verbose
+
+# Fill goes in before detailed routing, so that the router sees its shapes.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_clock_tree $build/global_route_clock.rpt
+set offsets [report_bank_clocks $build/global_route_clock.rpt $insertion]
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_corner_slacks $build/global_route_clock.rpt
+
+# the stage fails where a bank's registers land too far from the top's at the slow corner
+foreach offset [dict get $offsets slow] {
+  if {abs($offset) > $bank_clock_tolerance} {
+    error [format "a bank's registers are %.1f ps off the top registers' mean, over %.1f" $offset $bank_clock_tolerance]
+  }
+}
+
+write_db $build/global_route.odb
+write_guides $build/global_route.guide
