@@ -20,7 +20,7 @@ if {$view_stage eq "final"} {
   set ::clock_tree_built 1
   read_constraints $view_sdc
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 } else {
   read_constraints $view_sdc
   source $platform_dir/setRC.tcl
