@@ -12,6 +12,9 @@ set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 set_case_analysis 1 [get_ports scan_en]
 # reset synchronizers bypassed
 set_case_analysis 1 [get_ports test_mode]
+# both resets are held released while the chains shift
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports ring_rst_n]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -32,14 +35,19 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
-set_input_delay {*}$outside -max 2000 [get_ports -filter "direction == input" {rst_n scan_en test_mode scan_in* req_* ret_* miss_* fill_*}]
-set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" {rst_n scan_en test_mode scan_in* req_* ret_* miss_* fill_*}]
-set_output_delay {*}$outside -max 2000 [get_ports -filter "direction == output" {scan_out* req_* ret_* miss_* fill_*}]
-set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" {scan_out* req_* ret_* miss_* fill_*}]
-set_input_delay {*}$ring_outside -max 2000 [get_ports {ring_in_* ring_rst_n}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_* ring_rst_n}]
-set_output_delay {*}$ring_outside -max 2000 [get_ports ring_out_*]
-set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
+# Chain 31 holds the ring clock's flops, so its scan ports count against that clock.
+set core_scan_in [lsearch -all -inline -not [get_ports scan_in*] [get_ports {scan_in[31]}]]
+set core_scan_out [lsearch -all -inline -not [get_ports scan_out*] [get_ports {scan_out[31]}]]
+set core_inputs [concat [get_ports -filter "direction == input" {rst_n scan_en test_mode req_* ret_* miss_* fill_*}] $core_scan_in]
+set core_outputs [concat [get_ports -filter "direction == output" {req_* ret_* miss_* fill_*}] $core_scan_out]
+set_input_delay {*}$outside -max 2000 $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
+set_output_delay {*}$outside -max 2000 $core_outputs
+set_output_delay {*}$outside -min 0 $core_outputs
+set_input_delay {*}$ring_outside -max 2000 [get_ports {ring_in_* ring_rst_n scan_in[31]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_* ring_rst_n scan_in[31]}]
+set_output_delay {*}$ring_outside -max 2000 [get_ports {ring_out_* scan_out[31]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_* scan_out[31]}]
 
 # The crossings between the two clocks are the ring handshake of functional mode, through two-flop
 # synchronizers, and no scan chain mixes the clocks, so the crossings keep their functional bound.

@@ -350,8 +350,10 @@ Clock          Period    Domain
 ``ring_clk``   5 ns      the ring node's pass-through and handshake side
 =============  ========  ===================================================
 
-In shift and capture modes both clocks run at 10 ns. The clocks are
-asynchronous. Only the ring node's handshake crosses between them.
+In shift and capture modes both clocks run at 10 ns, and the tester holds
+``rst_n`` and ``ring_rst_n`` released, so those modes time no reset path.
+The reset paths are timed in functional mode. The clocks are asynchronous.
+Only the ring node's handshake crosses between them.
 
 ``rst_n`` asserts asynchronously and is synchronized once at the top. A
 registered tree then carries it to the banks and the top's units, so all

@@ -89,8 +89,14 @@ if {$level eq "tex_bank"} {
   set core [$block getCoreArea]
   set free_area [expr {[microns [$core dx]] * [microns [$core dy]] - $macro_area}]
   set utilization [expr {100.0 * $cell_area / $free_area}]
-  verdict utilization [format "%.1f %% (%.1f um2 of cells in %.1f um2 of core less macros)" $utilization $cell_area $free_area] \
-    "$max_utilization %" [expr {$utilization <= $max_utilization}]
+  set figure [format "%.1f %% (%.1f um2 of cells in %.1f um2 of core less macros)" $utilization $cell_area $free_area]
+  # The specification measures utilization on the detail-placed bank, before the clock tree and hold
+  # repair; on a later database the figure is only reported.
+  if {[file rootname [file tail $database]] eq "detail_place"} {
+    verdict utilization $figure "$max_utilization %" [expr {$utilization <= $max_utilization}]
+  } else {
+    puts "check_targets note: utilization $figure on this database, judged on the detail-placed one"
+  }
 } else {
   # Channels between neighbouring banks: for each bank, the gap to the nearest bank east of it whose
   # rows overlap its own, and to the nearest one north of it whose columns overlap.

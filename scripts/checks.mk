@@ -65,6 +65,14 @@ targets-$(1): $(TARGETS_DIR)/$(1)/$(TARGETS_STAGE_$(1)).odb
 endef
 $(foreach level,$(BANK) $(TOP),$(eval $(call targets_rule,$(level))))
 
+# the bank's utilization, on its detail-placed database as the specification measures it
+targets-$(BANK)-placed: $(TARGETS_DIR)/$(BANK)/detail_place.odb
+	LEVEL=$(BANK) BUILD_DIR=$(TARGETS_DIR)/$(BANK) STAGE=detail_place $(RUN_ROUTER) scripts/check_targets.tcl \
+	  > $(TARGETS_DIR)/$(BANK)/detail_place_targets.log 2>&1; status=$$?; \
+	  grep -E '^(check_targets|Error)' $(TARGETS_DIR)/$(BANK)/detail_place_targets.log || \
+	  tail -3 $(TARGETS_DIR)/$(BANK)/detail_place_targets.log; \
+	  exit $$status
+
 # each check on its bad inputs, every one of which must make it fail
 CHECK_CASES = ROUTER="$(RUN_ROUTER)" FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_BANK_DIR=$(FLAT_BANK_DIR) TARGETS_DIR=$(TARGETS_DIR) \
   TARGETS_STAGE_$(BANK)=$(TARGETS_STAGE_$(BANK)) TARGETS_STAGE_$(TOP)=$(TARGETS_STAGE_$(TOP)) CHECK_CASES_DIR=$(FLAT_DIR)/cases \
@@ -74,4 +82,4 @@ flat-timing-cases:
 targets-cases:
 	$(CHECK_CASES) targets
 
-.PHONY: flat-timing flat-timing-bank flat-timing-placed flat-timing-cases targets-cases $(foreach level,$(BANK) $(TOP),targets-$(level))
+.PHONY: flat-timing flat-timing-bank flat-timing-placed flat-timing-cases targets-cases $(foreach level,$(BANK) $(TOP),targets-$(level)) targets-$(BANK)-placed
