@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE all synth-bank synth-top check model clean
+.PHONY: FORCE all synth-bank synth-top check model clean signoff
 
 all: place-bank
 
@@ -328,6 +328,19 @@ doc/tex_l1_routed.png: $(BUILD)/$(TOP)/final.odb scripts/tex_l1_routed_image.tcl
 
 # the project's own checks of the routed levels: flat timing and the targets the sign-off does not measure
 -include scripts/checks.mk
+
+# Both levels from a clean checkout to GDS and their whole sign-off, with the project's own checks on the
+# routed result: scan flush, equivalence, targets and flat timing. Every step runs, and the target fails
+# if any of them failed.
+signoff:
+	@status=0; \
+	$(MAKE) gds-bank views-bank scan-flush-bank equivalence-final-bank || status=1; \
+	$(MAKE) targets-$(BANK) targets-$(BANK)-placed || status=1; \
+	signoff run signoff/$(BANK).toml -j $(THREADS) || status=1; \
+	$(MAKE) gds-top scan-flush-top equivalence-final-top image-routed-top || status=1; \
+	$(MAKE) targets-$(TOP) flat-timing || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	exit $$status
 
 # the project's test command, which CI runs
 check:

@@ -15,6 +15,10 @@ set_extraction_rules_file $platform_dir/rcx_patterns.rules
 
 set_dont_use [lsearch -all -inline -not $dont_use_cells SDF*]
 
+# Detailed routing took about 11 ps from the fill bus's paths to the far banks after a repair at 10 ps of
+# margin, so the repair on the global routes aims further.
+set setup_margin 25
+
 # Layers, and the share of each layer's tracks that the global router keeps back for the detailed
 # router's vias and pin access. The clock stays on the upper layers, the banks' branch on the thickest.
 set_routing_layers -signal ${min_layer}-${max_layer} -clock ${clock_min_layer}-${max_layer}
