@@ -427,8 +427,11 @@ Resets
 credit counters, every bank's pipeline, valid bits, miss entries and wait
 FIFO, the miss arbiter and the return path. The cache is empty after
 it. The descriptor and border SRAMs keep their contents. ``req_ready``,
-``ret_valid`` and ``miss_valid`` are low during the reset,
-and ``req_ready`` stays low until every bank has left reset. Counting the
+``ret_valid`` and ``miss_valid`` fall at the first ``clk`` edge after
+``rst_n`` falls and stay low through the reset. A transfer at that edge
+completes before the reset reaches the cache: a request taken there is lost
+with the cache's contents, and a miss taken there is answered and dropped in
+the drain. ``req_ready`` stays low until every bank has left reset. Counting the
 first ``clk`` edge at which ``rst_n`` is sampled high as edge 1,
 ``req_ready`` rises at edge 8, because the reset passes a two-stage
 synchronizer, a registered tree and the front end's registered ready. A request

@@ -275,9 +275,12 @@ Reset tree
 second ``clk`` edge after it rises. A root register and a leaf register for
 each bank and each top unit follow, so every unit leaves reset at the fourth
 edge after ``rst_n`` rises. Because the leaves assert two edges after the pin
-falls, ``req_ready``, ``ret_valid`` and ``miss_valid`` are also gated by the
-synchronizer's output, and so are the matching inputs. The fill queue drops
-beats while that output is low and returns their credits.
+falls, ``req_ready``, ``ret_valid`` and ``miss_valid`` are also gated by a
+register that follows the synchronizer's output and falls one edge after
+the pin, and so are the matching inputs. The fill queue drops beats while
+that register is low and returns their credits. The register keeps the
+pin's asynchronous assertion inside the synchronizer, away from the
+memories' enables and the clock gates behind the ports.
 
 Pipeline and hit latency
 ------------------------

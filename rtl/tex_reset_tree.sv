@@ -21,8 +21,12 @@ module tex_reset_tree (
     .sync_rst_n (sync_rst_n)
   );
 
-  // asserts with the pin and releases ahead of the tree, for the ports and the fill queue
-  assign core_active = sync_rst_n;
+  // Closes the ports and holds the fill queue one edge after the pin falls, ahead of the units, and
+  // releases ahead of the tree. It is registered so that the pin's asynchronous assertion reaches the
+  // synchronizer alone, never the memories' enables or the clock gates behind the ports.
+  always_ff @(posedge clk) begin
+    core_active <= sync_rst_n;
+  end
 
   always_ff @(posedge clk) begin
     root_rst_n <= sync_rst_n;

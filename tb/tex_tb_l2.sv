@@ -89,6 +89,7 @@ module tex_tb_l2
   int          stale_beats = 0;
   int          reset_beats = 0;
   int          duplicate_beats = 0;
+  int          edge_misses = 0;
   int          evictions = 0;
   int          max_busy_bank = 0;
   int          min_credits = 4;
@@ -289,6 +290,24 @@ module tex_tb_l2
     block_misses[address] = misses_of(address) + 1;
     if (int'(id[5:4]) != bank) begin
       fail($sformatf("miss_id %02h names bank %0d but miss_addr %09h hashes to bank %0d", id, id[5:4], address, bank));
+    end
+    // The ports close at the first edge after rst_n falls, so a miss can still be taken there. It was sent
+    // before the reset reached the cache, and is answered and dropped in the drain like the others.
+    if (!rst_n) begin
+      if (core_reset_edges > 1) fail("miss taken after the first edge of the core reset");
+      busy[id] = 1'b1;
+      p.address = address;
+      p.id = id;
+      p.due0 = cycle + 64'(random_range(seed, delay_min, delay_max));
+      p.due1 = cycle + 64'(random_range(seed, delay_min, delay_max));
+      p.sent = 2'b00;
+      p.duplicate = 1'b0;
+      p.stale = 1'b1;
+      p.held = 1'b0;
+      p.second_held = 1'b0;
+      pending.push_back(p);
+      edge_misses++;
+      return;
     end
     if (stale_pending() != 0) begin
       fail($sformatf("miss_id %02h (block %09h) taken while %0d misses from before the core reset still wait for beats (the drain)",
