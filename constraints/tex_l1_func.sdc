@@ -71,10 +71,17 @@ set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 
 # Scan ports carry no data in this mode. The banks' chains cross the die between these pins and the
 # banks' own scan ports, which take half a period each, so these pins take 100 ps and leave the wire the rest.
-set_input_delay {*}$outside -max 100 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 100 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# chain 31 holds the ring clock's flops, so its ports count against that clock
+set core_scan_in [lsearch -all -inline -not [get_ports scan_in*] [get_ports {scan_in[31]}]]
+set core_scan_out [lsearch -all -inline -not [get_ports scan_out*] [get_ports {scan_out[31]}]]
+set_input_delay {*}$outside -max 100 $core_scan_in
+set_input_delay {*}$outside -min 0 $core_scan_in
+set_output_delay {*}$outside -max 100 $core_scan_out
+set_output_delay {*}$outside -min 0 $core_scan_out
+set_input_delay {*}$ring_outside -max 100 [get_ports {scan_in[31]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[31]}]
+set_output_delay {*}$ring_outside -max 100 [get_ports {scan_out[31]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[31]}]
 
 # Resets are asserted at any time and released through a synchronizer in their own domain. Their paths
 # are bounded below with the clock latency left out, so these delays count from the clock's edge at its

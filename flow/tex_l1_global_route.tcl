@@ -34,7 +34,9 @@ global_route -congestion_report_file $build/global_route_congestion.rpt -critica
 # repair on the global routes, then the routes of the cells that moved
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+# The flow's extraction reads slews a little under the sign-off's, which found two pins 4 ps over the
+# 320 ps limit of the banks' pins, so the repair keeps 5% of each limit in hand.
+repair_design -slew_margin 5
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 1 [get_ports scan_en]
@@ -64,6 +66,30 @@ repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
+
+# Every signal port meets a buffer of its own, which the sign-off asks for. Repair can leave an input on
+# logic, and an output driven by a gate (ret_valid leaves an AND), so the ports are looked at again here
+# and the buffers added are kept fixed like those of detailed placement.
+set block [ord::get_db_block]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in {clk ring_clk scan_en}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [regexp {^(BUF|INV)x} [[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name port_buffer -net_name port_net
+  incr port_buffers
+}
+foreach inst [$block getInsts] {
+  if {[string match port_buffer* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+puts "port buffers added after repair: $port_buffers"
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route_congestion.rpt
 check_placement -verbose
