@@ -78,7 +78,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [regexp {^(BUF|INV)x} [[[lindex $iterms 0] getInst] getMaster] getName]]} {
+  if {[llength $iterms] == 1 && [regexp {^(BUF|INV)x} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
     continue
   }
   insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name port_buffer -net_name port_net
