@@ -115,14 +115,16 @@ set west_layer M4
 set west_pitch 0.24
 set west_first 2.0
 
-# power: rails, M5 straps in the strip, M6 and M7 straps over everything, joined to the banks' M5 pins, and
-# wide M8 and M9 straps that carry power alone
+# Power: rails, M5 straps in the strip, M6 and M7 straps over everything, joined to the banks' M5 pins, and
+# wide M8 and M9 straps that carry power alone. The strip's rails are fed every 2.7 um, as in the bank,
+# since at 5.4 um the first sign-off read up to 35 mV in the strip and little over the banks. The M7, M8 and
+# M9 straps stand twice as dense, so the bumps' current spreads before it reaches the strip.
 set tap_distance 25
-set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 1.5}
+set strap_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 1.5}
 set strap_m6 {width 0.288 spacing 0.128 pitch 10.8 offset 2.0}
-set strap_m7 {width 0.544 spacing 0.256 pitch 21.6 offset 4.0}
-set strap_m8 {width 1.6 spacing 1.0 pitch 25.0 offset 6.0}
-set strap_m9 {width 1.6 spacing 1.0 pitch 25.0 offset 6.0}
+set strap_m7 {width 0.544 spacing 0.256 pitch 10.8 offset 4.0}
+set strap_m8 {width 1.6 spacing 1.0 pitch 12.5 offset 6.0}
+set strap_m9 {width 1.6 spacing 1.0 pitch 12.5 offset 6.0}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 
