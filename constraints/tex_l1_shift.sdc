@@ -52,9 +52,12 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_* scan_out[31]}]
 # The crossings between the two clocks are the ring handshake of functional mode, through two-flop
 # synchronizers, and no scan chain mixes the clocks, so the crossings keep their functional bound.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+
 # the handshake crossing from the ring to the core, bounded as above
 set_max_delay 909 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+
 # The two test clocks come from separate ports with no phase relation, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
 # no hold check from the ring clock to the core clock, see above
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
