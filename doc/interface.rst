@@ -280,7 +280,9 @@ drain, which lasts until that count is zero. During the drain ``miss_valid``
 stays low and every beat is dropped with its credit returned. Since no miss
 is sent during the drain, every beat that arrives in it answers a miss from
 before the reset, and none can reach an entry allocated after the reset,
-however many core resets come before the L2 answers.
+however many core resets come before the L2 answers. A beat that the L2 does
+not owe breaks its protocol. The count does not go below zero, but such a
+beat can end a drain early.
 
 The epoch is a bit of the core domain that toggles each time the core
 reset ends. It is cleared by a power-up reset. A fill that answers a miss
