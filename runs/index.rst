@@ -2,7 +2,9 @@ Runs
 ====
 
 Each row is one run of the flow. Slacks are at SS from estimated placement
-wires with ideal clocks. Overflow is the global router's count of congested
+wires with ideal clocks up to detailed placement, and from extracted wires
+with the clock trees after it, by the sign-off where the stage says so and
+by the flow's own timer where it says flow. Overflow is the global router's count of congested
 cells. DRC counts are the router's violations after detailed routing.
 Area is the standard-cell area without taps or fill, except for record 001,
 which gives the synthesized area with the macros. Hold is with ideal clocks
@@ -144,3 +146,80 @@ zero where global routing ran, and n/a before it.
      - n/a
      - 4,867
      - f95b43d
+   * - 006
+     - tex_bank
+     - run 1, try 3 rebuilt from committed flow
+     - sign-off, no bench
+     - +7.4
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 5,093
+     - 6159eea
+   * - 006
+     - tex_bank
+     - run 2, port buffers kept
+     - sign-off, timing
+     - -20.8
+     - -41.3
+     - pass
+     - 0
+     - 0
+     - 5,097
+     - not committed
+   * - 006
+     - tex_bank
+     - run 3, eco with threshold swaps
+     - sign-off, timing
+     - -0.5
+     - -0.6
+     - pass
+     - 0
+     - 0
+     - 5,097
+     - not committed
+   * - 006
+     - tex_bank
+     - run 4, eco takes out hold buffers
+     - sign-off, whole: PASS
+     - +6.7
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 5,094
+     - 2eb34f1
+   * - 007
+     - tex_l1
+     - run 1, bank views without wires
+     - final (flow)
+     - +11.2
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 5,893
+     - not committed
+   * - 007
+     - tex_l1
+     - run 2, views fixed
+     - final (flow)
+     - -6.8
+     - -6.8
+     - +6.0
+     - 0
+     - 0
+     - 5,450
+     - not committed
+   * - 007
+     - tex_l1
+     - run 3, repair margin 25 ps
+     - final (flow); sign-off in record 007
+     - +15.7
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 5,517
+     - see README
