@@ -138,7 +138,8 @@ waiting for ever and was fixed in the ring protocol, with no RTL change.
      - none
      - Already handled: a held pass keeps its match bits and folds the
        pending tag write into them (R1). C misses and returns Y's texels.
-     - bench ``test=miss`` case C2 (two variants)
+     - bench ``test=miss`` case C2 (two variants, in every bank, with the
+       descriptor of each miss checked)
    * - R15
      - A border texel request is accepted, waits behind a miss, and a ring
        write changes its border color before it pops. It returns the new

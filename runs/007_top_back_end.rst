@@ -113,9 +113,9 @@ Causes and what followed:
   every port is looked at again after repair and buffered where it meets
   logic.
 - ``ir``: the drop lies in the strip (16 to 35 mV over it against under
-  2 mV over the banks), whose rails meet M5 straps every 5.4 um. A grid
-  with M5 straps every 2.7 um, as in the bank, and M7, M8 and M9 twice as
-  dense is being tried.
+  2 mV over the banks), whose rails met M5 straps every 5.4 um. The grid
+  now has M5 straps every 2.7 um in the strip, as in the bank, and M7, M8
+  and M9 at 10.8, 12.5 and 12.5 um (commit 4817304).
 - ``levels``: the bank's whole run had passed (record 006), but its report
   folder was emptied by a second run started by mistake before the top's
   levels check read it. The bank's run is repeated.
@@ -123,5 +123,42 @@ Causes and what followed:
   a whole run passes.
 - ``exceptions``: the sign-off takes the comment between two exceptions as
   the reason of the first, so the last has none. Blank lines between the
-  exceptions of the test-mode constraints fix it there; the functional
-  constraints keep it until the next rebuild of the top.
+  exceptions of the test-mode constraints are meant to fix it there; the
+  functional constraints keep it until the next rebuild of the top, since
+  they are an input of every stage.
+
+Second run
+----------
+
+The top was rebuilt with the last RTL change (deacdc2), the fixes above and
+the denser grid (commit 4817304). Its flow figures: setup +1.3 ps at SS and
+hold +5.5 ps at FF in the flow's view, 29,463 cells with 3,501 hold buffers,
+no router violation. The scan flush passes through all 32 chains and fails
+on the cut one, and eqcheck proves the routed netlist equal to the RTL.
+
+The sign-off ran with every check but ``levels``, ``record`` and the
+project checks that need none (``--out build/signoff_top2``), while the
+bank's whole run was repeated. A ``--only levels`` run after it passed.
+
+=========================  ==================  ==================
+Check                      Run 1 (b3bef68)     Run 2 (4817304)
+=========================  ==================  ==================
+structure                  fail (14 inputs)    pass
+crossings                  fail                pass
+electrical                 fail                pass
+slack                      fail (-32.2 ps)     pass
+ir, VDD / VSS              3.41% / 5.02%       1.50% / 2.22%
+levels                     fail (no report)    pass
+=========================  ==================  ==================
+
+The VSS drop is worst at the border SRAM in the strip's south-west corner
+(15.5 mV at 51.1 x 12.0 um). The VSS bumps' first row lies at 50 um, so that
+corner is fed from furthest away, and the next step is the strip's own
+straps there (M6 is still at 10.8 um).
+
+Flat timing on this layout (``make flat-timing``) passes setup in every mode
+at SS and FF (worst +0.3 ps, func SS) and hold at SS. At FF it fails hold on
+193 output ports by up to 12.2 ps: the flat run takes the port budgets from
+the mean over every register, the banks' included, and the banks' registers
+lie 23 to 28 ps after the top's at FF, where the top's tree is balanced to
+them at SS only. Hold across the bank boundary keeps at least 18.9 ps.

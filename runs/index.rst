@@ -223,3 +223,47 @@ zero where global routing ran, and n/a before it.
      - 0
      - 5,517
      - see README
+   * - 006
+     - tex_bank
+     - run 5, whole sign-off repeated on the same layout
+     - sign-off, whole: PASS
+     - +6.7
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 5,094
+     - 4817304
+   * - 007
+     - tex_l1
+     - sign-off run 1 on run 3
+     - sign-off, whole: FAIL, 9 items
+     - +18.8
+     - 0
+     - -32.2
+     - 0
+     - 0
+     - 5,517
+     - b3bef68
+   * - 007
+     - tex_l1
+     - run 4, reset gate registered, port fixes, denser grid
+     - final (flow)
+     - +1.3
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 5,447
+     - 4817304
+   * - 007
+     - tex_l1
+     - sign-off run 2 on run 4
+     - sign-off, all but levels and record; open: ir, exceptions
+     - see record
+     - 0
+     - pass
+     - 0
+     - 0
+     - 5,447
+     - 4817304
