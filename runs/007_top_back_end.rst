@@ -121,11 +121,12 @@ Causes and what followed:
   levels check read it. The bank's run is repeated.
 - ``record``: runs/signoff.csv has no row for the top, which is written once
   a whole run passes.
-- ``exceptions``: the sign-off takes the comment between two exceptions as
-  the reason of the first, so the last has none. Blank lines between the
-  exceptions of the test-mode constraints are meant to fix it there; the
-  functional constraints keep it until the next rebuild of the top, since
-  they are an input of every stage.
+- ``exceptions``: the comment between two exceptions can be taken as the
+  reason of the first, which leaves the last without one. The test-mode
+  constraints, which repeat the functional ones' clock exceptions, got a
+  blank line between exceptions, and the second run passes the check with
+  the functional constraints unchanged. The report named a line of the
+  functional file, so which copy lacked its reason was not determined.
 
 Second run
 ----------
@@ -148,8 +149,24 @@ crossings                  fail                pass
 electrical                 fail                pass
 slack                      fail (-32.2 ps)     pass
 ir, VDD / VSS              3.41% / 5.02%       1.50% / 2.22%
+exceptions                 fail (1 reason)     pass
 levels                     fail (no report)    pass
 =========================  ==================  ==================
+
+The run ended::
+
+    OPEN  ir           fail drop/VSS: 2.216 % (at most 2), 15.5 mV at
+                       u_return.u_border.u_sram.u_macro (51.08, 11.952)
+    FAIL  exceptions   fail pending/*: nothing fails under the pending row
+                       tex_l1:exceptions: remove the row
+    PASS  drc          3 of 3 items passed (189 of 945 windows)
+    figures: synth_cells=21245 die_area_um2=93412 power_mw=27.581
+      setup_slack_ns=0.01337 hold_slack_ns=0.005544
+    SIGNOFF FAIL tex_l1 (not signed off): 26 passed; failed: exceptions;
+      open: ir
+
+The exceptions check itself passed. Its only failure was the pending row
+that the fix had made stale, and the row is removed.
 
 The VSS drop is worst at the border SRAM in the strip's south-west corner
 (15.5 mV at 51.1 x 12.0 um). The VSS bumps' first row lies at 50 um, so that

@@ -259,10 +259,10 @@ zero where global routing ran, and n/a before it.
    * - 007
      - tex_l1
      - sign-off run 2 on run 4
-     - sign-off, all but levels and record; open: ir, exceptions
-     - see record
+     - sign-off, all but levels and record; open: ir
+     - +13.4
      - 0
-     - pass
+     - +5.5
      - 0
      - 0
      - 5,447
