@@ -135,7 +135,8 @@ The top was rebuilt with the last RTL change (deacdc2), the fixes above and
 the denser grid (commit 4817304). Its flow figures: setup +1.3 ps at SS and
 hold +5.5 ps at FF in the flow's view, 29,463 cells with 3,501 hold buffers,
 no router violation. The scan flush passes through all 32 chains and fails
-on the cut one, and eqcheck proves the routed netlist equal to the RTL.
+on the cut one, and the equivalence checker proves the routed netlist equal
+to the RTL.
 
 The sign-off ran with every check but ``levels``, ``record`` and the
 project checks that need none (``--out build/signoff_top2``), while the

@@ -53,7 +53,7 @@ Closed: the bank's whole sign-off; at the top, every check of the sign-off
 but the static drop on VSS, among them bench, gate
 simulation, coverage, mutants, equivalence, crossings, slack in every mode
 and corner, clocks, electrical, DRC and LVS; equivalence of both
-routed netlists with the RTL (eqcheck); the scan flush through all 32 chains
+routed netlists with the RTL, proved by the equivalence checker; the scan flush through all 32 chains
 on the final netlists, with a cut chain failing as it must; flat setup at SS
 and FF in every mode; the four-state check that no control output is
 unknown after a reset; the floorplan and target checks with their bad
