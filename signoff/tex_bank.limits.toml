@@ -25,3 +25,8 @@ top_supply_layer = "M5"
 fakeram_256x128 = 1.2
 fakeregfile_64x64 = 0.5
 fakeram7_64x28 = 0.2
+
+# outline, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 15554

@@ -126,7 +126,3 @@ output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
-# outline fixed at RTL freeze (doc/spec.rst, Sizes and margins)
-[[goal]]
-figure = "die_area_um2"
-max = 15554

@@ -86,3 +86,8 @@ min = 1.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 16
+
+# outline, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 93412
