@@ -143,15 +143,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree $build/clock_tree_clock.rpt
 
-# setup, then hold with a margin at both corners
+# Setup only. Hold is repaired on the global routes: on the wires estimated here it read about 40 ps
+# worse than routed at the data memories' write pins, half on the long wires from the line buffers and
+# half on the memory clock branches, and 2,000 buffers went onto paths that did not need them.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-
-# Shift paths (QN to the next SI, scan_in to the first flop) are timed only with scan_en at 1, so hold is
-# repaired once more under that case. Their hold buffers sit on scan-only nets.
-set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
 optimize_mirroring

@@ -70,6 +70,27 @@ foreach name $removable {
   }
 }
 puts "eco: [llength $removed] of [llength $removable] hold buffers on paths that miss setup taken out: $removed"
+
+# Every other hold buffer goes through the same screen, those with the most slack first. The stages before
+# placed them on estimated wires, which read hold worse than the routed ones.
+set screened {}
+foreach inst [get_cells hold*] {
+  set output [lindex [get_pins -of_objects $inst -filter "direction == output"] 0]
+  set slack [get_property $output slack_min]
+  if {$slack > $eco_hold_keep} {
+    lappend screened [list $slack [get_full_name $inst]]
+  }
+}
+set unneeded 0
+foreach entry [lsort -real -decreasing -index 0 $screened] {
+  set name [lindex $entry 1]
+  set output [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0]
+  if {[get_property $output slack_min] > $eco_hold_keep} {
+    remove_buffers $name
+    incr unneeded
+  }
+}
+puts "eco: $unneeded of [llength $screened] further hold buffers with more than $eco_hold_keep ps of hold slack taken out"
 detailed_placement
 set changed 0
 dict for {name pins} [net_pins $block] {

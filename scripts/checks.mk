@@ -83,3 +83,13 @@ targets-cases:
 	$(CHECK_CASES) targets
 
 .PHONY: flat-timing flat-timing-bank flat-timing-placed flat-timing-cases targets-cases $(foreach level,$(BANK) $(TOP),targets-$(level)) targets-$(BANK)-placed
+
+# where a routed level's hold buffers sit, by the worst hold path through each, with their removal margins
+define hold_buffers_rule
+hold-buffers-$(1): $(BUILD)/$(1)/final.odb
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=final REPORT_FILE=$(BUILD)/$(1)/hold_buffers.txt $(RUN_ROUTER) scripts/hold_buffer_report.tcl \
+	  > $(BUILD)/$(1)/hold_buffers.log 2>&1 || (tail -5 $(BUILD)/$(1)/hold_buffers.log; exit 1)
+	@cat $(BUILD)/$(1)/hold_buffers.txt
+
+endef
+$(foreach level,$(BANK) $(TOP),$(eval $(call hold_buffers_rule,$(level))))
