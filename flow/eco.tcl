@@ -47,7 +47,10 @@ global_route -start_incremental
 repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_cell_moves -setup_margin $eco_setup_margin
 
 # Hold buffers that a path missing setup passes, and whose output keeps more hold slack than such a buffer
-# takes at the fast corner, came from an earlier stage's wires and are taken out again.
+# takes at the fast corner, came from an earlier stage's wires and are taken out again. The functional
+# constraints hold scan_en at 0, which leaves the shift paths untimed, so the screens below and the hold
+# repair after them run with scan_en free.
+unset_case_analysis [get_ports scan_en]
 set removable {}
 foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
   foreach point [get_property $path points] {
@@ -73,54 +76,103 @@ puts "eco: [llength $removed] of [llength $removable] hold buffers on paths that
 
 # Every other hold buffer goes through the same screen, those with the most slack first. The stages before
 # placed them on estimated wires, which read hold worse than the routed ones.
-set screened {}
-foreach inst [get_cells hold*] {
-  set output [lindex [get_pins -of_objects $inst -filter "direction == output"] 0]
-  set slack [get_property $output slack_min]
-  if {$slack > $eco_hold_keep} {
-    lappend screened [list $slack [get_full_name $inst]]
+# A buffer whose two nets together span a long wire also repeats the signal, and taking it out would leave
+# one driver on the whole wire, so it stays.
+proc pins_span {inst} {
+  set xs {}
+  set ys {}
+  foreach pin [get_pins -of_objects $inst] {
+    foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+      lassign [[[sta::sta_to_db_pin $other] getBBox] ll] x y
+      lappend xs $x
+      lappend ys $y
+    }
   }
-}
-set unneeded 0
-foreach entry [lsort -real -decreasing -index 0 $screened] {
-  set name [lindex $entry 1]
-  set output [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0]
-  if {[get_property $output slack_min] > $eco_hold_keep} {
-    remove_buffers $name
-    incr unneeded
-  }
-}
-puts "eco: $unneeded of [llength $screened] further hold buffers with more than $eco_hold_keep ps of hold slack taken out"
-detailed_placement
-set changed 0
-dict for {name pins} [net_pins $block] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-    continue
-  }
-  set net [$block findNet $name]
-  incr changed
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: $changed nets changed"
-global_route -end_incremental
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-detailed_route -output_drc $build/eco_drc.rpt -verbose 1
-set violations [detailed_route_num_drvs]
-puts "eco detailed route violations: $violations"
-if {$violations > 0} {
-  error "the eco's routing left $violations violations (see $build/eco_drc.rpt)"
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}
 }
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/eco.spef
-foreach stage_corner $stage_corners {
-  read_spef -corner $stage_corner $build/eco.spef
+proc take_out_unneeded {} {
+  set screened {}
+  foreach inst [get_cells -quiet hold*] {
+    set output [lindex [get_pins -of_objects $inst -filter "direction == output"] 0]
+    set slack [get_property $output slack_min]
+    if {$slack > $::eco_hold_keep && [pins_span $inst] < $::eco_hold_span} {
+      lappend screened [list $slack [get_full_name $inst]]
+    }
+  }
+  set unneeded 0
+  foreach entry [lsort -real -decreasing -index 0 $screened] {
+    set name [lindex $entry 1]
+    set output [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0]
+    if {[get_property $output slack_min] > $::eco_hold_keep} {
+      remove_buffers $name
+      incr unneeded
+    }
+  }
+  puts "eco: $unneeded of [llength $screened] further hold buffers with more than $::eco_hold_keep ps of hold slack taken out"
 }
-slack_line "after the eco"
+take_out_unneeded
+
+set_case_analysis 0 [get_ports scan_en]
+
+# Detailed placement of the changed cells, and the routes of every net whose cells or connections
+# changed, then extraction at both corners.
+proc route_changes {before label} {
+  set block [ord::get_db_block]
+  detailed_placement
+  set changed 0
+  dict for {name pins} [net_pins $block] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      continue
+    }
+    set net [$block findNet $name]
+    incr changed
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: $changed nets changed"
+  global_route -end_incremental
+  filler_placement $::fill_cells
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $::build/eco_drc.rpt -verbose 1
+  set violations [detailed_route_num_drvs]
+  puts "eco detailed route violations: $violations"
+  if {$violations > 0} {
+    error "the eco's routing left $violations violations (see $::build/eco_drc.rpt)"
+  }
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::build/eco.spef
+  foreach stage_corner $::stage_corners {
+    read_spef -corner $stage_corner $::build/eco.spef
+  }
+  slack_line $label
+}
+route_changes $before "after the eco"
+
+# The threshold swaps also speed up cells that hold paths share. Where the routed wires leave hold under
+# the level's margin, hold is repaired on them, with scan_en free for the shift paths, and routed again.
+if {[worst_slack -min] < $hold_margin} {
+  set before [net_pins $block]
+  remove_fillers
+  global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 0 [get_ports scan_en]
+  route_changes $before "after the eco's hold repair"
+
+  # The repair reads the new nets without wires and inserts more than they need, so the screen runs once
+  # more on the extracted wires.
+  set before [net_pins $block]
+  remove_fillers
+  global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
+  take_out_unneeded
+  set_case_analysis 0 [get_ports scan_en]
+  route_changes $before "after the second screen"
+}
 if {[worst_slack -min] < 0} {
   error "the eco broke hold: [format %.1f [worst_slack -min]] ps"
 }

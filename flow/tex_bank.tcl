@@ -73,6 +73,8 @@ set hold_margin 5
 set eco_setup_margin 30
 # hold slack that a hold buffer's output must keep before the eco takes the buffer out
 set eco_hold_keep 30
+# longest span of a hold buffer's two nets, in um, that the eco takes out
+set eco_hold_span 40
 
 # routing: the clock on M4 and M5, a quarter of each layer's tracks kept for the detailed router
 set clock_min_layer M4
