@@ -75,6 +75,28 @@ proc run_hooks {point} {
 }
 
 # nets on the named pins of the hardened blocks
+# nets on the named pins, and back from each through the buffers and inverters that drive it, so that a
+# long bus keeps its layers on every segment that repair has cut it into
+proc buffered_nets_of_pins {patterns} {
+  set nets {}
+  set pending [nets_of_pins $patterns]
+  while {[llength $pending]} {
+    set pending [lassign $pending name]
+    if {$name in $nets} {
+      continue
+    }
+    lappend nets $name
+    foreach driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"] {
+      if {[regexp {^(BUF|INV)x} [get_property [$driver instance] ref_name]]} {
+        foreach input [get_pins -of_objects [$driver instance] -filter "direction == input"] {
+          lappend pending [get_full_name [get_nets -of_objects $input]]
+        }
+      }
+    }
+  }
+  lsort $nets
+}
+
 proc nets_of_pins {patterns} {
   set nets {}
   foreach pattern $patterns {

@@ -73,23 +73,39 @@ set memory_buffer_delay 40
 set memory_wire_delay 0.3
 set memory_clock_tolerance 10
 
-# The banks' clock pins are driven early by the banks' own insertion delay, on a branch from the port, so
-# the reports list them apart from the registers, like the memories.
+# The banks' clock pins are driven early by the banks' own insertion delay, from a tap at the end of the
+# trunk that also feeds the register tree, so the reports list them apart from the registers, like the
+# memories. The register tree's delay behind the tap is made of the tree's own buffers, which scale between
+# the corners as the banks' trees do. The bound holds at SS and FF alike.
 lappend macro_names tex_bank
 set bank_clock_buffer BUFx16f_ASAP7_75t_L
 set bank_clock_sizes {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set bank_repeater_distance 100
 set bank_clock_layers M6-M7
-set bank_delay_buffer BUFx4_ASAP7_75t_L
-set bank_delay_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
-set bank_clock_tolerance 20
+set bank_delay_buffer BUFx12_ASAP7_75t_L
+set bank_delay_sizes $clock_buffers
+# The bound holds on the global routes and on the extracted wires of the final stage. On the tree's estimated
+# wires the two corners read up to 20 ps apart, so the clock tree stage balances without a bound. Extraction
+# put the banks 2 to 10 ps later against the top's registers than the global routes had, so those stages aim
+# the banks 6 ps early and the final stage holds them to the bound around the mean itself.
+set bank_clock_tolerance 10
+set bank_clock_aim -6
 set early_output_ports {}
 set early_output_registers 0
+
+# The fill bus to the farthest bank missed setup at SS by 5 ps with its registers on the mean, and by 1 ps
+# with the data registers 17 ps early. Their own input paths from the fill pin register have some 600 ps in hand, and hold
+# at the banks' fill pins 70 ps at FF.
+set early_registers {u_fill.bank_fill_*}
+set early_register_advance 35
 set setup_margin 10
-set hold_margin 5
+# The sign-off's extraction at FF read hold on the banks' texel buses 6 ps worse than the flow's.
+set hold_margin 10
 # setup slack that the routed eco aims for with threshold swaps alone
 set eco_setup_margin 10
 set eco_hold_keep 30
+# longest span of a hold buffer's two nets, in um, that the eco takes out
+set eco_hold_span 40
 
 # routing, with the clock on M4 and above
 set clock_min_layer M4
@@ -118,13 +134,19 @@ set west_first 2.0
 # Power: rails, M5 straps in the strip, M6 and M7 straps over everything, joined to the banks' M5 pins, and
 # wide M8 and M9 straps that carry power alone. The strip's rails are fed every 2.7 um, as in the bank,
 # since at 5.4 um the first sign-off read up to 35 mV in the strip and little over the banks. The M7, M8 and
-# M9 straps stand twice as dense, so the bumps' current spreads before it reaches the strip.
+# M9 straps stand twice as dense, so the bumps' current spreads before it reaches the strip. M8 and M9 carry
+# power alone, so they stand at 6.25 um: at 12.5 um the south-west corner of the strip, 40 um below the first
+# row of VSS bumps, dropped 2.2% on VSS. Every bump still lands on a strap of its rail.
 set tap_distance 25
 set strap_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 1.5}
 set strap_m6 {width 0.288 spacing 0.128 pitch 10.8 offset 2.0}
 set strap_m7 {width 0.544 spacing 0.256 pitch 10.8 offset 4.0}
-set strap_m8 {width 1.6 spacing 1.0 pitch 12.5 offset 6.0}
-set strap_m9 {width 1.6 spacing 1.0 pitch 12.5 offset 6.0}
+set strap_m8 {width 1.6 spacing 1.0 pitch 6.25 offset 6.0}
+set strap_m9 {width 1.6 spacing 1.0 pitch 6.25 offset 6.0}
+# Over the two 128x64 memories the M5 straps stand wider and four times as dense as the strip's, since the
+# static analysis puts a memory's whole current into one node of one M4 pin, and the path from that node to
+# the nearest M5 straps carried a quarter of the strip's drop.
+set memory_strap_m5 {width 0.216 spacing 0.072 pitch 1.35 offset 0.3}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 

@@ -79,10 +79,14 @@ proc report_bank_clocks {file insertion} {
   return $offsets
 }
 
-# the delay buffer on the clock port's net, which heads the chain of the register tree or of the branch
+# the net that the trunk's last buffer drives, from which the banks' branch and the register tree leave
+proc tap_net {} {
+  [[[ord::get_db_block] findInst clock_bank_tap] findITerm Y] getNet
+}
+
+# the delay buffer on the tap net that heads one side's chain, if any
 proc delay_head {side} {
-  set net [[[ord::get_db_block] findBTerm clk] getNet]
-  foreach iterm [$net getITerms] {
+  foreach iterm [[tap_net] getITerms] {
     if {[string match clock_delay_${side}* [[$iterm getInst] getName]]} {
       return [[$iterm getInst] getName]
     }
@@ -94,16 +98,20 @@ proc delay_chain {side} {
   lsearch -all -inline [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] clock_delay_${side}_*
 }
 
-# A delay buffer goes in at the head of one side, between the clock port and that side's loads on its net:
-# the branch's root (clock_bank_root), or the register tree.
+# A delay buffer goes in at the head of one side, between the tap net and that side's loads on it: the
+# branch's middle buffer, or the register tree's root.
 proc add_delay {side cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set port [[$block findBTerm clk] getNet]
+  set tap [$block findInst clock_bank_tap]
+  set net [tap_net]
   set loads {}
-  foreach iterm [$port getITerms] {
+  foreach iterm [$net getITerms] {
     set name [[$iterm getInst] getName]
-    if {($side eq "bank") == ($name eq "clock_bank_root" || [string match clock_delay_bank* $name])} {
+    if {$name eq "clock_bank_tap"} {
+      continue
+    }
+    if {($side eq "bank") == ($name eq "clock_bank_middle" || [string match clock_delay_bank* $name])} {
       lappend loads $iterm
     }
   }
@@ -112,18 +120,19 @@ proc add_delay {side cell} {
     incr index
   }
   set name clock_delay_${side}_$index
-  set box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  lassign [$tap getLocation] x y
+  set step [expr {round(0.27 * $dbu) * (2 + $index)}]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-  $inst setLocation [expr {[$box xMax] + $dbu / 2}] [expr {[$box yMin] + round(0.27 * $dbu * (4 + $index))}]
+  $inst setLocation $x [expr {$side eq "bank" ? $y + $step : $y - $step}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
   foreach load $loads {
     $load disconnect
-    $load connect $net
+    $load connect $output
   }
-  [$inst findITerm A] connect $port
-  [$inst findITerm Y] connect $net
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
   return $name
 }
 
@@ -141,12 +150,22 @@ proc take_out_buffer {name} {
   odb::dbNet_destroy $output
 }
 
-# Brings the banks' registers onto the top registers' mean at the slow corner. Delay buffers come out of the
-# late side's chain, or go in at the head of the early side, one at a time while that brings the two
-# closer. Then the branch's middle buffer, the head buffer and the branch's two ends, one after the other,
-# take the sizes that bring the farthest bank nearest, since routing can leave one end a few ps behind the
-# other. The script given re-times after each change. The branch and the chains are held from the repairs,
-# and let go here while they change.
+# the farthest bank's offset from the aim at either corner, whichever way
+proc balance_error {insertion} {
+  set error 0.0
+  foreach corner {slow fast} {
+    set error [expr {max($error, abs([worst_bank_offset $insertion $corner] - $::bank_clock_aim))}]
+  }
+  return $error
+}
+
+# Brings the banks' registers onto the aim, against the top registers' mean, at the slow and the fast corner
+# at once. Delay
+# buffers come out of the late side's chain, or go in at the head of the early side, one at a time while
+# that lowers the larger of the two corners' offsets. Then the branch's middle buffer, the heads of the
+# chains and the branch's two ends, one after the other, take the sizes that bring the farthest bank
+# nearest at the worse corner. The script given re-times after each change. The trunk, the branch and the
+# chains are held from the repairs, and let go here while they change.
 proc balance_bank_clocks {insertion retime} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^clock_(bank|delay)_} [$inst getName]]} {
@@ -154,9 +173,10 @@ proc balance_bank_clocks {insertion retime} {
     }
   }
   uplevel #0 $retime
-  set offset [bank_offset $insertion slow]
-  set start $offset
+  set error [balance_error $insertion]
+  set start $error
   while {1} {
+    set offset [expr {([bank_offset $insertion slow] + [bank_offset $insertion fast]) / 2 - $::bank_clock_aim}]
     set late [expr {$offset > 0 ? "bank" : "register"}]
     set early [expr {$offset > 0 ? "register" : "bank"}]
     set head [delay_head $late]
@@ -164,17 +184,34 @@ proc balance_bank_clocks {insertion retime} {
       set cell [[[[ord::get_db_block] findInst $head] getMaster] getName]
       take_out_buffer $head
       set undo [list add_delay $late $cell]
+      uplevel #0 $retime
+      set next [balance_error $insertion]
     } else {
-      set undo [list take_out_buffer [add_delay $early $::bank_delay_buffer]]
+      # the size of the new buffer that brings the banks nearest
+      set name [add_delay $early $::bank_delay_buffer]
+      set undo [list take_out_buffer $name]
+      set inst [[ord::get_db_block] findInst $name]
+      set next {}
+      foreach cell $::bank_delay_sizes {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        uplevel #0 $retime
+        set trial [balance_error $insertion]
+        if {$next eq {} || $trial < $next} {
+          set next $trial
+          set best $cell
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $best]
+      uplevel #0 $retime
     }
-    uplevel #0 $retime
-    set next [bank_offset $insertion slow]
-    if {abs($next) >= abs($offset)} {
+    puts [format "bank clock balance: %s side, %.1f ps (SS) and %.1f ps (FF), farthest %.1f ps" \
+      [expr {$head ne {} ? "$late out" : "$early in"}] [bank_offset $insertion slow] [bank_offset $insertion fast] $next]
+    if {$next >= $error} {
       eval $undo
       uplevel #0 $retime
       break
     }
-    set offset $next
+    set error $next
   }
 
   set tuned [list [list clock_bank_middle $::bank_clock_sizes]]
@@ -189,22 +226,20 @@ proc balance_bank_clocks {insertion retime} {
       lappend tuned [list [$inst getName] $::bank_clock_sizes]
     }
   }
-  set worst [worst_bank_offset $insertion slow]
   foreach entry $tuned {
     lassign $entry name sizes
     set inst [[ord::get_db_block] findInst $name]
-    set best [list [expr {abs($worst)}] [[$inst getMaster] getName]]
+    set best [list [balance_error $insertion] [[$inst getMaster] getName]]
     foreach cell $sizes {
       $inst swapMaster [[ord::get_db] findMaster $cell]
       uplevel #0 $retime
-      set error [expr {abs([worst_bank_offset $insertion slow])}]
+      set error [balance_error $insertion]
       if {$error < [lindex $best 0]} {
         set best [list $error $cell]
       }
     }
     $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
     uplevel #0 $retime
-    set worst [worst_bank_offset $insertion slow]
   }
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^clock_(bank|delay)_} [$inst getName]]} {
@@ -214,9 +249,22 @@ proc balance_bank_clocks {insertion retime} {
   set chains [lmap side {register bank} {
     string cat "[llength [delay_chain $side]] on the $side side"
   }]
-  puts [format "bank clocks balanced: the banks' registers %.1f ps off the top registers' mean, at worst %.1f, from %.1f; delay buffers %s" \
-    [bank_offset $insertion slow] $worst $start [join $chains ", "]]
-  return $worst
+  set error [balance_error $insertion]
+  puts [format "bank clocks balanced: the banks' registers %.1f ps (SS) and %.1f ps (FF) off the top registers' mean, the farthest %.1f ps at the worse corner, from %.1f; delay buffers %s" \
+    [bank_offset $insertion slow] [bank_offset $insertion fast] $error $start [join $chains ", "]]
+  return $error
+}
+
+# the stage fails where a bank's registers land too far from the aim at either corner
+proc check_bank_offsets {offsets aim tolerance} {
+  foreach corner {slow fast} {
+    foreach offset [dict get $offsets $corner] {
+      if {abs($offset - $aim) > $tolerance} {
+        error [format "a bank's registers are %.1f ps off the top registers' mean at the %s corner, %.1f from the aim of %.1f, over %.1f" \
+          $offset $corner [expr {$offset - $aim}] $aim $tolerance]
+      }
+    }
+  }
 }
 
 # Setup and hold at each corner on its own: the worst slack, and the count and sum of the failing ends.

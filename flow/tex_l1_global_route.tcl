@@ -42,6 +42,7 @@ repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
+run_hooks route_layers
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route_congestion.rpt
 check_placement -verbose
@@ -90,6 +91,13 @@ foreach inst [$block getInsts] {
   }
 }
 puts "port buffers added after repair: $port_buffers"
+
+# The buses' new segments take the buses' layers before they are routed, and setup is repaired once more
+# with the port buffers in place. This repair keeps the logic as it is: a cone that it rebuilt left an
+# inverter driving 140 um with no design repair after it, and design repair there buffered the fill bus for
+# slew alone and lost 180 ps on it.
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+run_hooks route_layers
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route_congestion.rpt
 check_placement -verbose
@@ -107,12 +115,7 @@ report_worst_slack -min
 report_tns
 report_corner_slacks $build/global_route_clock.rpt
 
-# the stage fails where a bank's registers land too far from the top's at the slow corner
-foreach offset [dict get $offsets slow] {
-  if {abs($offset) > $bank_clock_tolerance} {
-    error [format "a bank's registers are %.1f ps off the top registers' mean, over %.1f" $offset $bank_clock_tolerance]
-  }
-}
+check_bank_offsets $offsets $bank_clock_aim $bank_clock_tolerance
 
 write_db $build/global_route.odb
 write_guides $build/global_route.guide

@@ -37,10 +37,14 @@ set block_halo_list [list $block_halo $block_halo $block_halo $block_halo]
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells $blocks -halo $block_halo_list
 add_pdn_connect -grid banks -layers {M5 M6}
 
-# the memories join the M5 straps through their M4 supply pins
+# the memories' M4 supply pins meet dense M5 straps of their own, which join the strip's M6 straps
 set macro_halo_list [list $macro_halo $macro_halo $macro_halo $macro_halo]
 define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo $macro_halo_list
+dict with memory_strap_m5 {
+  add_pdn_stripe -grid memories -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 
