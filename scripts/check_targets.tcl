@@ -148,6 +148,239 @@ if {$level eq "tex_bank"} {
     [expr {abs($ratio - $aspect_ratio) <= $tolerance}]
 }
 
+# flops, and the reset synchronizer stages among them
+proc asynchronous_reset {inst} {
+  expr {[$inst findITerm RESETN] ne "NULL" || [$inst findITerm SETN] ne "NULL"}
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# The stages of a reset synchronizer keep their asynchronous reset and stay off the chains, by the same
+# rule as the floorplan check: the flop has an asynchronous reset and its D comes, through buffers or
+# inverters, from a tie cell or another such flop.
+proc synchronizer_stage {inst} {
+  if {![asynchronous_reset $inst]} {
+    return 0
+  }
+  set net [[$inst findITerm D] getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match TIE* $master] || [asynchronous_reset $driver]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set flops {}
+set synchronizer_stages {}
+foreach inst $cells {
+  if {[regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} [[$inst getMaster] getName]]} {
+    lappend flops $inst
+    if {[synchronizer_stage $inst]} {
+      lappend synchronizer_stages [$inst getName]
+    }
+  }
+}
+
+# The clock of each flop, traced back through buffers, inverters and clock gates to the port or cell
+# that drives it, and whether a clock gate lies on the way.
+proc clock_source {net} {
+  set name [$net getName]
+  if {[info exists ::clock_sources($name)]} {
+    return $::clock_sources($name)
+  }
+  set source [list {} 0]
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set source [list [$bterm getName] 0]
+    }
+  }
+  set driver [driver_of $net]
+  if {$driver ne "NULL"} {
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set source [list [lindex [clock_source [[$driver findITerm CLK] getNet]] 0] 1]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set source [clock_source [[$driver findITerm A] getNet]]
+    } else {
+      set source [list [$driver getName] 0]
+    }
+  }
+  set ::clock_sources($name) $source
+}
+
+set gated 0
+set flop_clock {}
+foreach inst $flops {
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net eq "NULL"} {
+    dict set flop_clock [$inst getName] {}
+    continue
+  }
+  lassign [clock_source $clock_net] port through_gate
+  dict set flop_clock [$inst getName] $port
+  incr gated $through_gate
+}
+
+# Scan chains, traced in the database from each scan_in port. A link runs from a flop's output, or from
+# the port, through buffers and inverters to the next SI pin, to a bank's scan_in pin, which carries on
+# from the bank's scan_out pin of the same number, or to a scan_out port.
+proc scan_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} {
+        lappend sinks [list port $index]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {[[$inst getMaster] isBlock]} {
+        if {[regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+          lappend sinks [list block $inst $index]
+        }
+      } elseif {$pin eq "SI"} {
+        lappend sinks [list flop $inst]
+      } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [output_net $inst] ne "NULL"} {
+        lappend pending [output_net $inst]
+      }
+    }
+  }
+  return $sinks
+}
+
+set chain_faults {}
+set chains 0
+set longest 0
+set chained {}
+set scan_ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> port]} {
+    lappend scan_ports [list $port $bterm]
+  }
+}
+foreach entry [lsort -integer -index 0 $scan_ports] {
+  lassign $entry port bterm
+  set members {}
+  set net [$bterm getNet]
+  set end {}
+  while {$net ne "NULL"} {
+    set sinks [scan_sinks $net]
+    if {[llength $sinks] != 1} {
+      set after [expr {[llength $members] ? [[lindex $members end] getName] : "scan_in\[$port\]"}]
+      lappend chain_faults "chain $port has [llength $sinks] links after $after"
+      break
+    }
+    lassign [lindex $sinks 0] kind object index
+    if {$kind eq "port"} {
+      set end $object
+      break
+    } elseif {$kind eq "block"} {
+      set net [[$object findITerm "scan_out\[$index\]"] getNet]
+    } else {
+      if {[dict exists $chained [$object getName]]} {
+        lappend chain_faults "chain $port meets [$object getName] a second time"
+        break
+      }
+      dict set chained [$object getName] $port
+      lappend members $object
+      set net [output_net $object]
+    }
+  }
+  if {$end eq ""} {
+    continue
+  }
+  if {$end != $port} {
+    lappend chain_faults "chain $port ends at scan_out\[$end\]"
+    continue
+  }
+  incr chains
+  set longest [expr {max($longest, [llength $members])}]
+  if {[llength $members] > $scan_chain_limit} {
+    lappend chain_faults "chain $port holds [llength $members] flops"
+  }
+
+  # one clock a chain, the one that the settings give its port, and no chain ending on a barred flop
+  set clock_ports [lsort -unique [lmap inst $members { dict get $flop_clock [$inst getName] }]]
+  foreach spec $scan_chains {
+    lassign $spec clock count first_port
+    if {$port >= $first_port && $port < $first_port + $count && $clock_ports ne $clock} {
+      lappend chain_faults "chain $port is clocked by [join $clock_ports {, }], not $clock"
+    }
+  }
+  if {[llength $members]} {
+    foreach pattern $scan_chain_end_exclude {
+      if {[string match $pattern [[lindex $members end] getName]]} {
+        lappend chain_faults "chain $port ends on [[lindex $members end] getName]"
+      }
+    }
+  }
+}
+set expected_chains [tcl::mathop::+ 0 {*}[lmap spec [concat $scan_chains $scan_block_chains] { lindex $spec 1 }]]
+if {$chains != $expected_chains} {
+  lappend chain_faults "$chains whole chains of $expected_chains"
+}
+set detail [format "%d traced in the database from scan_in to scan_out, longest %d flops" $chains $longest]
+if {[llength $chain_faults]} {
+  append detail " ([join [lrange $chain_faults 0 4] {, }])"
+}
+verdict scan_chains $detail "$expected_chains chains of at most $scan_chain_limit flops" [expr {![llength $chain_faults]}]
+
+# Every flop on a chain but the reset synchronizer stages. A bit synchronizer's first stage is barred only
+# from a chain's end, so it must be on a chain as well.
+set unchained {}
+foreach inst $flops {
+  if {![dict exists $chained [$inst getName]] && [$inst getName] ni $synchronizer_stages} {
+    lappend unchained "[$inst getName] ([[$inst getMaster] getName])"
+  }
+}
+set detail [format "%d of %d flops, %d reset synchronizer stages left off on purpose" \
+  [llength $unchained] [llength $flops] [llength $synchronizer_stages]]
+if {[llength $unchained]} {
+  append detail " ([join [lrange $unchained 0 4] {, }])"
+}
+verdict unchained_flops $detail 0 [expr {![llength $unchained]}]
+
+set gates [llength [lsearch -all -inline -glob [lmap inst $cells { [$inst getMaster] getName }] ICG*]]
+puts [format "check_targets note: clock gating %.1f %% (%d of %d flops behind one of %d ICG cells)" \
+  [expr {[llength $flops] ? 100.0 * $gated / [llength $flops] : 0.0}] $gated [llength $flops] $gates]
+
 if {$failures} {
   error "check_targets: $failures targets missed in $database"
 }

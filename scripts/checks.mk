@@ -93,3 +93,23 @@ hold-buffers-$(1): $(BUILD)/$(1)/final.odb
 
 endef
 $(foreach level,$(BANK) $(TOP),$(eval $(call hold_buffers_rule,$(level))))
+
+# worst setup at SS and hold at FF on each interface of a level's routed database, with its ports' budgets
+PORT_SLACKS_DIR ?= $(TARGETS_DIR)
+PORT_SLACKS_STAGE ?= final
+PORT_SLACKS_SDC_DIR ?= constraints
+define port_slacks_rule
+port-slacks-$(1): $(PORT_SLACKS_DIR)/$(1)/$(PORT_SLACKS_STAGE).odb
+	LEVEL=$(1) BUILD_DIR=$(PORT_SLACKS_DIR)/$(1) STAGE=$(PORT_SLACKS_STAGE) SDC_FILE=$(PORT_SLACKS_SDC_DIR)/$(1)_func.sdc \
+	  $(RUN_ROUTER) scripts/port_slacks.tcl > $(PORT_SLACKS_DIR)/$(1)/$(PORT_SLACKS_STAGE)_port_slacks.log 2>&1; status=$$$$?; \
+	  grep -E '^(port_slacks|Error)' $(PORT_SLACKS_DIR)/$(1)/$(PORT_SLACKS_STAGE)_port_slacks.log || \
+	  tail -3 $(PORT_SLACKS_DIR)/$(1)/$(PORT_SLACKS_STAGE)_port_slacks.log; \
+	  exit $$$$status
+
+endef
+$(foreach level,$(BANK) $(TOP),$(eval $(call port_slacks_rule,$(level))))
+
+port-slacks-cases:
+	$(CHECK_CASES) ports
+
+.PHONY: port-slacks-cases $(foreach level,$(BANK) $(TOP),port-slacks-$(level))
