@@ -318,28 +318,42 @@ doc/tex_l1_placed.png: $(BUILD)/$(TOP)/detail_place.odb scripts/layout_image.tcl
 	  > $(BUILD)/$(TOP)/image.log 2>&1 || (tail -5 $(BUILD)/$(TOP)/image.log; exit 1)
 	magick $(BUILD)/$(TOP)/detail_place_wide.png -resize 800x -colors 32 $@
 
-# picture of the routed top, its wires without the supply grid and the fill
+# pictures of the routed levels, their wires without the supply grid and the fill
 image-routed-top: doc/tex_l1_routed.png
-doc/tex_l1_routed.png: $(BUILD)/$(TOP)/final.odb scripts/tex_l1_routed_image.tcl
+doc/tex_l1_routed.png: $(BUILD)/$(TOP)/final.odb scripts/routed_image.tcl
 	QT_QPA_PLATFORM=offscreen BLOCK_LEFS="$(BUILD)/$(BANK)/$(BANK).lef" DEF_FILE=$(BUILD)/$(TOP)/final.def \
-	  IMAGE_FILE=$(BUILD)/$(TOP)/final_wide.png openroad -exit -no_splash -threads $(THREADS) scripts/tex_l1_routed_image.tcl \
+	  IMAGE_FILE=$(BUILD)/$(TOP)/final_wide.png openroad -exit -no_splash -threads $(THREADS) scripts/routed_image.tcl \
 	  > $(BUILD)/$(TOP)/image_routed.log 2>&1 || (tail -5 $(BUILD)/$(TOP)/image_routed.log; exit 1)
 	magick $(BUILD)/$(TOP)/final_wide.png -resize 800x -colors 32 $@
+
+image-routed-bank: doc/tex_bank_routed.png
+doc/tex_bank_routed.png: $(BUILD)/$(BANK)/final.odb scripts/routed_image.tcl
+	QT_QPA_PLATFORM=offscreen BLOCK_LEFS="" DEF_FILE=$(BUILD)/$(BANK)/final.def \
+	  IMAGE_FILE=$(BUILD)/$(BANK)/final_wide.png openroad -exit -no_splash -threads $(THREADS) scripts/routed_image.tcl \
+	  > $(BUILD)/$(BANK)/image_routed.log 2>&1 || (tail -5 $(BUILD)/$(BANK)/image_routed.log; exit 1)
+	magick $(BUILD)/$(BANK)/final_wide.png -resize x800 -colors 32 $@
 
 # the project's own checks of the routed levels: flat timing and the targets the sign-off does not measure
 -include scripts/checks.mk
 
+# the final revision, built from the base with the patches of eco/, and the hand-off views of each revision
+-include eco/final.mk
+-include scripts/handoff.mk
+
 # Both levels from a clean checkout to GDS and their whole sign-off, with the project's own checks on the
-# routed result: scan flush, equivalence, targets and flat timing. Every step runs, and the target fails
-# if any of them failed.
+# routed result: scan flush, equivalence, targets, port slacks, flat timing and the four-state reset check.
+# Every step runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--record writes the run's
+# figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff:
 	@status=0; \
-	$(MAKE) gds-bank views-bank scan-flush-bank equivalence-final-bank || status=1; \
+	$(MAKE) gds-bank views-bank scan-flush-bank equivalence-final-bank image-routed-bank || status=1; \
 	$(MAKE) targets-$(BANK) targets-$(BANK)-placed || status=1; \
-	signoff run signoff/$(BANK).toml -j $(THREADS) || status=1; \
+	signoff run signoff/$(BANK).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) gds-top scan-flush-top equivalence-final-top image-routed-top || status=1; \
-	$(MAKE) targets-$(TOP) flat-timing || status=1; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	$(MAKE) targets-$(TOP) port-slacks-$(TOP) flat-timing || status=1; \
+	tools/xcheck.sh || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # the project's test command, which CI runs
@@ -357,5 +371,5 @@ clean:
 .PHONY: floorplan-top scan-top macros-top power-top global-place-top detail-place-top place-top
 .PHONY: equivalence-top check-floorplan-top image-top constraints-bank constraints-top early-bank early-top
 .PHONY: early-synth-top ci-flow clock-tree-bank route-bank gds-bank scan-flush-bank equivalence-final-bank
-.PHONY: clock-tree-top route-top gds-top scan-flush-top equivalence-final-top image-routed-top
+.PHONY: clock-tree-top route-top gds-top scan-flush-top equivalence-final-top image-routed-top image-routed-bank
 FORCE:

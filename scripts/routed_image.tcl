@@ -1,4 +1,4 @@
-# openroad -exit scripts/tex_l1_routed_image.tcl with DEF_FILE, IMAGE_FILE and BLOCK_LEFS set
+# openroad -exit scripts/routed_image.tcl with DEF_FILE, IMAGE_FILE and BLOCK_LEFS set
 source flow/platform.tcl
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs $::env(BLOCK_LEFS)] {
