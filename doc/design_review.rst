@@ -168,3 +168,109 @@ waiting for ever and was fixed in the ring protocol, with no RTL change.
        register access is safe to repeat (doc/interface.rst, Register
        ring).
      - bench ``test=reset`` case C5 (two variants)
+
+Closure of the base revision
+----------------------------
+
+A review of the base revision's first sign-off runs found five faults of
+the layout and the flow, not of the plan. Each was fixed at its cause and
+is covered by the runs of record 008.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - At FF the banks' registers lay 23 to 28 ps after the top's (6 to 8
+       ps at SS), because the branch to the bank pins was mostly wire and
+       scaled from SS to FF by 1.50 against 1.65 to 1.69 for the trees it
+       was balanced against. Flat timing failed hold at FF on 193 output
+       ports by up to 12.2 ps, and every path between a bank and the top
+       carried the derate of two whole trees.
+     - serious
+     - One trunk from ``clk`` feeds both sides from a tap under the banks.
+       The register tree's delay behind the tap is made of the tree's own
+       buffers. The balance is set and checked at SS and FF together, on
+       the global routes and on the extracted wires.
+     - runs/008; ``make flat-timing``
+   * - F2
+     - The top's static drop on VSS was 2.22% against its 2.0% share, at
+       the border SRAM in the strip's south-west corner, 40 um below the
+       first row of VSS bumps. With the bank's share the rail reached 2.62%
+       against the specification's 2.5%.
+     - serious
+     - M8 and M9, which carry power alone, stand at 6.25 um instead of
+       12.5. The two 128x64 memories get dense M5 straps of their own over
+       their M4 supply pins. The bumps are unchanged.
+     - runs/008, sign-off ``ir`` of both levels
+   * - F3
+     - The bank carried 2,816 hold buffers in 25,940 cells, placed on the
+       clock tree's estimated wires, which read hold about 40 ps worse
+       than routed at the data memories' write pins.
+     - moderate
+     - Hold is repaired on the global routes only. The eco stage screens
+       every hold buffer on the routed wires, shift paths included, keeps
+       those that repeat a long wire, and repairs hold on the routed wires
+       where the margin is short.
+     - runs/008, ``make hold-buffers-tex_bank``
+   * - F4
+     - The README's table of targets lacked port budgets, the ring and scan
+       clocks, scan and clock gating, pin sides, routing layers, the drop
+       per rail at each level and the whole cache's cell count.
+     - low
+     - The table gives each target with its figure, run and commit.
+     - README
+   * - F5
+     - The top had never passed one whole sign-off run, nor the project one
+       clean ``make signoff``.
+     - serious
+     - One ``make signoff`` from a fresh clone with an empty build folder
+       rebuilds both levels and signs them off.
+     - runs/008
+
+Final revision
+--------------
+
+The plan of the final revision's fill bypass was reviewed in the same way
+before its RTL was written, as findings R18 and R19. Both were fixed in the specification's
+section on the final revision and in doc/interface.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - A line is written at the edge at which its second beat arrives, on a
+       bypassed pop, while ``ret_ready`` is low or in the head's first
+       cycle. The beat sets its present bit at the edge that frees the entry,
+       and the plan left both bits open after it. An entry that kept a
+       present bit into its next allocation would refuse that miss's beat
+       and write its line with the old data.
+     - moderate
+     - The free clears only the valid bit, and a free entry takes no beat.
+       The allocation clears both present bits at the edge at which it sets
+       the valid bit.
+     - bench ``test=miss`` case ``bypass_reuse``; pipeline model
+       ``bank_pipeline_final.m`` and its bad input that keeps the present
+       bits at the allocation
+   * - R19
+     - The estimate of 1,172 cells a bank (5.8%) is below the requirements'
+       about 8%, and the placed bank would sit near 53% against the 55% set
+       for the final.
+     - low
+     - No logic is added to reach a size. The 55% is a bound that the
+       final's placement is measured and reported against. Synthesis gives
+       21,837 cells against the base's 20,277 (7.7% more) and 157 um2 more
+       cell area, about 53.1% once placed.
+     - synthesis of the final bank (``make synth-bank-final``); the final's
+       placement and its floorplan check

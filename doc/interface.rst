@@ -247,7 +247,14 @@ and finished footprints wait, including a backlog built while it was low.
 
 The hit latency is counted in clock edges from the edge that accepts the
 request to the edge after which ``ret_valid`` first shows it. It is 15
-with no conflict, no miss and ``ret_ready`` high.
+with no conflict, no miss and ``ret_ready`` high, in both revisions.
+
+The fill latency is counted in clock edges from the edge at which the fill
+pins take the first beat of a fill to the edge after which ``ret_valid``
+first shows the footprint that missed. It is 9 in the base revision and 7 in
+the final revision, for a footprint of one pass whose only miss is that
+block, with no other pass in the cache, the two beats on consecutive cycles
+and ``ret_ready`` high.
 
 Miss and fill
 -------------
@@ -255,9 +262,29 @@ Miss and fill
 A miss sends ``miss_addr``, the address of the block, with the id
 ``{epoch, bank, entry}``. When misses of several banks wait, the port
 takes them in strict rotation, starting after the bank served last. The L2
-answers each miss exactly once with two beats, in either order and possibly
-interleaved with other misses' beats.
-Beat 0 holds bytes 0 to 31 of the block and beat 1 bytes 32 to 63.
+answers each miss exactly once with two beats. Beat 0 holds bytes 0 to 31 of
+the block and beat 1 bytes 32 to 63. The revisions differ in how the two
+beats may follow each other:
+
+=========  ========================================  ========================================
+Rule       Base                                      Final
+=========  ========================================  ========================================
+Order      either beat first                         either beat first
+Spacing    any, possibly interleaved with other      consecutive cycles at the fill pins,
+           fills' beats                              with no other beat between them
+Credits    one for each beat                         one for each beat, so the L2 starts a
+                                                     fill only when it holds two
+=========  ========================================  ========================================
+
+In the final revision a bank may pop a pass that waits on a fill in the
+cycle in which the fill's second beat reaches it, on the strength of the
+first beat alone. If the L2 breaks the spacing rule and such a pass pops in
+the cycle after a lone first beat, the cache makes no further pop until a
+core reset, so that a line that was never written cannot be read. It returns
+at most the footprint of that pass, with undefined texels in the slots that
+the missing half serves. It keeps taking beats and returning their credits
+meanwhile, and the core reset recovers it with the drain below. If no pass
+pops in that cycle, the late beat costs only time.
 
 The L2 may send a beat only while it holds a fill credit. It holds 4 after
 its reset and the cache's fill queue holds 4 beats. Each beat that the cache
@@ -422,6 +449,50 @@ Fill for a miss from before a core reset
 Beat during a core reset
     Dropped, with its credit returned.
 
+Fill for a waiting pass while ``ret_ready`` is low
+    A pop needs a free place in the return queue, reserved from registered
+    state, and never waits for ``ret_ready`` itself. With a place free and
+    the other banks ready, the final pops the waiting pass in the cycle of
+    its fill's second beat and the texels wait in that place. With none
+    free, the pass stays at the head of its bank. Its line is written into
+    the data SRAMs at the edge of the second beat all the same, so the texels
+    wait there and are read at the later pop. The fill path holds no beat in either case. The base
+    writes the line one edge later and reads it at the pop.
+
+Fill for a miss whose pass has already popped
+    Cannot happen while the L2 keeps its rules. A pass that waits on a fill
+    pops at the earliest in the cycle of the fill's second beat, so both
+    beats have arrived. A later beat with the same id is one that the L2
+    does not owe, and is dropped with its credit returned. In the final,
+    after a lone first beat that a pop has followed, the late beat only
+    completes a line buffer that nothing reads, since the cache has stopped
+    (Miss and fill).
+
+Hit on a block whose fill is in flight
+    The hit waits behind the miss (Two lookups for one block in flight) and
+    never takes its texels from the beats. It pops at a later edge than the
+    miss, whose line is written at or before its own pop, so it reads the
+    filled line from the data SRAMs. In the final that can be the edge after
+    the miss's pop. Both revisions return the filled data.
+
+Miss that reuses an entry freed at its second beat
+    In the final a line can be written, and its entry freed, at the edge at
+    which its second beat arrives: on a bypassed pop, while the pass cannot
+    pop, or in the pass's first cycle at the head. The next miss that takes
+    the entry, which can carry the same ``miss_id``, takes both of its own
+    beats and returns its own block. The beats of the earlier miss have all
+    arrived by then, so none of them can reach it.
+
+Core reset during a bypassed fill
+    The fill queue stops passing beats to the banks one edge before the
+    banks' own reset acts, so a bank can see the first beat of a fill
+    without its second. Its pass may then pop in the next cycle, but that
+    pop falls on the edge at which the bank's reset acts, so neither the pass
+    nor the stop of a late beat is left behind. The second beat is dropped
+    in the drain with its credit returned. No miss is sent during the drain,
+    so it can never reach an entry allocated after the reset. A footprint
+    popped before the reset is lost with the rest of the cache's contents.
+
 Resets
 ------
 
@@ -506,5 +577,42 @@ pass, less one for each pop, at most 64.
 ``adv_pop`` is high in a cycle in which every bank's ``adv_ready`` is high and
 the return path has room. The bank pops its head at the end of that cycle.
 ``texel_data`` holds the popped pass's texels during the third cycle after
-the pop cycle. A slot that the bank's block does not serve is 0, so the top
-merges the four banks' buses with an OR.
+the pop cycle, in both revisions. A slot that the bank's block does not
+serve is 0, so the top merges the four banks' buses with an OR.
+
+Both revisions have these ports. They differ in when the head of the wait
+FIFO is ready and when the line of a head that allocated one is written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - Case
+     - Base
+     - Final
+   * - Beats of one miss entry on ``fill_``
+     - either order, any spacing
+     - either order, on consecutive cycles
+   * - Line write of a head that allocated a line
+     - one edge after the edge that puts the second beat into the line
+       buffer, or at the end of the entry's first cycle at the head if that
+       is later
+     - at the edge that puts the second beat into the line buffer, or at the
+       end of the entry's first cycle at the head if that is later, with or
+       without a pop
+   * - ``adv_ready`` for that head
+     - set at the edge that writes the line
+     - also set at the end of the cycle in which its first beat arrives while
+       it is the head, so that it can pop at the edge that writes the line
+   * - Pop at the edge of the line write
+     - cannot happen
+     - reads no data SRAM, the texels come from the line being written
+   * - Pop of that head with its line incomplete
+     - cannot happen
+     - ``adv_ready`` stays low from that edge until ``rst_n``
+
+In both revisions a head that allocated a line is not ready in its first
+cycle at the head. The top's fill path neither holds nor reorders a beat, and
+it drops both beats of a fill or neither, except at the start of a
+reset. The banks therefore see a fill's two beats on consecutive cycles
+whenever the L2 sends them so.

@@ -523,7 +523,8 @@ Protocol models
 
 Two small Murphi models check the miss and fill protocol and the bank
 pipeline before and beside the RTL. ``make model`` runs both with rumur
-(outside CI). Each takes under five minutes on four threads.
+(outside CI), together with the final revision's copies (Final revision:
+fill bypass). Each takes under five minutes on four threads.
 
 ``model/murphi/miss_fill.m`` holds two banks with one miss entry each, two
 blocks, the fill queue of four beats, the owed-beat count with its drain,
@@ -601,3 +602,427 @@ texel select and the ``adv_ready`` term. It is an RTL patch with its test
 change under eco/, built on a copy with the base floorplan, pins, macro
 placement and grid, and signed off by its own configurations with the same
 limits and a ``[frozen]`` table.
+
+Final revision: fill bypass
+---------------------------
+
+In the final revision a wait-FIFO head that waits on its own fill pops in
+the cycle in which the fill's second beat reaches the bank. Its texels are
+selected from the line as that beat completes it, and the line is written
+into the data SRAMs at the same edge. The final relies on the L2 sending the
+two beats of a fill on consecutive cycles (doc/interface.rst, Miss and
+fill), which the base must not assume. Both revisions have the same ports,
+outline, pins, macro placement and power grid. Only the bank changes. The
+top's RTL, including its four-way AND and ``adv_pop``, is that of the base.
+
+Head and beat
+~~~~~~~~~~~~~
+
+The head waits on a line being filled when it is present, carries the
+allocation flag and ``head_written`` is clear. A beat belongs to that line
+when the head's miss entry accepts it, by the test that also writes the line
+buffer (``fill_valid`` high, ``fill_entry`` equal to the head's entry, the
+entry valid and still without that beat). From this test and the entry's two
+present bits the bank forms two terms in every cycle:
+
+- the line is complete when each half is present or arriving in this cycle
+- ``line_due`` is high when neither half is present and one is arriving
+
+In the base ``line_write`` uses the present bits only, so the line is
+written one cycle after its second beat. In the final ``line_write`` is the
+first term for an allocating head that is not yet written, so the second beat
+is written in the cycle in which it arrives. ``line_due`` is new.
+
+The bank has no fill register of its own. Its ``fill_`` inputs come from the
+top's fan-out register, one edge behind the pin register. A beat multiplexer
+behind the line-select tree takes each half of the head entry's line from the
+fill inputs when that half arrives in this cycle, and from the line buffer
+otherwise (two 256-bit 2:1 multiplexers). Its output feeds the data SRAMs'
+write data and the texel select. In the pop cycle the second beat therefore
+comes straight from the fill inputs and the first from the line buffer.
+
+Cycle by cycle
+~~~~~~~~~~~~~~
+
+The table follows a head that waits on its fill, with every other bank ready
+and room in the return queue. In cycle c0 the first beat is on the bank's
+fill inputs, two edges after the fill pins took it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Cycle
+     - Base
+     - Final
+   * - c0
+     - first beat into the line buffer
+     - first beat into the line buffer, ``line_due`` sets ``adv_ready``
+   * - c1
+     - second beat into the line buffer
+     - ``adv_ready`` high, second beat on the fill inputs, line written into
+       the data SRAMs, pop, the head's words loaded into ``select_word``
+   * - c2
+     - line written, ``adv_ready`` set
+     - D: ``select_word`` held, offsets and size passed to S
+   * - c3
+     - ``adv_ready`` high, pop, data SRAM read
+     - S: ``texel_data`` loaded
+   * - c4
+     - D: ``select_word`` loaded
+     - ``texel_data`` at the bank's pins, R1
+   * - c5
+     - S: ``texel_data`` loaded
+     - R2: ``ret_`` registers loaded
+   * - c6
+     - ``texel_data`` at the bank's pins, R1
+     -
+   * - c7
+     - R2: ``ret_`` registers loaded
+     -
+
+The final adds no stage. ``texel_data`` holds the popped pass's texels in
+the third cycle after the pop cycle, as in the base, so the top's return path
+and its six return-queue places are unchanged.
+
+Texel select
+~~~~~~~~~~~~
+
+In the base the word select (the 64-bit word that holds each slot's texel)
+works in D on the data SRAM read. In the final a 512-bit 2:1 multiplexer in
+front of it chooses the line by ``read_valid``, the register that marks a pop
+at the previous edge:
+
+- with ``read_valid`` set, the data SRAM read, with the popped pass's offsets
+  and size from the ``read_`` registers, as in the base
+- otherwise, the line from the beat multiplexer, with the offsets and size of
+  the head slot
+
+``select_word`` moves behind a clock gate, which loads it at every edge
+except the one after a bypassed pop. A bypassed pop therefore loads
+``select_word`` at its own edge, and the D cycle that follows only passes the
+offsets and size to S. In a cycle without a pop at the previous edge the word
+select works on the line of the head slot's miss entry, whatever the head is.
+That result is used only when the edge is a bypassed pop, because
+``texel_data`` loads only after a pop.
+
+This needs ``select_word`` to be free at the edge of a bypassed pop. It is,
+because ``ready_pop`` keeps the base rule that a head that allocated a line
+is not ready in its first cycle at the head. An allocating head is made ready
+only through ``ready_hold``, at an edge without a pop, so a bypassed pop
+never follows a pop at the previous edge.
+
+=================  ====  ==================================================  ==================
+Register           Bits  Set at an edge with                                 Cleared
+=================  ====  ==================================================  ==================
+``read_bypass``    1     a pop of an allocating head not yet written         at the next edge
+``fill_fault``     1     a pop of an allocating head whose line is           by ``rst_n`` only
+                         incomplete
+=================  ====  ==================================================  ==================
+
+Line write and the data SRAM port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The line is still written into the data SRAMs, since later lookups and the
+hit entries behind the allocation read it there. The write happens at the
+first edge at which the entry is the head and its line is complete, whether
+the head pops at that edge or not. When the head pops at that edge the pop
+needs no read, because its texels come from the line. The write and the pop
+are then one access of the single port, with enable and write high at the
+head's set and way. Any other pop reads, and no write is then due, since its
+head either allocated no line or had its line written at an earlier edge.
+The enable keeps the base's form, the OR of ``line_write`` with a pop of a
+head that has a block, so ``adv_pop`` passes the same gates to the macros'
+enable pins. The miss entry is freed at the write, as in the base.
+
+A write at the edge of the second beat sets that beat's present bit at the
+edge at which the free clears the entry's valid bit. This happens on a
+bypassed pop, on a write while the pass cannot pop (for example with the
+return queue full while ``ret_ready`` is low), and on a second beat that
+arrives in the head's first cycle. The free clears only the valid bit, so
+the entry is then free with both present bits set. A free entry takes no
+beat, because the test that writes a line buffer needs the valid bit. The
+allocation that reuses the entry clears both present bits at the edge at
+which it sets the valid bit, so the next miss starts with neither beat and
+takes both of its own.
+
+The order rule of the base holds unchanged. An old line is overwritten only
+while the allocating entry is the head, after every older entry has popped
+and read. A younger entry that uses the new line pops at a later edge than
+the write, so it reads the new line from the data SRAMs.
+
+Lockstep advance
+~~~~~~~~~~~~~~~~
+
+``adv_ready`` stays a registered flag, loaded with ``ready_pop`` at an edge
+with a pop and with ``ready_hold`` otherwise. The final changes the terms as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - Term
+     - Base
+     - Final
+   * - ``ready_hold``, head present
+     - the head allocated no line, or ``head_written``, or ``line_write``
+     - the same, or ``line_due``, with ``fill_fault`` clear
+   * - ``ready_hold``, no head
+     - the arriving entry allocated no line
+     - the same, with ``fill_fault`` clear
+   * - ``ready_pop``
+     - the next head allocated no line
+     - the same, with ``fill_fault`` clear and, if the popped head allocated a
+       line, that line written at or before this edge
+
+``line_due`` and the wider ``line_write`` come from ``fill_valid`` and
+``fill_entry``, which reach the bank's pins 150 ps after the clock, and from
+registered state (the head slot, ``head_written`` and the entry's present
+bits). They settle at about 300 ps, ahead of ``adv_pop`` at 400 ps.
+``adv_pop`` still meets one 2:1 multiplexer in front of ``adv_ready``, as it
+does in front of ``read_bypass`` and ``fill_fault``, choosing between values
+computed ahead. The loop keeps its 100 ps to the pin, 300 ps across the top
+and 484 ps in the bank. The texel select's new multiplexer is driven by
+``read_valid``, not by ``adv_pop``, so the load on ``adv_pop`` grows by the
+two new flops only.
+
+A late second beat
+~~~~~~~~~~~~~~~~~~
+
+``line_due`` counts on the second beat arriving in the next cycle. If the L2
+sends it later and the head pops in that next cycle, the line is incomplete
+at the pop. The pass's texels in the missing half are then undefined, no line
+is written and ``fill_fault`` is set. ``adv_ready`` stays low from that edge
+until ``rst_n``, so no later pass pops and no line that was never written is
+read as valid. The bank still takes beats, and the top still returns their
+credits, so a core reset recovers the cache with its usual drain. If the head
+does not pop in that cycle, ``line_due`` has fallen and the head waits for its
+second beat as in the base.
+
+Timing
+~~~~~~
+
+The new paths end at ``select_word``, at the data SRAMs' write pins and at
+``adv_ready``'s multiplexer. They lie in the center channel, where the line
+buffers, the line-select tree and the texel select sit, and no new net
+crosses the channel's south mouth. The figures are estimates at SS from the
+Liberty views, not from a run: about 40 ps for an AO22 level with its wire,
+80 ps from a flop's clock to its output, and 240 ps from the data SRAM's
+clock to its read data with 55 ps of write setup, both with the 10% derate.
+The cycle leaves 884 ps after the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 56 9 9
+
+   * - Path
+     - Steps (ps)
+     - Total
+     - Slack
+   * - Data SRAM read to ``select_word``, after a pop
+     - SRAM 240, wire 30, 512-bit multiplexer 40, word select 120, setup 30
+     - 460
+     - 424
+   * - Line buffer to ``select_word``, in the pop cycle
+     - head entry register 80, select buffers across the channel 180,
+       line-select tree 160, beat multiplexer 40, wire to the texel select
+       60, 512-bit multiplexer 40, word select 120, setup 30
+     - 710
+     - 174
+   * - Fill inputs to ``select_word``, in the pop cycle
+     - pins 150, beat test 120, select buffers to 256 multiplexers 100, beat
+       multiplexer 40, wire 60, 512-bit multiplexer 40, word select 120,
+       setup 30
+     - 660
+     - 224
+   * - Fill inputs to the data SRAMs' write data
+     - pins 150, beat test 120, select buffers 100, beat multiplexer 40,
+       wire 60, SRAM setup 55
+     - 525
+     - 359
+   * - Fill inputs to the data SRAMs' write and enable pins
+     - pins 150, beat test 120, OR 40, buffers to four macros 60, SRAM setup
+       55
+     - 425
+     - 459
+   * - Fill inputs to ``adv_ready``'s multiplexer
+     - pins 150, beat test 120, ready terms 30
+     - 300
+     - 100 before ``adv_pop``
+
+The longest is the line-select path in the pop cycle, which in the base ran
+only to the SRAMs' write pins (about 535 ps). The 512-bit multiplexer adds
+40 ps to the base's data SRAM path. Every path from the fill inputs stays
+within the 734 ps that their budget leaves inside the bank.
+
+The first synthesis of the final bank, with ideal clocks, wires estimated
+from fan-out and no repair, has its worst path from ``fill_entry`` to the
+data SRAMs' enable pins at -197 ps. It runs through the beat test, the
+complete term and ``line_write``. About half of its delay in the bank is two
+undersized cells that drive 15 and 4 loads with slews above 300 ps. The
+base's worst path in the same synthesis runs from ``adv_pop`` to the wait
+FIFO slots at -118 ps, and the base met timing after placement and
+repair. Whether the new path closes is decided by the final's placement
+and timing runs, which have not been made.
+
+Cells and scan
+~~~~~~~~~~~~~~
+
+The estimate counts about one cell for each multiplexed bit. ASAP7 has no
+2:1 multiplexer cell, so each bit is an AO22 with a shared inverted select.
+The sizing runs agree: each miss entry added about 1,150 cells, 560 of them
+registers, so its 512 bits of line select and its control took about 600
+(runs/001).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Width
+     - Cells
+   * - Beat multiplexer
+     - 2 x 256
+     - 512
+   * - Multiplexer in front of the word select
+     - 512
+     - 512
+   * - Byte positions from the head slot and their multiplexer
+     - 4 x 6
+     - 50
+   * - Beat test on the head entry, complete and ``line_due`` terms
+     -
+     - 20
+   * - Next state of ``adv_ready``, ``read_bypass`` and ``fill_fault``
+     -
+     - 15
+   * - ``read_bypass`` and ``fill_fault``
+     - 2
+     - 2
+   * - Clock gate of ``select_word``
+     - 1
+     - 1
+   * - Select buffers (``read_valid`` to 536 loads, two beat selects to 256
+       each)
+     -
+     - 60
+   * - Total
+     -
+     - about 1,170
+
+That is 5.8% of the base bank's cells, below the requirements' estimate of
+about 8%. The top adds nothing. In area the additions come to about
+150 um2 synthesized, mostly 1,024 AO22 cells of 0.131 um2, or about 195 um2
+after the placement growth of 1.276.
+
+Synthesis checks the estimate. The final bank synthesizes to 21,837 cells
+and 9,000 registers, against 20,277 cells and 8,998 registers for the base
+in the same synthesis (``make synth-bank-final`` on the patched copy and
+``make synth-bank``). The 1,560 added cells are 7.7% of the base. The area
+of the standard cells grows by 157 um2, from 3,661 to 3,818 um2, as
+estimated. The count is higher than estimated because synthesis maps part of
+the multiplexers onto AO and OA cells with inverted inputs, which adds about
+990 inverters. With the growth of 1.276 the placed bank would take about
+4,872 of its 9,177 um2, or 53.1%.
+
+No logic is added to bring the bank nearer to the requirements' about 8%
+or to the 55% for which the outline was sized, since every cell must serve
+the function. The 55% of the final revision is therefore a bound and not a
+goal. The final's placement measures the bank's utilization and reports it
+against that bound.
+
+The bank's six chains hold 8,998 flops of the 9,000 that six chains of 1,500
+allow, and no scan port can be added. The final adds two flops,
+``read_bypass`` and ``fill_fault``, which fill the chains. That is why the
+texel select holds ``select_word`` rather than keeping the popped entry's
+index or a copy of the line, and why a late second beat stops the bank rather
+than leaving the line to be written later, which would need its set, way and
+entry in 13 more flops.
+
+Latency
+~~~~~~~
+
+The hit latency stays 15 cycles, since the 512-bit multiplexer sits inside
+D. A head that waits on its fill pops two cycles earlier. From the edge at
+which the fill pins take the first beat to ``ret_valid`` takes 9 edges in the
+base and 7 in the final, for a footprint whose last pass waits at the head
+for that fill. A line that is complete before its entry reaches the head is
+written in the entry's first cycle there, and the entry pops at the next
+edge, as in the base. The time from a request to ``miss_valid`` does not
+change. Since a bypassed pop cannot follow a pop, a run of heads that wait
+on their fills pops at most every second cycle, which is what the fill port
+delivers (two beats a line for the four banks together).
+
+Protocol models of the final
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final revision has copies of both models,
+``model/murphi/miss_fill_final.m`` and ``model/murphi/bank_pipeline_final.m``.
+The base models stay as they are and check the base.
+
+``miss_fill_final.m`` differs from the base's model in its L2, which sends
+both beats of a fill at once, in either order, once it holds two credits.
+The pin register and the fan-out register keep the order, so the two beats
+stay neighbors in the fill queue. The model checks that no other beat reaches
+the banks between them, and that the banks take both beats of a fill or
+neither, except when a core reset begins between them.
+
+``bank_pipeline_final.m`` steps the bank as the base's model does, with the
+bypass added. Each cycle may carry one beat on the fill inputs. The L2 starts
+a fill for any entry whose miss it has not answered, at the earliest in the
+cycle after the allocation, and sends the second beat in the next cycle. An
+entry has a valid bit and two present bits, which the free leaves and the
+allocation clears. The model forms the complete and ``line_due`` terms,
+writes the line at the first edge at which it is complete, and makes the
+head ready through ``line_due`` at an edge without a pop. Beyond the base
+model's checks it checks that a waiting pass pops only with its line
+complete, that both halves of every written line came from beats of the
+entry's own miss, and that a bypassed pop never follows a pop at the previous
+edge, whose word select still needs ``select_word``.
+
+==========================  ===========  ==========  ==========
+Model                       States       Seconds     Result
+==========================  ===========  ==========  ==========
+``miss_fill_final.m``       16,054       1 to 2      no error
+``bank_pipeline_final.m``   2,295,776    166 to 175  no error
+==========================  ===========  ==========  ==========
+
+The figures are from three ``make model`` runs on four threads. The models found
+no fault in the final's plan. Their writer had to decide the following:
+
+- The halves of a line are numbered in the order in which their beats
+  arrive. The model's data is the block alone, so this covers both beat
+  orders.
+- The line buffer is tracked as the count of halves that beats of the
+  entry's own miss wrote, not as data.
+- The texel select is reduced to ``read_valid``, the register that marks a
+  pop at the previous edge.
+- The present bits start cleared. In the RTL they have no reset, and the
+  allocation clears them before they are used.
+
+The final's pipeline model leaves out what the base's leaves out, and a
+second beat that comes late, which the final's L2 never sends. The stop
+after such a beat is tested by the testbench. ``make model`` also runs a bad
+input of each final model and passes only if it fails with the message
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Bad input
+     - Change
+     - Message
+   * - ``tests/cases/miss_fill_final_beats_apart.patch``
+     - The L2 sends each beat on its own, as the base's rule allows.
+     - another beat reaches the banks between the two beats of a fill
+   * - ``tests/cases/bank_pipeline_final_stale_present.patch``
+     - The allocation keeps the present bits that the last line write left.
+     - line written with a half that no beat of its miss brought
+
+The second bad input fails after a miss reuses an entry whose line was
+written at the edge of its second beat. The entry refuses the new miss's
+beats and writes the old data as its line. The testbench repeats that
+sequence with the line written on a bypassed pop and checks the texels of
+both misses (``test=miss``, case ``bypass_reuse``).

@@ -43,7 +43,7 @@ verify() {
 }
 
 status=0
-for name in miss_fill bank_pipeline; do
+for name in miss_fill bank_pipeline miss_fill_final bank_pipeline_final; do
   if ! verify "$name" "$here/$name.m"; then
     status=1
     continue
@@ -62,29 +62,41 @@ for name in miss_fill bank_pipeline; do
   fi
 done
 
-# bad input: the fill model without its drain must fail with the message the patch names
-case=$root/tests/cases/miss_fill_no_drain.patch
-name=$(basename "$case" .patch)
-copy=$out/$name.copy
-expect=$(sed -n 's/^expect: //p' "$case")
-rm -rf "$copy"
-mkdir -p "$copy/model/murphi" || exit 1
-cp "$here/miss_fill.m" "$copy/model/murphi/" || exit 1
+# bad inputs: each patched copy of a model must fail with the message that its patch names
+bad_input() {
+  patch_file=$1
+  name=$(basename "$patch_file" .patch)
+  copy=$out/$name.copy
+  expect=$(sed -n 's/^expect: //p' "$patch_file")
+  model=$(sed -n 's|^--- a/model/murphi/\([a-z_]*\)\.m$|\1|p' "$patch_file" | head -n 1)
+  rm -rf "$copy"
+  mkdir -p "$copy/model/murphi" || return 1
 
-if [ -z "$expect" ]; then
-  echo "$name: FAIL (no expected message in $case)"
-  status=1
-elif ! sed -n '/^--- /,$p' "$case" | (cd "$copy" && patch -s -p1); then
-  echo "$name: FAIL (the patch does not apply)"
-  status=1
-elif ! verify "$name" "$copy/model/murphi/miss_fill.m"; then
-  status=1
-elif [ "$rc" -ne 0 ] && [ "$rc" -ne 124 ] && grep -qF "$expect" "$log"; then
-  echo "$name: fails as expected after ${states:-?} states, ${seconds} s: $expect"
-  grep -E '^(Startstate|Rule) ' "$log" | sed 's/^/  /'
-else
-  echo "$name: FAIL (no \"$expect\" from the model without the drain, see $log)"
-  status=1
-fi
+  if [ -z "$expect" ] || [ -z "$model" ]; then
+    echo "$name: FAIL (no expected message or no model in $patch_file)"
+    return 1
+  fi
+  cp "$here/$model.m" "$copy/model/murphi/" || return 1
+  if ! sed -n '/^--- /,$p' "$patch_file" | (cd "$copy" && patch -s -p1); then
+    echo "$name: FAIL (the patch does not apply)"
+    return 1
+  fi
+  if ! verify "$name" "$copy/model/murphi/$model.m"; then
+    return 1
+  fi
+  if [ "$rc" -ne 0 ] && [ "$rc" -ne 124 ] && grep -qF "$expect" "$log"; then
+    echo "$name: fails as expected after ${states:-?} states, ${seconds} s: $expect"
+    grep -E '^(Startstate|Rule) ' "$log" | sed 's/^/  /'
+    return 0
+  fi
+  echo "$name: FAIL (no \"$expect\" from $model with $name, see $log)"
+  return 1
+}
+
+for name in miss_fill_no_drain bank_pipeline_final_stale_present miss_fill_final_beats_apart; do
+  if ! bad_input "$root/tests/cases/$name.patch"; then
+    status=1
+  fi
+done
 
 exit $status
