@@ -5,8 +5,12 @@ if {[info exists ::env(VIEW_STAGE)]} {
 }
 read_db $build/$view_stage.odb
 
-# signal pins, the supply straps as supply pins, and each layer in use blocked over the whole block
+# signal pins, the supply straps as supply pins, and each layer in use blocked over the whole block; the
+# abstract goes beside the database unless VIEW_FILE names another place
 set lef $build/$level.lef
+if {[info exists ::env(VIEW_FILE)]} {
+  set lef $::env(VIEW_FILE)
+}
 write_abstract_lef -bloat_occupied_layers $lef
 
 # The abstract also blocks the threshold-voltage implant layers, which mean nothing to the top's router, so

@@ -5,11 +5,17 @@ if {[info exists ::env(VIEW_STAGE)]} {
 }
 read_db $build/$view_stage.odb
 
+# the view goes beside the database unless VIEW_FILE names another place
+set view_file $build/${level}_$corner.lib
+if {[info exists ::env(VIEW_FILE)]} {
+  set view_file $::env(VIEW_FILE)
+}
+
 # The view of one corner is timed from the functional constraints without the port driving cells, which
 # would otherwise be counted into every arc of the view.
 set source_sdc [read [set channel [open $sdc_file]]]
 close $channel
-set view_sdc $build/${level}_${corner}_view.sdc
+set view_sdc [file rootname $view_file]_view.sdc
 set channel [open $view_sdc w]
 puts $channel [regsub -all -line {^set_driving_cell .*$} $source_sdc {}]
 close $channel
@@ -26,4 +32,4 @@ if {$view_stage eq "final"} {
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement
 }
-write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner $view_file
