@@ -54,10 +54,10 @@ Clocks
 ------
 
 ==============  ========================  ===========================================
-Clock pin       Period                    Mean insertion at the top's registers, SS / FF (runs/007)
+Clock pin       Period                    Mean insertion at the top's registers, SS / FF (runs/008)
 ==============  ========================  ===========================================
-``clk``         909 ps, 10 ns in test     517.7 / 305.9 ps
-``ring_clk``    5 ns, 10 ns in test       129.7 / 74.5 ps
+``clk``         909 ps, 10 ns in test     546.8 / 339.1 ps
+``ring_clk``    5 ns, 10 ns in test       135.7 / 78.2 ps
 ==============  ========================  ===========================================
 
 The two clocks are asynchronous, and the chip must treat them so. Only the
@@ -67,9 +67,9 @@ Register ring node).
 Every port budget of constraints/tex_l1_func.sdc counts from the mean clock
 arrival at the top's own registers of that clock, not from the clock pin.
 The chip's trees must therefore reach ``clk`` and ``ring_clk`` early by the
-insertion above, as the top does for its banks. The banks' registers are balanced onto the same mean. In
-runs/007 they lay 5.8 to 7.7 ps after it at SS and 22.9 to 24.7 ps after it
-at FF. The insertion moves with each layout, and the flow's clock report of
+insertion above, as the top does for its banks. The banks' registers are
+balanced onto the same mean at SS and FF together. In runs/008 they lay 1.6
+to 4.2 ps after it at SS and 0.5 to 2.2 ps after it at FF. The insertion moves with each layout, and the flow's clock report of
 the routed top (``final_clock.rpt`` in the top's build folder, written by
 ``make route-top``) gives it for the layout that is handed over. The timing
 views carry it on each clock pin as the clock tree's minimum and maximum
@@ -230,10 +230,9 @@ the routed DEF into the ``[power]`` table of signoff/tex_l1.toml. The
 chip's bumps must feed the block at least as closely.
 
 The static drop limit of 2.5% of each rail is divided between the levels,
-0.5% inside a bank and 2.0% at the top, since their drops add. The bank
-reads 0.40% (runs/006). The top reads 1.50% on ``VDD`` and 2.22% on
-``VSS`` (runs/007), so the top's share on ``VSS`` is not met yet and stands
-as an open item of the sign-off.
+0.5% inside a bank and 2.0% at the top, since their drops add. The figures
+of each rail at each level and their sums are in the README's table of
+targets, from the run it names.
 
 Hand-off views
 --------------

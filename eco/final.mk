@@ -40,3 +40,13 @@ final-function: $(BUILD)/final/src.ok
 	exit $$status
 
 .PHONY: final-src synth-bank-final final-function
+
+# the final's bench at both levels on the patched copy, which the test command runs beside the base's checks
+final-bench: $(BUILD)/final/src.ok
+	@test "$(abspath $(BUILD))" = "$(abspath build)" || (echo "final-bench: the final's designs read build/final/src, so BUILD must be build"; exit 1)
+	@status=0; \
+	signoff run signoff/$(TOP)_final.toml --only lock,design,bench --out $(BUILD)/final/bench_$(TOP) -j $(THREADS) || status=1; \
+	signoff run signoff/$(BANK)_final.toml --only lock,design,bench --out $(BUILD)/final/bench_$(BANK) -j $(THREADS) || status=1; \
+	exit $$status
+
+.PHONY: final-bench
