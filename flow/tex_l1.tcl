@@ -139,7 +139,11 @@ set west_first 2.0
 # row of VSS bumps, dropped 2.2% on VSS. Every bump still lands on a strap of its rail.
 set tap_distance 25
 set strap_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 1.5}
-set strap_m6 {width 0.288 spacing 0.128 pitch 10.8 offset 2.0}
+# The static analysis feeds each bank's current into its M5 supply pins at three points of each strap, the
+# two ends and the middle, and at 10.8 um the nearest M6 strap lay up to 7 um along the thin M5 pin from
+# them, which alone cost up to 10 mV over the banks. At 5.4 um from this offset a strap of each rail runs
+# within 0.7 um of every such point, and at 0.544 um wide its vias to the pins have four cuts.
+set strap_m6 {width 0.544 spacing 0.128 pitch 5.4 offset 5.24}
 set strap_m7 {width 0.544 spacing 0.256 pitch 10.8 offset 4.0}
 set strap_m8 {width 1.6 spacing 1.0 pitch 6.25 offset 6.0}
 set strap_m9 {width 1.6 spacing 1.0 pitch 6.25 offset 6.0}
