@@ -153,12 +153,16 @@ proc route_changes {before label} {
 route_changes $before "after the eco"
 
 # The threshold swaps also speed up cells that hold paths share. Where the routed wires leave hold under
-# the level's margin, hold is repaired on them, with scan_en free for the shift paths, and routed again.
+# the level's margin, hold is repaired on them and routed again.
 if {[worst_slack -min] < $hold_margin} {
   set before [net_pins $block]
   remove_fillers
   global_route -start_incremental
-  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin
+
+  # Shift paths are repaired under scan_en at 1, as on the global routes. With scan_en free the repair
+  # also saw the scan enable tree as data and sized its buffers down for hold, past the slew limit.
+  set_case_analysis 1 [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin
   set_case_analysis 0 [get_ports scan_en]
   route_changes $before "after the eco's hold repair"

@@ -102,6 +102,18 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route_congestion.rpt
 check_placement -verbose
 
+# The repairs' last incremental routes can move the branch's wires, so the banks are balanced once more on
+# the routes as they now stand.
+global_route -start_incremental
+balance_bank_clocks $insertion {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/global_route_congestion.rpt
+check_placement -verbose
+
 # Fill goes in before detailed routing, so that the router sees its shapes.
 filler_placement $fill_cells
 global_connect
