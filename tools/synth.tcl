@@ -16,8 +16,12 @@ read_lef $tech_lef
 read_lef $cell_lefs
 set_dont_use $dont_use_cells
 
-# the hardened bank enters the top as a black box from its own slow view
+# the hardened bank enters the top as a black box from its own slow view, the final revision's where
+# BANK_LIB names it
 set bank_lib build/tex_bank/tex_bank_slow.lib
+if {[info exists ::env(BANK_LIB)]} {
+  set bank_lib $::env(BANK_LIB)
+}
 if {$top eq "tex_l1"} {
   read_liberty $bank_lib
   read_rtl -blackbox tex_bank
