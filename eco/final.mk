@@ -50,3 +50,148 @@ final-bench: $(BUILD)/final/src.ok
 	exit $$status
 
 .PHONY: final-bench
+
+# The base's grid database as DEF, without the cells and nets of its netlist: outline, rows, tracks,
+# pins, blockages, macros, taps and supply wiring. It is the start of the final revision's layout, and the
+# start that the final's sign-off compares the frozen floorplan with.
+define power_def_rule
+$(BUILD)/$(1)/power_def.stamp: $(BUILD)/$(1)/power.odb FORCE
+	@scripts/stamp $$@ $$< flow/power_def.tcl
+
+$(BUILD)/$(1)/power.def: $(BUILD)/$(1)/power_def.stamp
+	BUILD_DIR=$(BUILD)/$(1) $(RUN_ROUTER) flow/power_def.tcl > $(BUILD)/$(1)/power_def.log 2>&1 || (tail -20 $(BUILD)/$(1)/power_def.log; exit 1)
+
+endef
+$(foreach level,$(BANK) $(TOP),$(eval $(call power_def_rule,$(level))))
+
+# Layout of the final revision on the base's floorplan. The floorplan stage reads the final netlist and
+# takes everything else from the base's grid DEF, the scan swap follows, and the power stage joins the scan
+# flops to the base's grid. From global placement on the base's stage scripts and settings run in
+# $(BUILD)/final/LEVEL, and the top reads the final bank's views from $(BUILD)/final/$(BANK).
+FINAL := $(BUILD)/final
+FINAL_STAGES := floorplan scan power $(filter-out floorplan scan macros power,$(STAGES))
+FINAL_SCRIPT_floorplan := flow/final_floorplan.tcl
+FINAL_SCRIPT_power := flow/final_power.tcl
+FINAL_PREVIOUS_power := scan
+final_stage_script = $(or $(FINAL_SCRIPT_$(2)),$(call stage_script,$(1),$(2)))
+final_previous = $(or $(FINAL_PREVIOUS_$(1)),$(PREVIOUS_$(1)))
+
+FINAL_BANK_VIEWS := $(FINAL)/$(BANK)/$(BANK).lef $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(BANK)/$(BANK)_$(corner).lib)
+FINAL_BLOCK_VIEWS_$(TOP) := $(FINAL_BANK_VIEWS)
+FINAL_BLOCK_GDS_$(TOP) := $(FINAL)/$(BANK)/$(BANK).gds
+FINAL_STAGE_INPUTS_$(TOP)_clock_tree := $(FINAL)/$(TOP)/bank_insertion.txt flow/tex_l1_bank_clock.tcl
+FINAL_STAGE_INPUTS_$(TOP)_global_route := $(FINAL)/$(TOP)/bank_insertion.txt flow/tex_l1_bank_clock.tcl
+FINAL_STAGE_INPUTS_$(TOP)_final := $(FINAL)/$(TOP)/bank_insertion.txt flow/tex_l1_bank_clock.tcl flow/final.tcl
+
+# $(1) level
+define final_level_rules
+$(FINAL)/$(1)/floorplan.stamp: $(FINAL)/$(1)/synth.v $(BUILD)/$(1)/power.def $(FINAL_BLOCK_VIEWS_$(1)) FORCE
+	@scripts/stamp $$@ $$< $(BUILD)/$(1)/power.def flow/final_floorplan.tcl flow/$(1).tcl constraints/$(1)_func.sdc $(FLOW_COMMON) $(FINAL_BLOCK_VIEWS_$(1))
+
+$(foreach stage,$(filter-out floorplan,$(FINAL_STAGES)),$(call final_stage_stamp,$(1),$(stage)))
+$(foreach stage,$(FINAL_STAGES),$(call final_stage_rule,$(1),$(stage)))
+$(foreach stage,global_place detail_place,$(call final_report_rule,$(1),$(stage)))
+
+$(FINAL)/$(1)/$(1).gds: $(FINAL)/$(1)/final.odb scripts/gds_merge.py $(FINAL_BLOCK_GDS_$(1))
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(FINAL)/$(1)/final.def --lyt $$$$(tclsh scripts/platform_files.tcl lyt) \
+	  --lef $$$$(tclsh scripts/platform_files.tcl lef) $(filter %.lef,$(FINAL_BLOCK_VIEWS_$(1))) \
+	  --gds $$$$(tclsh scripts/platform_files.tcl gds) $(FINAL_BLOCK_GDS_$(1)) --empty 'fake*' --out $$@ > $(FINAL)/$(1)/gds.log 2>&1 || (tail -5 $(FINAL)/$(1)/gds.log; exit 1)
+	@tail -1 $(FINAL)/$(1)/gds.log
+
+endef
+
+# $(1) level, $(2) stage
+define final_stage_stamp
+$(FINAL)/$(1)/$(2).stamp: $(FINAL)/$(1)/$(call final_previous,$(2)).odb $(FINAL_STAGE_INPUTS_$(1)_$(2)) FORCE
+	@scripts/stamp $$@ $$< $(call final_stage_script,$(1),$(2)) flow/$(1).tcl constraints/$(1)_func.sdc $(FLOW_COMMON) $(FINAL_BLOCK_VIEWS_$(1)) $(FINAL_STAGE_INPUTS_$(1)_$(2))
+
+endef
+
+define final_stage_rule
+$(FINAL)/$(1)/$(2).odb: $(FINAL)/$(1)/$(2).stamp
+	$(if $(filter floorplan,$(2)),BASE_DEF=$(BUILD)/$(1)/power.def )LEVEL=$(1) BUILD_DIR=$(FINAL)/$(1) $(RUN_ROUTER) $(call final_stage_script,$(1),$(2)) > $(FINAL)/$(1)/$(2).log 2>&1 || (tail -20 $(FINAL)/$(1)/$(2).log; exit 1)
+
+endef
+
+define final_report_rule
+$(FINAL)/$(1)/$(2)_report.stamp: $(FINAL)/$(1)/$(2).odb FORCE
+	@scripts/stamp $$@ $$< flow/report_timing.tcl flow/$(1).tcl constraints/$(1)_func.sdc $(FLOW_COMMON) $(FINAL_BLOCK_VIEWS_$(1))
+
+$(FINAL)/$(1)/$(2)_timing.rpt: $(FINAL)/$(1)/$(2)_report.stamp
+	LEVEL=$(1) BUILD_DIR=$(FINAL)/$(1) STAGE=$(2) $(RUN_ROUTER) flow/report_timing.tcl > $(FINAL)/$(1)/$(2)_report.log 2>&1 || (tail -20 $(FINAL)/$(1)/$(2)_report.log; exit 1)
+	@grep -E '^(wns|tns|cells|utilization|channel)' $(FINAL)/$(1)/$(2)_summary.txt
+
+endef
+
+# the final bank's abstract and timing views, from its routed database, as the base's are written
+$(FINAL)/$(BANK)/abstract.stamp: $(FINAL)/$(BANK)/final.odb FORCE
+	@scripts/stamp $@ $< flow/abstract.tcl flow/$(BANK).tcl $(FLOW_COMMON)
+
+$(FINAL)/$(BANK)/$(BANK).lef: $(FINAL)/$(BANK)/abstract.stamp
+	VIEW_STAGE=final LEVEL=$(BANK) BUILD_DIR=$(FINAL)/$(BANK) $(RUN_ROUTER) flow/abstract.tcl > $(FINAL)/$(BANK)/abstract.log 2>&1 || (tail -20 $(FINAL)/$(BANK)/abstract.log; exit 1)
+
+define final_timing_view_rule
+$(FINAL)/$(BANK)/$(BANK)_$(1).stamp: $(FINAL)/$(BANK)/final.odb FORCE
+	@scripts/stamp $$@ $$< flow/timing_view.tcl flow/$(BANK).tcl constraints/$(BANK)_func.sdc $(FLOW_COMMON) scripts/view_port_caps.py
+
+$(FINAL)/$(BANK)/$(BANK)_$(1).lib: $(FINAL)/$(BANK)/$(BANK)_$(1).stamp
+	VIEW_STAGE=final CORNER=$(1) LEVEL=$(BANK) BUILD_DIR=$(FINAL)/$(BANK) $(RUN_ROUTER) flow/timing_view.tcl > $(FINAL)/$(BANK)/timing_view_$(1).log 2>&1 || (tail -20 $(FINAL)/$(BANK)/timing_view_$(1).log; exit 1)
+	$(PYTHON_EXE) scripts/view_port_caps.py --lib $$@ --spef $(FINAL)/$(BANK)/final.spef
+
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call final_timing_view_rule,$(corner))))
+
+# The final top is the base's RTL, synthesized against the final bank's slow view.
+RTL_FINAL_$(TOP) = $(addprefix $(FINAL_SRC)/,$(RTL_$(TOP)))
+
+$(FINAL)/$(TOP)/synth.stamp: $(FINAL)/src.ok $(FINAL)/$(BANK)/$(BANK)_slow.lib FORCE
+	@scripts/stamp $@ tools/synth.tcl flow/platform.tcl constraints/$(TOP)_func.sdc $(RTL_FINAL_$(TOP)) $(FINAL)/$(BANK)/$(BANK)_slow.lib
+
+$(FINAL)/$(TOP)/synth.v: $(FINAL)/$(TOP)/synth.stamp
+	BANK_LIB=$(FINAL)/$(BANK)/$(BANK)_slow.lib $(RUN_SYNTHESIS) $(TOP) $(FINAL)/$(TOP) constraints/$(TOP)_func.sdc $(RTL_FINAL_$(TOP)) > $(FINAL)/$(TOP)/synth.log 2>&1 || (tail -20 $(FINAL)/$(TOP)/synth.log; exit 1)
+	@grep -E '^(cells|registers|area|worst slack)' $(FINAL)/$(TOP)/synth_results.rpt
+
+# the final bank's insertion delay, for the final top's clock tree
+$(FINAL)/$(TOP)/bank_insertion.stamp: $(FINAL)/$(BANK)/final.odb FORCE
+	@scripts/stamp $@ $< $(FINAL)/$(BANK)/final.spef flow/tex_l1_bank_insertion.tcl flow/$(BANK).tcl constraints/$(BANK)_func.sdc $(FLOW_COMMON)
+
+$(FINAL)/$(TOP)/bank_insertion.txt: $(FINAL)/$(TOP)/bank_insertion.stamp
+	BANK_INSERTION_FILE=$@ LEVEL=$(BANK) BUILD_DIR=$(FINAL)/$(BANK) $(RUN_ROUTER) flow/tex_l1_bank_insertion.tcl > $(FINAL)/$(TOP)/bank_insertion.log 2>&1 || (tail -20 $(FINAL)/$(TOP)/bank_insertion.log; exit 1)
+	@grep '^bank insertion' $(FINAL)/$(TOP)/bank_insertion.log
+
+$(eval $(call final_level_rules,$(BANK)))
+$(eval $(call final_level_rules,$(TOP)))
+
+place-bank-final: $(foreach stage,global_place detail_place,$(FINAL)/$(BANK)/$(stage)_timing.rpt)
+route-bank-final: $(FINAL)/$(BANK)/final.odb
+views-bank-final: $(FINAL_BANK_VIEWS)
+gds-bank-final: $(FINAL)/$(BANK)/$(BANK).gds
+synth-top-final: $(FINAL)/$(TOP)/synth.v
+place-top-final: $(foreach stage,global_place detail_place,$(FINAL)/$(TOP)/$(stage)_timing.rpt)
+route-top-final: $(FINAL)/$(TOP)/final.odb
+gds-top-final: $(FINAL)/$(TOP)/$(TOP).gds
+
+# The supply wiring of the final's routed levels against the base's grid database, on the layers that
+# also carry signals, where the sign-off's comparison with the start is not made. Each database's supply
+# shapes are listed, and the final's must equal the base's.
+GRID_CHECK_BASE ?= $(BUILD)
+GRID_CHECK_FINAL ?= $(FINAL)
+define grid_check_rule
+grid-check-$(2)-final: $(GRID_CHECK_BASE)/$(1)/power.odb $(GRID_CHECK_FINAL)/$(1)/final.odb
+	LEVEL=$(1) GRID_DB=$(GRID_CHECK_BASE)/$(1)/power.odb GRID_LIST=$(GRID_CHECK_FINAL)/$(1)/grid_base.txt \
+	  $(RUN_ROUTER) scripts/grid_check.tcl > $(GRID_CHECK_FINAL)/$(1)/grid_base.log 2>&1 || (tail -5 $(GRID_CHECK_FINAL)/$(1)/grid_base.log; exit 1)
+	LEVEL=$(1) GRID_DB=$(GRID_CHECK_FINAL)/$(1)/final.odb GRID_LIST=$(GRID_CHECK_FINAL)/$(1)/grid_final.txt \
+	  GRID_REFERENCE=$(GRID_CHECK_FINAL)/$(1)/grid_base.txt $(RUN_ROUTER) scripts/grid_check.tcl > $(GRID_CHECK_FINAL)/$(1)/grid_check.log 2>&1; \
+	  status=$$$$?; grep -E '^(grid_check|Error)' $(GRID_CHECK_FINAL)/$(1)/grid_check.log || tail -3 $(GRID_CHECK_FINAL)/$(1)/grid_check.log; exit $$$$status
+
+endef
+$(eval $(call grid_check_rule,$(BANK),bank))
+$(eval $(call grid_check_rule,$(TOP),top))
+grid-check-final: grid-check-bank-final grid-check-top-final
+
+# the grid check on its bad inputs
+grid-check-cases:
+	GRID_CHECK_FINAL=$(GRID_CHECK_FINAL) $(CHECK_CASES) grid
+
+.PHONY: place-bank-final route-bank-final views-bank-final gds-bank-final synth-top-final place-top-final route-top-final
+.PHONY: gds-top-final grid-check-bank-final grid-check-top-final grid-check-final grid-check-cases
