@@ -56,8 +56,8 @@ Clocks
 ==============  ========================  ===========================================
 Clock pin       Period                    Mean insertion at the top's registers, SS / FF (runs/008)
 ==============  ========================  ===========================================
-``clk``         909 ps, 10 ns in test     546.8 / 339.1 ps
-``ring_clk``    5 ns, 10 ns in test       135.7 / 78.2 ps
+``clk``         909 ps, 10 ns in test     534.3 / 332.9 ps
+``ring_clk``    5 ns, 10 ns in test       138.3 / 78.5 ps
 ==============  ========================  ===========================================
 
 The two clocks are asynchronous, and the chip must treat them so. Only the
@@ -68,8 +68,9 @@ Every port budget of constraints/tex_l1_func.sdc counts from the mean clock
 arrival at the top's own registers of that clock, not from the clock pin.
 The chip's trees must therefore reach ``clk`` and ``ring_clk`` early by the
 insertion above, as the top does for its banks. The banks' registers are
-balanced onto the same mean at SS and FF together. In runs/008 they lay 1.6
-to 4.2 ps after it at SS and 0.5 to 2.2 ps after it at FF. The insertion moves with each layout, and the flow's clock report of
+balanced onto the same mean at SS and FF together. In the third clean run
+of runs/008 they lay between 4.5 ps before and 2.1 ps after it at SS, and
+between 3.7 ps before and 3.1 ps after it at FF. The insertion moves with each layout, and the flow's clock report of
 the routed top (``final_clock.rpt`` in the top's build folder, written by
 ``make route-top``) gives it for the layout that is handed over. The timing
 views carry it on each clock pin as the clock tree's minimum and maximum

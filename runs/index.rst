@@ -267,3 +267,80 @@ zero where global routing ran, and n/a before it.
      - 0
      - 5,447
      - 4817304
+   * - 008
+     - tex_bank
+     - hold on the global routes, eco screen of every hold buffer
+     - sign-off, clean run 3
+     - +6.1
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 4,937
+     - de432d0
+   * - 008
+     - tex_l1
+     - one clock trunk, balance at SS and FF, denser M8 and M9
+     - sign-off slack on the working layout
+     - +31.8
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 5,390
+     - d3017c5
+   * - 008
+     - tex_l1
+     - clean run 1
+     - sign-off; failed: ir (2.81% VDD, 2.64% VSS over the banks)
+     - +31.8
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 5,390
+     - d3017c5
+   * - 008
+     - tex_l1
+     - M6 at 5.4 um on the banks' feed points, balance after the last repairs
+     - sign-off slack on the working layout; electrical failed (scan enable slew)
+     - +20.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 5,436
+     - 8145122 with the second balance of de432d0
+   * - 008
+     - tex_l1
+     - clean run 3
+     - sign-off, 28 passed; failed: electrical (slew, scan enable tree)
+     - +19.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 5,434
+     - de432d0
+   * - 009
+     - tex_bank final
+     - first layout on the base's floorplan
+     - final (flow)
+     - -44.7
+     - -11,135
+     - +6.5
+     - 0
+     - 0
+     - n/a
+     - f119dce
+   * - 009
+     - tex_l1 final
+     - first layout on the base's floorplan
+     - final (flow)
+     - -58.6
+     - -1,117
+     - +11.8
+     - 0
+     - 0
+     - n/a
+     - f119dce
