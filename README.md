@@ -11,7 +11,7 @@ hardened bank partition `tex_bank` placed four times, with 38 SRAM macros.
 
 ![Routed top level](doc/tex_l1_routed.png)
 
-The picture shows the routed top (commit 4817304): the four banks in a row
+The picture shows the routed top (commit de432d0): the four banks in a row
 on the strip of top-level logic along the south edge, with the descriptor
 and border SRAMs at its west end and the pins on the south edge.
 
