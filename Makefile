@@ -83,19 +83,25 @@ endef
 
 # $(1) level, $(2) placement stage
 define check_rule
-$(BUILD)/$(1)/$(2)_equivalence.stamp: $(BUILD)/$(1)/$(2).odb $(EQUIVALENCE_NETLIST_$(1)_$(2)) FORCE
-	@scripts/stamp $$@ $$< $(call equivalence_netlist,$(1),$(2)) tools/tools.mk $(RTL_$(1))
-
-$(BUILD)/$(1)/$(2)_equivalence.ok: $(BUILD)/$(1)/$(2)_equivalence.stamp
-	$$(call run_equivalence,$(1),$(call equivalence_netlist,$(1),$(2)),$(BUILD)/$(1)/stages,$(BUILD)/$(1)/$(2)_equivalence,$(RTL_$(1)))
-	touch $$@
-
+$(call equivalence_rule,$(1),$(2),$(BUILD)/$(1),$(call equivalence_netlist,$(1),$(2)),$(RTL_$(1)))
 $(BUILD)/$(1)/$(2)_floorplan_check.stamp: $(BUILD)/$(1)/$(2).odb FORCE
 	@scripts/stamp $$@ $$< scripts/check_floorplan.tcl flow/$(1).tcl signoff/$(1).limits.toml $(FLOW_COMMON)
 
 $(BUILD)/$(1)/$(2)_floorplan_check.ok: $(BUILD)/$(1)/$(2)_floorplan_check.stamp
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=$(2) $(RUN_ROUTER) scripts/check_floorplan.tcl > $(BUILD)/$(1)/$(2)_check_floorplan.log 2>&1 || (grep '^check_floorplan' $(BUILD)/$(1)/$(2)_check_floorplan.log; tail -3 $(BUILD)/$(1)/$(2)_check_floorplan.log; exit 1)
 	@grep '^check_floorplan' $(BUILD)/$(1)/$(2)_check_floorplan.log
+	touch $$@
+
+endef
+
+# equivalence of a level's netlist at a stage with the RTL, the hints taken from its synthesis; $(1) level,
+# $(2) stage, $(3) folder of the level, $(4) netlist, $(5) sources
+define equivalence_rule
+$(3)/$(2)_equivalence.stamp: $(3)/$(2).odb $(filter-out $(3)/$(2).v,$(4)) FORCE
+	@scripts/stamp $$@ $$< $(4) tools/tools.mk $(5)
+
+$(3)/$(2)_equivalence.ok: $(3)/$(2)_equivalence.stamp
+	$$(call run_equivalence,$(1),$(4),$(3)/stages,$(3)/$(2)_equivalence,$(5))
 	touch $$@
 
 endef
@@ -162,17 +168,17 @@ $(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/final.odb scripts/gds_merge.py $(BLOCK_GDS
 endef
 
 # Scan flush of a level's final netlist through every chain, and once more with one link cut, which
-# must fail
+# must fail; $(1) level, $(2) its folder
 define scan_flush_rule
-$(BUILD)/$(1)/scan_flush.stamp: $(BUILD)/$(1)/final.odb FORCE
-	@scripts/stamp $$@ $$< $(BUILD)/$(1)/final.v $(BUILD)/$(1)/scan_chains.txt scripts/scan_flush scripts/scan_flush.py tools/tools.mk
+$(2)/scan_flush.stamp: $(2)/final.odb FORCE
+	@scripts/stamp $$@ $$< $(2)/final.v $(2)/scan_chains.txt scripts/scan_flush scripts/scan_flush.py tools/tools.mk
 
-$(BUILD)/$(1)/scan_flush.ok: $(BUILD)/$(1)/scan_flush.stamp
-	scripts/scan_flush $(BUILD)/$(1)/final.v $(BUILD)/$(1)/scan_chains.txt $(1) $(BUILD)/$(1)/scan_flush
+$(2)/scan_flush.ok: $(2)/scan_flush.stamp
+	scripts/scan_flush $(2)/final.v $(2)/scan_chains.txt $(1) $(2)/scan_flush
 	touch $$@
 
-$(BUILD)/$(1)/scan_flush_cut.ok: $(BUILD)/$(1)/scan_flush.stamp
-	scripts/scan_flush $(BUILD)/$(1)/final.v $(BUILD)/$(1)/scan_chains.txt $(1) $(BUILD)/$(1)/scan_flush_cut $(SCAN_CUT_$(1))
+$(2)/scan_flush_cut.ok: $(2)/scan_flush.stamp
+	scripts/scan_flush $(2)/final.v $(2)/scan_chains.txt $(1) $(2)/scan_flush_cut $(SCAN_CUT_$(1))
 	touch $$@
 
 endef
@@ -206,7 +212,7 @@ endef
 $(eval $(call level_rules,$(BANK)))
 $(eval $(call view_rules,$(BANK)))
 $(eval $(call gds_rule,$(BANK)))
-$(eval $(call scan_flush_rule,$(BANK)))
+$(eval $(call scan_flush_rule,$(BANK),$(BUILD)/$(BANK)))
 $(foreach level,$(BANK) $(TOP),$(foreach mode,$(MODES),$(eval $(call mode_rule,$(level),$(mode)))))
 $(eval $(call early_rule,$(BANK),$(BUILD)/$(BANK)/detail_place.def,early))
 $(eval $(call early_rule,$(TOP),$(BUILD)/$(TOP)/detail_place.def,early))
@@ -225,9 +231,14 @@ $(BUILD)/$(TOP)/bank_insertion.txt: $(BUILD)/$(TOP)/bank_insertion.stamp
 BLOCK_GDS_$(TOP) := $(BUILD)/$(BANK)/$(BANK).gds
 $(eval $(call gds_rule,$(TOP)))
 
-$(BUILD)/$(TOP)/final_equivalence.v: $(BUILD)/$(TOP)/final.odb
-	sed -e '/^ *scan_in,$$/{N;s/^\( *\)scan_in,\n *scan_out);$$/\1scan_out,\n\1scan_in);/}' $(BUILD)/$(TOP)/final.v > $@
-	@grep -q '^ *scan_out,$$' $@ || (echo "$@: scan_out is not on a line of its own in the port list"; exit 1)
+# $(1) folder of the top
+define top_equivalence_netlist_rule
+$(1)/final_equivalence.v: $(1)/final.odb
+	sed -e '/^ *scan_in,$$$$/{N;s/^\( *\)scan_in,\n *scan_out);$$$$/\1scan_out,\n\1scan_in);/}' $(1)/final.v > $$@
+	@grep -q '^ *scan_out,$$$$' $$@ || (echo "$$@: scan_out is not on a line of its own in the port list"; exit 1)
+
+endef
+$(eval $(call top_equivalence_netlist_rule,$(BUILD)/$(TOP)))
 
 # The top's equivalence takes each bank as the cell of its slow view, as synthesis does, by a path
 # resolved for the checker, which works in its own folder. Both clocks are named, since the ring node's
@@ -237,25 +248,30 @@ $(TOP_EQUIVALENCE): EQUIVALENCE_LIBS += $(realpath $(BUILD)/$(BANK)/$(BANK)_slow
 $(TOP_EQUIVALENCE): EQUIVALENCE_CLOCKS = clk ring_clk
 
 # Scan flush of the top's final netlist with the banks' routed one: its own chains and those through the
-# banks, then once more with a link of a core chain cut, which must fail
+# banks, then once more with a link of a core chain cut, which must fail; $(1) folder of the top, $(2)
+# folder of the bank
 SCAN_CUT_$(TOP) := 26:700
-$(BUILD)/$(TOP)/scan_flush.stamp: $(BUILD)/$(TOP)/final.odb FORCE
-	@scripts/stamp $@ $< $(BUILD)/$(TOP)/final.v $(BUILD)/$(TOP)/scan_chains.txt $(BUILD)/$(BANK)/final.v $(BUILD)/$(BANK)/scan_chains.txt \
+define top_scan_flush_rules
+$(1)/scan_flush.stamp: $(1)/final.odb FORCE
+	@scripts/stamp $$@ $$< $(1)/final.v $(1)/scan_chains.txt $(2)/final.v $(2)/scan_chains.txt \
 	  flow/$(TOP).tcl scripts/tex_l1_scan_flush.py scripts/scan_flush scripts/scan_flush.py tools/tools.mk
 
-$(BUILD)/$(TOP)/scan_flush_in/chains.txt: $(BUILD)/$(TOP)/scan_flush.stamp
-	$(PYTHON_EXE) scripts/tex_l1_scan_flush.py --netlist $(BUILD)/$(TOP)/final.v --chains $(BUILD)/$(TOP)/scan_chains.txt \
-	  --block-netlist $(BUILD)/$(BANK)/final.v --block-chains $(BUILD)/$(BANK)/scan_chains.txt --top $(TOP) \
-	  --first $$(echo 'source flow/$(TOP).tcl; puts [lmap chains $$scan_block_chains { lindex $$chains 2 }]' | tclsh) \
-	  --out $(BUILD)/$(TOP)/scan_flush_in
+$(1)/scan_flush_in/chains.txt: $(1)/scan_flush.stamp
+	$$(PYTHON_EXE) scripts/tex_l1_scan_flush.py --netlist $(1)/final.v --chains $(1)/scan_chains.txt \
+	  --block-netlist $(2)/final.v --block-chains $(2)/scan_chains.txt --top $(TOP) \
+	  --first $$$$(echo 'source flow/$(TOP).tcl; puts [lmap chains $$$$scan_block_chains { lindex $$$$chains 2 }]' | tclsh) \
+	  --out $(1)/scan_flush_in
 
-$(BUILD)/$(TOP)/scan_flush.ok: $(BUILD)/$(TOP)/scan_flush_in/chains.txt
-	scripts/scan_flush $(BUILD)/$(TOP)/scan_flush_in/netlist.v $< $(TOP)_flush $(BUILD)/$(TOP)/scan_flush
-	touch $@
+$(1)/scan_flush.ok: $(1)/scan_flush_in/chains.txt
+	scripts/scan_flush $(1)/scan_flush_in/netlist.v $$< $(TOP)_flush $(1)/scan_flush
+	touch $$@
 
-$(BUILD)/$(TOP)/scan_flush_cut.ok: $(BUILD)/$(TOP)/scan_flush_in/chains.txt
-	scripts/scan_flush $(BUILD)/$(TOP)/scan_flush_in/netlist.v $< $(TOP)_flush $(BUILD)/$(TOP)/scan_flush_cut $(SCAN_CUT_$(TOP))
-	touch $@
+$(1)/scan_flush_cut.ok: $(1)/scan_flush_in/chains.txt
+	scripts/scan_flush $(1)/scan_flush_in/netlist.v $$< $(TOP)_flush $(1)/scan_flush_cut $(SCAN_CUT_$(TOP))
+	touch $$@
+
+endef
+$(eval $(call top_scan_flush_rules,$(BUILD)/$(TOP),$(BUILD)/$(BANK)))
 
 # bank targets
 synth-bank: $(BUILD)/$(BANK)/synth.v
@@ -318,20 +334,22 @@ doc/tex_l1_placed.png: $(BUILD)/$(TOP)/detail_place.odb scripts/layout_image.tcl
 	  > $(BUILD)/$(TOP)/image.log 2>&1 || (tail -5 $(BUILD)/$(TOP)/image.log; exit 1)
 	magick $(BUILD)/$(TOP)/detail_place_wide.png -resize 800x -colors 32 $@
 
-# pictures of the routed levels, their wires without the supply grid and the fill
+# pictures of the routed levels, their wires without the supply grid and the fill; $(1) picture, $(2)
+# folder of the level, $(3) abstracts of its blocks, $(4) size
+define routed_image_rule
+$(1): $(2)/final.odb scripts/routed_image.tcl
+	QT_QPA_PLATFORM=offscreen BLOCK_LEFS="$(3)" DEF_FILE=$(2)/final.def \
+	  IMAGE_FILE=$(2)/final_wide.png openroad -exit -no_splash -threads $$(THREADS) scripts/routed_image.tcl \
+	  > $(2)/image_routed.log 2>&1 || (tail -5 $(2)/image_routed.log; exit 1)
+	magick $(2)/final_wide.png -resize $(4) -colors 32 $$@
+
+endef
+
 image-routed-top: doc/tex_l1_routed.png
-doc/tex_l1_routed.png: $(BUILD)/$(TOP)/final.odb scripts/routed_image.tcl
-	QT_QPA_PLATFORM=offscreen BLOCK_LEFS="$(BUILD)/$(BANK)/$(BANK).lef" DEF_FILE=$(BUILD)/$(TOP)/final.def \
-	  IMAGE_FILE=$(BUILD)/$(TOP)/final_wide.png openroad -exit -no_splash -threads $(THREADS) scripts/routed_image.tcl \
-	  > $(BUILD)/$(TOP)/image_routed.log 2>&1 || (tail -5 $(BUILD)/$(TOP)/image_routed.log; exit 1)
-	magick $(BUILD)/$(TOP)/final_wide.png -resize 800x -colors 32 $@
+$(eval $(call routed_image_rule,doc/tex_l1_routed.png,$(BUILD)/$(TOP),$(BUILD)/$(BANK)/$(BANK).lef,800x))
 
 image-routed-bank: doc/tex_bank_routed.png
-doc/tex_bank_routed.png: $(BUILD)/$(BANK)/final.odb scripts/routed_image.tcl
-	QT_QPA_PLATFORM=offscreen BLOCK_LEFS="" DEF_FILE=$(BUILD)/$(BANK)/final.def \
-	  IMAGE_FILE=$(BUILD)/$(BANK)/final_wide.png openroad -exit -no_splash -threads $(THREADS) scripts/routed_image.tcl \
-	  > $(BUILD)/$(BANK)/image_routed.log 2>&1 || (tail -5 $(BUILD)/$(BANK)/image_routed.log; exit 1)
-	magick $(BUILD)/$(BANK)/final_wide.png -resize x800 -colors 32 $@
+$(eval $(call routed_image_rule,doc/tex_bank_routed.png,$(BUILD)/$(BANK),,x800))
 
 # the project's own checks of the routed levels: flat timing and the targets the sign-off does not measure
 -include scripts/checks.mk

@@ -50,28 +50,24 @@ $(FLAT_DIR)/$(TOP)_$(FLAT_PLACED_STAGE).spef: $(FLAT_TOP_DIR)/$(FLAT_PLACED_STAG
 flat-timing-placed: $(FLAT_DIR)/$(TOP)_$(FLAT_PLACED_STAGE).spef $(FLAT_BANK_DIR)/final.odb
 	$(call run_flat_timing,$(TOP)_$(FLAT_PLACED_STAGE),$(TOP),$(FLAT_TOP_DIR)/$(FLAT_PLACED_STAGE).v,$(FLAT_DIR)/$(TOP)_$(FLAT_PLACED_STAGE).spef,$(FLAT_BANK_NETLIST),$(FLAT_BANK_SPEF),estimate,$(FLAT_PLACED_CLOCKS))
 
-# targets of a level's database, the final one unless TARGETS_STAGE_LEVEL names another
+# Targets of a level's database, the final one unless TARGETS_STAGE_LEVEL names another. $(1) target,
+# $(2) level, $(3) its folder, $(4) stage, $(5) settings put before the command
 TARGETS_DIR ?= $(BUILD)
 TARGETS_STAGE_$(BANK) ?= final
 TARGETS_STAGE_$(TOP) ?= final
 define targets_rule
-targets-$(1): $(TARGETS_DIR)/$(1)/$(TARGETS_STAGE_$(1)).odb
-	LEVEL=$(1) BUILD_DIR=$(TARGETS_DIR)/$(1) STAGE=$(TARGETS_STAGE_$(1)) $(RUN_ROUTER) scripts/check_targets.tcl \
-	  > $(TARGETS_DIR)/$(1)/$(TARGETS_STAGE_$(1))_targets.log 2>&1; status=$$$$?; \
-	  grep -E '^(check_targets|Error)' $(TARGETS_DIR)/$(1)/$(TARGETS_STAGE_$(1))_targets.log || \
-	  tail -3 $(TARGETS_DIR)/$(1)/$(TARGETS_STAGE_$(1))_targets.log; \
+$(1): $(3)/$(4).odb
+	$(5)LEVEL=$(2) BUILD_DIR=$(3) STAGE=$(4) $(RUN_ROUTER) scripts/check_targets.tcl \
+	  > $(3)/$(4)_targets.log 2>&1; status=$$$$?; \
+	  grep -E '^(check_targets|Error)' $(3)/$(4)_targets.log || \
+	  tail -3 $(3)/$(4)_targets.log; \
 	  exit $$$$status
 
 endef
-$(foreach level,$(BANK) $(TOP),$(eval $(call targets_rule,$(level))))
+$(foreach level,$(BANK) $(TOP),$(eval $(call targets_rule,targets-$(level),$(level),$(TARGETS_DIR)/$(level),$(TARGETS_STAGE_$(level)))))
 
 # the bank's utilization, on its detail-placed database as the specification measures it
-targets-$(BANK)-placed: $(TARGETS_DIR)/$(BANK)/detail_place.odb
-	LEVEL=$(BANK) BUILD_DIR=$(TARGETS_DIR)/$(BANK) STAGE=detail_place $(RUN_ROUTER) scripts/check_targets.tcl \
-	  > $(TARGETS_DIR)/$(BANK)/detail_place_targets.log 2>&1; status=$$?; \
-	  grep -E '^(check_targets|Error)' $(TARGETS_DIR)/$(BANK)/detail_place_targets.log || \
-	  tail -3 $(TARGETS_DIR)/$(BANK)/detail_place_targets.log; \
-	  exit $$status
+$(eval $(call targets_rule,targets-$(BANK)-placed,$(BANK),$(TARGETS_DIR)/$(BANK),detail_place))
 
 # each check on its bad inputs, every one of which must make it fail
 CHECK_CASES = ROUTER="$(RUN_ROUTER)" FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_BANK_DIR=$(FLAT_BANK_DIR) TARGETS_DIR=$(TARGETS_DIR) \
@@ -98,16 +94,17 @@ $(foreach level,$(BANK) $(TOP),$(eval $(call hold_buffers_rule,$(level))))
 PORT_SLACKS_DIR ?= $(TARGETS_DIR)
 PORT_SLACKS_STAGE ?= final
 PORT_SLACKS_SDC_DIR ?= constraints
+# $(1) target, $(2) level, $(3) its folder
 define port_slacks_rule
-port-slacks-$(1): $(PORT_SLACKS_DIR)/$(1)/$(PORT_SLACKS_STAGE).odb
-	LEVEL=$(1) BUILD_DIR=$(PORT_SLACKS_DIR)/$(1) STAGE=$(PORT_SLACKS_STAGE) SDC_FILE=$(PORT_SLACKS_SDC_DIR)/$(1)_func.sdc \
-	  $(RUN_ROUTER) scripts/port_slacks.tcl > $(PORT_SLACKS_DIR)/$(1)/$(PORT_SLACKS_STAGE)_port_slacks.log 2>&1; status=$$$$?; \
-	  grep -E '^(port_slacks|Error)' $(PORT_SLACKS_DIR)/$(1)/$(PORT_SLACKS_STAGE)_port_slacks.log || \
-	  tail -3 $(PORT_SLACKS_DIR)/$(1)/$(PORT_SLACKS_STAGE)_port_slacks.log; \
+$(1): $(3)/$(PORT_SLACKS_STAGE).odb
+	LEVEL=$(2) BUILD_DIR=$(3) STAGE=$(PORT_SLACKS_STAGE) SDC_FILE=$(PORT_SLACKS_SDC_DIR)/$(2)_func.sdc \
+	  $(RUN_ROUTER) scripts/port_slacks.tcl > $(3)/$(PORT_SLACKS_STAGE)_port_slacks.log 2>&1; status=$$$$?; \
+	  grep -E '^(port_slacks|Error)' $(3)/$(PORT_SLACKS_STAGE)_port_slacks.log || \
+	  tail -3 $(3)/$(PORT_SLACKS_STAGE)_port_slacks.log; \
 	  exit $$$$status
 
 endef
-$(foreach level,$(BANK) $(TOP),$(eval $(call port_slacks_rule,$(level))))
+$(foreach level,$(BANK) $(TOP),$(eval $(call port_slacks_rule,port-slacks-$(level),$(level),$(PORT_SLACKS_DIR)/$(level))))
 
 port-slacks-cases:
 	$(CHECK_CASES) ports
