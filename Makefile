@@ -358,8 +358,9 @@ $(eval $(call routed_image_rule,doc/tex_bank_routed.png,$(BUILD)/$(BANK),,x800))
 -include eco/final.mk
 -include scripts/handoff.mk
 
-# Both levels from a clean checkout to GDS and their whole sign-off, with the project's own checks on the
-# routed result: scan flush, equivalence, targets, port slacks, flat timing and the four-state reset check.
+# Both levels of both revisions from a clean checkout to GDS and their whole sign-off, with the project's
+# own checks on the routed result: scan flush, equivalence, targets, port slacks, flat timing and the
+# four-state reset check for the base, then the same for the final with its grid check (signoff-final).
 # Every step runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--record writes the run's
 # figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -372,6 +373,7 @@ signoff:
 	$(MAKE) targets-$(TOP) port-slacks-$(TOP) flat-timing || status=1; \
 	tools/xcheck.sh || status=1; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) signoff-final || status=1; \
 	exit $$status
 
 # the project's test command, which CI runs

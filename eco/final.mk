@@ -195,3 +195,57 @@ grid-check-cases:
 
 .PHONY: place-bank-final route-bank-final views-bank-final gds-bank-final synth-top-final place-top-final route-top-final
 .PHONY: gds-top-final grid-check-bank-final grid-check-top-final grid-check-final grid-check-cases
+
+# The project's own checks of the final's routed levels, by the base's rules on the final's folders
+$(eval $(call scan_flush_rule,$(BANK),$(FINAL)/$(BANK)))
+$(eval $(call top_scan_flush_rules,$(FINAL)/$(TOP),$(FINAL)/$(BANK)))
+scan-flush-bank-final: $(FINAL)/$(BANK)/scan_flush.ok $(FINAL)/$(BANK)/scan_flush_cut.ok
+scan-flush-top-final: $(FINAL)/$(TOP)/scan_flush.ok $(FINAL)/$(TOP)/scan_flush_cut.ok
+
+# each routed netlist against the patched copy, the top's with scan_out moved in its port list and the
+# final bank's slow view, as the base's are checked
+$(eval $(call top_equivalence_netlist_rule,$(FINAL)/$(TOP)))
+$(eval $(call equivalence_rule,$(BANK),final,$(FINAL)/$(BANK),$(FINAL)/$(BANK)/final.v,$(RTL_FINAL_$(BANK))))
+$(eval $(call equivalence_rule,$(TOP),final,$(FINAL)/$(TOP),$(FINAL)/$(TOP)/final_equivalence.v,$(RTL_FINAL_$(TOP))))
+$(FINAL)/$(TOP)/final_equivalence.ok: EQUIVALENCE_LIBS += $(realpath $(FINAL)/$(BANK)/$(BANK)_slow.lib)
+$(FINAL)/$(TOP)/final_equivalence.ok: EQUIVALENCE_CLOCKS = clk ring_clk
+equivalence-final-bank-final: $(FINAL)/$(BANK)/final_equivalence.ok
+equivalence-final-top-final: $(FINAL)/$(TOP)/final_equivalence.ok
+
+# The base's targets on the final's databases. On the placed bank they also report its cell growth over
+# the base's placed bank, which TARGETS_BASE_BANK names.
+TARGETS_FINAL_DIR ?= $(FINAL)
+TARGETS_BASE_BANK ?= $(TARGETS_DIR)/$(BANK)/detail_place.odb
+$(eval $(call targets_rule,targets-$(BANK)-final,$(BANK),$(TARGETS_FINAL_DIR)/$(BANK),final))
+$(eval $(call targets_rule,targets-$(BANK)-final-placed,$(BANK),$(TARGETS_FINAL_DIR)/$(BANK),detail_place,TARGETS_BASE_DB=$(TARGETS_BASE_BANK) ))
+$(eval $(call targets_rule,targets-$(TOP)-final,$(TOP),$(TARGETS_FINAL_DIR)/$(TOP),final))
+$(eval $(call port_slacks_rule,port-slacks-$(TOP)-final,$(TOP),$(FINAL)/$(TOP)))
+
+targets-cases-final:
+	TARGETS_FINAL_DIR=$(TARGETS_FINAL_DIR) TARGETS_BASE_BANK=$(TARGETS_BASE_BANK) $(CHECK_CASES) final_targets
+
+# flat timing of the final top with the final bank, beside the base's results
+flat-timing-final: FLAT_DIR = $(FINAL)/flat
+flat-timing-final: $(FINAL)/$(TOP)/final.odb $(FINAL)/$(BANK)/final.odb
+	$(call run_flat_timing,$(TOP),$(TOP),$(FINAL)/$(TOP)/final.v,$(FINAL)/$(TOP)/final.spef,$(FINAL)/$(BANK)/final.v,$(FINAL)/$(BANK)/final.spef,extracted,propagated)
+
+image-routed-bank-final: doc/$(BANK)_final_routed.png
+$(eval $(call routed_image_rule,doc/$(BANK)_final_routed.png,$(FINAL)/$(BANK),,x800))
+image-routed-top-final: doc/$(TOP)_final_routed.png
+$(eval $(call routed_image_rule,doc/$(TOP)_final_routed.png,$(FINAL)/$(TOP),$(FINAL)/$(BANK)/$(BANK).lef,800x))
+
+# The final's part of make signoff, in the order of the base's. Each group runs with -k, so that one
+# failed step does not keep the others of its group from running.
+signoff-final:
+	@status=0; \
+	$(MAKE) -k gds-bank-final views-bank-final scan-flush-bank-final equivalence-final-bank-final image-routed-bank-final || status=1; \
+	$(MAKE) -k targets-$(BANK)-final targets-$(BANK)-final-placed || status=1; \
+	signoff run signoff/$(BANK)_final.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k gds-top-final scan-flush-top-final equivalence-final-top-final image-routed-top-final || status=1; \
+	$(MAKE) -k targets-$(TOP)-final port-slacks-$(TOP)-final flat-timing-final grid-check-final || status=1; \
+	signoff run signoff/$(TOP)_final.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
+
+.PHONY: scan-flush-bank-final scan-flush-top-final equivalence-final-bank-final equivalence-final-top-final
+.PHONY: targets-$(BANK)-final targets-$(BANK)-final-placed targets-$(TOP)-final port-slacks-$(TOP)-final
+.PHONY: targets-cases-final flat-timing-final image-routed-bank-final image-routed-top-final signoff-final

@@ -1,5 +1,6 @@
 # run by the router with LEVEL and BUILD_DIR set; STAGE names the database (final by default), or
-# TARGETS_DB gives its path
+# TARGETS_DB gives its path. TARGETS_BASE_DB, set for the final's placed bank, names the base's placed
+# bank for the cell growth.
 set level $::env(LEVEL)
 source flow/$level.tcl
 set database $::env(BUILD_DIR)/final.odb
@@ -12,15 +13,44 @@ if {[info exists ::env(TARGETS_DB)]} {
 if {![file exists $database]} {
   error "check_targets: no database $database"
 }
-read_db $database
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # targets of the specification
 set max_slvt 28.0
 set max_channel 12.0
 set aspect_ratio 1.3
 set max_utilization 55.0
+set expected_growth 8.0
+
+# Fill, decap, taps and row ends carry no logic and are left out of the cell count; tie cells are counted.
+proc physical_cell {master} {
+  expr {[$master getName] in $::fill_cells || [string match TAPCELL* [$master getName]] ||
+        [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}}
+}
+
+# The base's placed bank is counted first, since a session holds one database at a time.
+set base_cells 0
+if {[info exists ::env(TARGETS_BASE_DB)]} {
+  set base_database $::env(TARGETS_BASE_DB)
+  if {$level ne "tex_bank" || [file rootname [file tail $database]] ne "detail_place"} {
+    error "check_targets: the cell growth is measured on the detail-placed bank, not on $database"
+  }
+  if {![file exists $base_database]} {
+    error "check_targets: no base database $base_database for the cell growth"
+  }
+  read_db $base_database
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    incr base_cells [expr {![$master isBlock] && ![physical_cell $master]}]
+  }
+  ord::clear
+  if {!$base_cells} {
+    error "check_targets: $base_database holds no standard cells"
+  }
+}
+
+read_db $database
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 set failures 0
 proc verdict {name value limit pass} {
@@ -34,8 +64,7 @@ proc microns {value} {
   expr {$value / double($::dbu)}
 }
 
-# Sort the instances. Fill, decap, taps and row ends carry no logic and are left out of the cell count;
-# tie cells are counted.
+# sort the instances
 set macros {}
 set banks {}
 set cells {}
@@ -48,8 +77,7 @@ foreach inst [$block getInsts] {
     if {$name in $blocks} {
       lappend banks $inst
     }
-  } elseif {$name in $fill_cells || [string match TAPCELL* $name] ||
-            [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
+  } elseif {[physical_cell $master]} {
     lappend physical $inst
   } else {
     lappend cells $inst
@@ -94,6 +122,10 @@ if {$level eq "tex_bank"} {
   # repair; on a later database the figure is only reported.
   if {[file rootname [file tail $database]] eq "detail_place"} {
     verdict utilization $figure "$max_utilization %" [expr {$utilization <= $max_utilization}]
+    if {$base_cells} {
+      puts [format "check_targets note: cell growth %+.1f %% over the base's placed bank (%d cells against %d), expected about +%.0f %%" \
+        [expr {100.0 * ([llength $cells] - $base_cells) / $base_cells}] [llength $cells] $base_cells $expected_growth]
+    }
   } else {
     puts "check_targets note: utilization $figure on this database, judged on the detail-placed one"
   }

@@ -104,8 +104,9 @@ constraint, macro and supply checks and their bad-input cases, equivalence
 of the placed bank netlist with the RTL, the floorplan check, and the early
 sign-off of both levels.
 
-Other targets: `make signoff` (both levels from a clean checkout to GDS, the
-project's own checks and the sign-off of each level), `make place-bank`,
+Other targets: `make signoff` (both levels of both revisions from a clean
+checkout to GDS, the project's own checks and the sign-off of each level),
+`make place-bank`,
 `make place-top` (both levels through detailed placement), `make route-bank
 gds-bank`, `make route-top gds-top` (each level to GDS), `make
 scan-flush-bank scan-flush-top`, `make views-bank` (the bank's abstract and
@@ -119,7 +120,15 @@ buffers sit), `make model` (the protocol models of both revisions, outside
 CI), `make clean`. The final revision: `make final-src` (the base's RTL and
 bench with the patches of eco/ applied to a copy under `build/final/src`),
 `make synth-bank-final`, `make final-bench` (which CI runs) and `make
-final-function`. Hand-off views: `make handoff` writes the base's GDS,
+final-function`. The final's own checks run the base's on its routed levels:
+`make scan-flush-bank-final scan-flush-top-final`,
+`make equivalence-final-bank-final equivalence-final-top-final` (against the patched copy),
+`make targets-tex_bank-final targets-tex_bank-final-placed targets-tex_l1-final` (the placed bank also reports its cell growth over the base's),
+`make targets-cases-final` (those targets on their bad inputs),
+`make port-slacks-tex_l1-final`,
+`make flat-timing-final` (results in `build/final/flat`),
+`make image-routed-bank-final image-routed-top-final`,
+and `make signoff-final`, the final's part of `make signoff`. Hand-off views: `make handoff` writes the base's GDS,
 abstracts, Liberty at SS, TT and FF, netlists with scan, SPEF and the SDC
 of each mode into `build/handoff/base` (`make handoff-final` for the final,
 once it is laid out); doc/integration.rst describes them.
