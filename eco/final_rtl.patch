@@ -1,6 +1,6 @@
 --- a/rtl/tex_bank.sv
 +++ b/rtl/tex_bank.sv
-@@ -66,6 +66,8 @@
+@@ -66,8 +66,12 @@
    logic [3:0]   head_mask;
    logic [23:0]  head_offset;
    logic         head_complete;
@@ -8,16 +8,22 @@
 +  logic         head_waiting;
    logic         line_write;
    logic [511:0] line_data;
++  logic [1:0]   arriving;
++  logic [511:0] held_line;
  
-@@ -149,6 +151,7 @@
+   logic         data_enable;
+   logic [511:0] line_read;
+@@ -149,6 +153,9 @@
      .fill_data     (fill_data),
      .head_entry    (head_entry),
      .head_complete (head_complete),
 +    .line_due      (line_due),
++    .arriving      (arriving),
++    .held_line     (held_line),
      .line_write    (line_write),
      .line_data     (line_data)
    );
-@@ -168,10 +171,13 @@
+@@ -168,10 +175,13 @@
      .head_mask     (head_mask),
      .head_offset   (head_offset),
      .head_complete (head_complete),
@@ -32,7 +38,7 @@
    assign data_enable = (adv_pop && head_block) || line_write;
  
    for (genvar k = 0; k < 4; k++) begin : g_data
-@@ -189,13 +195,15 @@
+@@ -189,13 +199,17 @@
      .clk         (clk),
      .rst_n       (rst_n),
      .scan_en     (scan_en),
@@ -50,22 +56,26 @@
 +    .head_mask    (head_mask),
 +    .head_offset  (head_offset),
 +    .line         (line_read),
-+    .head_line    (line_data),
++    .fill_data    (fill_data),
++    .arriving     (arriving),
++    .held_line    (held_line),
 +    .texel_data   (texel_data)
    );
  
  endmodule
 --- a/rtl/tex_bank_miss_entries.sv
 +++ b/rtl/tex_bank_miss_entries.sv
-@@ -26,6 +26,7 @@
+@@ -26,6 +26,9 @@
  
    input  logic [3:0]   head_entry,
    output logic         head_complete,
 +  output logic         line_due,
++  output logic [1:0]   arriving,
++  output logic [511:0] held_line,
    input  logic         line_write,
    output logic [511:0] line_data
  );
-@@ -36,9 +37,14 @@
+@@ -36,9 +39,13 @@
    logic [MISS_ENTRIES-1:0] entry_valid;
    logic [1:0]              present [MISS_ENTRIES];
    logic [1:0]              fill_write [MISS_ENTRIES];
@@ -77,11 +87,10 @@
 +  logic                    head_live;
 +  logic [1:0]              head_held;
 +  logic                    head_match;
-+  logic [1:0]              arriving;
  
    logic [44:0]             requests [REQUEST_DEPTH];
    logic [44:0]             request_new;
-@@ -87,6 +93,8 @@
+@@ -87,6 +94,8 @@
      end
    end
  
@@ -90,7 +99,7 @@
    always_ff @(posedge clk) begin
      for (int e = 0; e < MISS_ENTRIES; e++) begin
        if (allocate && free_entry == 4'(e)) begin
-@@ -100,7 +108,8 @@
+@@ -100,7 +109,8 @@
    // line buffers
    for (genvar e = 0; e < 16; e++) begin : g_entry
      if (e < MISS_ENTRIES) begin : g_used
@@ -100,7 +109,7 @@
  
        tex_bank_line_buffer u_line (
          .clk       (clk),
-@@ -110,12 +119,25 @@
+@@ -110,12 +120,25 @@
          .line      (lines[e])
        );
      end else begin : g_unused
@@ -128,11 +137,12 @@
  
    // line select as a tree on the entry bits, lines above MISS_ENTRIES are zero
    for (genvar j = 0; j < 8; j++) begin : g_select_first
-@@ -131,7 +153,10 @@
+@@ -131,7 +154,11 @@
    end
  
    assign line_select[14] = head_entry[3] ? line_select[13] : line_select[12];
 -  assign line_data = line_select[14];
++  assign held_line = line_select[14];
 +
 +  // beat multiplexer, a half that arrives in this cycle comes from the fill inputs
 +  assign line_data[255:0] = arriving[0] ? fill_data : line_select[14][255:0];
@@ -142,7 +152,7 @@
    assign request_new = {allocate_set, allocate_tag, free_entry, allocate_desc};
 --- a/rtl/tex_bank_texel_select.sv
 +++ b/rtl/tex_bank_texel_select.sv
-@@ -5,20 +5,28 @@
+@@ -5,20 +5,32 @@
  
    input  logic         adv_pop,
    input  logic         head_block,
@@ -151,7 +161,9 @@
    input  logic [3:0]   head_mask,
    input  logic [23:0]  head_offset,
    input  logic [511:0] line,
-+  input  logic [511:0] head_line,
++  input  logic [255:0] fill_data,
++  input  logic [1:0]   arriving,
++  input  logic [511:0] held_line,
  
    output logic [255:0] texel_data
  );
@@ -165,13 +177,15 @@
 +  logic [1:0]   word_size;
 +  logic [23:0]  word_offset;
    logic [5:0]   byte_position [4];
++  logic [5:0]   head_position [4];
++  logic [63:0]  fill_word [4];
    logic [63:0]  word [4];
 +  logic         word_enable;
 +  logic         word_clock;
  
    logic         select_valid;
    logic [1:0]   select_size;
-@@ -32,8 +40,10 @@
+@@ -32,8 +44,10 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        read_valid <= 1'b0;
@@ -182,14 +196,17 @@
      end
    end
  
-@@ -45,11 +55,16 @@
+@@ -45,11 +59,25 @@
      end
    end
  
 -  // 64-bit word that holds each texel
 +  // 64-bit word that holds each texel, from the data srams after a pop and from the
-+  // head's line otherwise, which a bypassed pop loads at its own edge
-+  assign word_line = read_valid ? line : head_line;
++  // head's line otherwise, which a bypassed pop loads at its own edge. a half of the head's
++  // line that arrives in this cycle comes from the fill inputs. that test is the latest
++  // signal here, so it selects last, between the word of the line buffer and the word of
++  // the arriving beat.
++  assign word_line = read_valid ? line : held_line;
 +  assign word_size = read_valid ? read_size : head_size;
 +  assign word_offset = read_valid ? read_offset : head_offset;
 +
@@ -198,11 +215,17 @@
 -      byte_position[i] = 6'(read_offset[6 * i +: 6] << read_size);
 -      word[i] = line[64 * byte_position[i][5:3] +: 64];
 +      byte_position[i] = 6'(word_offset[6 * i +: 6] << word_size);
-+      word[i] = word_line[64 * byte_position[i][5:3] +: 64];
++      head_position[i] = 6'(head_offset[6 * i +: 6] << head_size);
++      fill_word[i] = fill_data[64 * head_position[i][4:3] +: 64];
++      if (!read_valid && arriving[head_position[i][5]]) begin
++        word[i] = fill_word[i];
++      end else begin
++        word[i] = word_line[64 * byte_position[i][5:3] +: 64];
++      end
      end
    end
  
-@@ -66,6 +81,21 @@
+@@ -66,6 +94,21 @@
      select_slots <= read_slots;
      for (int i = 0; i < 4; i++) begin
        select_shift[i] <= byte_position[i][2:0];
