@@ -114,6 +114,123 @@ proc take_out_unneeded {} {
 }
 take_out_unneeded
 
+# Slew on the routed wires, with scan_en still free. The functional constraints hold scan_en at 0, so
+# every stage before saw the scan enable tree as a constant: the setup repair on the global routes sized
+# its upper buffers down for area, and the routes then ran longer than the global routes had read. In
+# clean run 3 a BUFx2 drove 16 of the tree's buffers over 245 um of wire, 0.47 ns at SS against the limit
+# of 0.32, and the flow's report, with scan_en at 0, did not see it. A design repair here buffered the
+# long fill bus into the far bank as well and cost 45 ps of setup. So each driver of a net over the limit
+# is sized up instead, in its own threshold flavor and function, by up to three steps; a net that is
+# still over then gets a buffer halfway to the loads that are over. Every net keeps 5% of the limit in
+# hand, since the flow's extraction reads slews a little under the sign-off's.
+
+# the driving cell of each net with a pin over the limit, and those pins
+proc slew_misses {} {
+  set report $::build/eco_slew.rpt
+  report_check_types -max_slew -violators -digits 1 > $report
+  set text [read [set channel [open $report]]]
+  close $channel
+  set misses {}
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      error "eco: unparsed line in $report: $line"
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports $name]
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      error "eco: slew over the limit at $name, whose net has no driving cell"
+    }
+    if {[get_full_name $driver] ne $name} {
+      dict lappend misses [get_full_name [get_cells -of_objects $driver]] $name
+    }
+  }
+  return $misses
+}
+
+# the next larger cell of the same function and flavor that the flow may use, or nothing
+proc next_size {master} {
+  regexp {_(\w+)$} $master -> flavor
+  set cell [lindex [get_lib_cells */$master] 0]
+  set area [get_property $cell area]
+  set larger {}
+  foreach cell [sta::find_equiv_cells $cell] {
+    set name [get_name $cell]
+    if {![string match *_$flavor $name] || [get_property $cell area] <= $area} {
+      continue
+    }
+    set usable 1
+    foreach pattern [lsearch -all -inline -not $::dont_use_cells SDF*] {
+      if {[string match $pattern $name]} {
+        set usable 0
+      }
+    }
+    if {$usable} {
+      lappend larger [list [get_property $cell area] $name]
+    }
+  }
+  return [lindex [lsort -real -index 0 $larger] 0 1]
+}
+
+proc pin_location {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  } else {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+  }
+  lassign [$box ll] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+}
+
+set_max_transition [expr {0.95 * [sta::max_slew_check_limit]}] [current_design]
+set resized {}
+set slew_buffers {}
+set rounds 0
+while {[dict size [set misses [slew_misses]]]} {
+  if {[incr rounds] > 12} {
+    error "eco: slew still over the limit after 12 rounds: $misses"
+  }
+  dict for {inst pins} $misses {
+    set master [get_property [get_cells $inst] ref_name]
+    set larger [next_size $master]
+    if {!([dict exists $resized $inst] && [llength [dict get $resized $inst]] >= 3) && $larger ne ""} {
+      replace_cell $inst $larger
+      dict lappend resized $inst $master
+      continue
+    }
+    # a buffer halfway between the driver and the loads that are over the limit
+    lassign [pin_location [get_full_name [get_pins -of_objects [get_cells $inst] -filter "direction == output"]]] x0 y0
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      lassign [pin_location $pin] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {($x0 + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2}]
+    set y [expr {($y0 + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2}]
+    set ports [get_ports -quiet $pins]
+    if {[llength $ports]} {
+      insert_buffer -net [get_full_name [get_nets -of_objects [lindex $ports 0]]] -buffer_cell BUFx4_ASAP7_75t_L \
+        -location [list $x $y] -buffer_name slew_buffer -net_name slew_net
+    } else {
+      insert_buffer -load_pins [get_pins $pins] -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
+        -buffer_name slew_buffer -net_name slew_net
+    }
+    lappend slew_buffers $inst
+  }
+}
+set_max_transition [sta::max_slew_check_limit] [current_design]
+puts "eco: [dict size $resized] drivers sized up for slew: [dict keys $resized]"
+puts "eco: [llength $slew_buffers] buffers added for slew, behind: $slew_buffers"
+
 set_case_analysis 0 [get_ports scan_en]
 
 # Detailed placement of the changed cells, and the routes of every net whose cells or connections

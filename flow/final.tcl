@@ -64,4 +64,7 @@ close $channel
 report_checks -path_delay max -group_path_count 20 -format end > $build/final_setup.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $build/final_hold.rpt
 report_checks -path_delay max -format full_clock_expanded -digits 1 >> $build/final_setup.rpt
+# slew, load and fan-out with scan_en free, so that the scan enable tree is read as well
+unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/final_electrical.rpt
+set_case_analysis 0 [get_ports scan_en]
