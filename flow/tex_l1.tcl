@@ -103,6 +103,10 @@ set setup_margin 10
 set hold_margin 10
 # setup slack that the routed eco aims for with threshold swaps alone
 set eco_setup_margin 10
+# In the final revision the fill bus into the farthest bank missed by 13 ps on the routed wires, through
+# three BUFx3 on 35 fF each, which only a larger size mends. The bank's eco sizes nothing, since the
+# router's timer reads its output ports some 30 ps worse than the sign-off.
+set eco_size_up 1
 set eco_hold_keep 30
 # longest span of a hold buffer's two nets, in um, that the eco takes out
 set eco_hold_span 40
