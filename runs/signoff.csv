@@ -1,15 +1,30 @@
 name,figure,value
 tex_bank,bench_hit_footprints_per_cycle,1
 tex_bank,bench_hit_latency_cycles,15
-tex_bank,cell_area_um2,4937.17
+tex_bank,cell_area_um2,4937.47
 tex_bank,core_area_um2,15383.9
 tex_bank,die_area_um2,15553.9
 tex_bank,excepted_endpoints,0
 tex_bank,exceptions,6
-tex_bank,hold_slack_ns,0.003962
+tex_bank,hold_slack_ns,0.003969
 tex_bank,period_ns,0.909
-tex_bank,power_mw,47.9785
-tex_bank,setup_slack_ns,0.006146
+tex_bank,power_mw,47.9766
+tex_bank,setup_slack_ns,0.006287
 tex_bank,synth_cells,20268
 tex_bank,timed_endpoints,57261
-tex_bank,wire_length_um,256036
+tex_bank,wire_length_um,256089
+tex_l1,bench_hit_footprints_per_cycle,1
+tex_l1,bench_hit_latency_cycles,15
+tex_l1,cell_area_um2,5463.83
+tex_l1,core_area_um2,18602.8
+tex_l1,die_area_um2,93411.7
+tex_l1,excepted_endpoints,886
+tex_l1,exceptions,26
+tex_l1,hold_slack_ns,0.006052
+tex_l1,max_delays_ns,0.909
+tex_l1,period_ns,0.909
+tex_l1,power_mw,220.45
+tex_l1,setup_slack_ns,0.017673
+tex_l1,synth_cells,20995
+tex_l1,timed_endpoints,63034
+tex_l1,wire_length_um,556061
