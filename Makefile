@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE all synth-bank synth-top check model clean signoff
+.PHONY: FORCE all synth-bank synth-top check model clean signoff signoff-base
 
 all: place-bank
 
@@ -363,17 +363,30 @@ $(eval $(call routed_image_rule,doc/tex_bank_routed.png,$(BUILD)/$(BANK),,x800))
 # four-state reset check for the base, then the same for the final with its grid check (signoff-final).
 # Every step runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--record writes the run's
 # figures to runs/signoff.csv.
+# The final starts from the base's grid databases, so once the base bank is routed and both grids exist,
+# the two revisions run side by side, each with its log in the build folder. Their sign-off runs take
+# turns at a lock, so that one whole sign-off runs at a time and each writes runs/signoff.csv alone.
 SIGNOFF_FLAGS ?=
+SIGNOFF_RUN = flock $(BUILD)/signoff.lock signoff run
 signoff:
+	@status=0; \
+	$(MAKE) gds-bank views-bank power-top $(BUILD)/$(BANK)/power.def $(BUILD)/$(TOP)/power.def || status=1; \
+	$(MAKE) signoff-base > $(BUILD)/signoff_base.log 2>&1 & base=$$!; \
+	$(MAKE) signoff-final > $(BUILD)/signoff_final.log 2>&1 || status=1; \
+	wait $$base || status=1; \
+	cat $(BUILD)/signoff_base.log $(BUILD)/signoff_final.log; \
+	exit $$status
+
+# the base's part of make signoff
+signoff-base:
 	@status=0; \
 	$(MAKE) gds-bank views-bank scan-flush-bank equivalence-final-bank image-routed-bank || status=1; \
 	$(MAKE) targets-$(BANK) targets-$(BANK)-placed || status=1; \
-	signoff run signoff/$(BANK).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_RUN) signoff/$(BANK).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) gds-top scan-flush-top equivalence-final-top image-routed-top || status=1; \
 	$(MAKE) targets-$(TOP) port-slacks-$(TOP) flat-timing || status=1; \
 	tools/xcheck.sh || status=1; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) signoff-final || status=1; \
+	$(SIGNOFF_RUN) signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # the project's test command, which CI runs

@@ -240,10 +240,10 @@ signoff-final:
 	@status=0; \
 	$(MAKE) -k gds-bank-final views-bank-final scan-flush-bank-final equivalence-final-bank-final image-routed-bank-final || status=1; \
 	$(MAKE) -k targets-$(BANK)-final targets-$(BANK)-final-placed || status=1; \
-	signoff run signoff/$(BANK)_final.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_RUN) signoff/$(BANK)_final.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k gds-top-final scan-flush-top-final equivalence-final-top-final image-routed-top-final || status=1; \
 	$(MAKE) -k targets-$(TOP)-final port-slacks-$(TOP)-final flat-timing-final grid-check-final || status=1; \
-	signoff run signoff/$(TOP)_final.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_RUN) signoff/$(TOP)_final.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 .PHONY: scan-flush-bank-final scan-flush-top-final equivalence-final-bank-final equivalence-final-top-final

@@ -232,3 +232,49 @@ Slew limit                                    passed          99 pins over
 ``*`` measured with ``--only slack,electrical`` on the working layout of
 the same flow, which the clean run repeated cell for cell. The top held
 3,501 hold buffers before this record and 3,013 after it.
+
+Fourth run, commit 1cdd358. The cause of run 3's slew misses lay earlier
+than the routed wires: with ``scan_en`` held at 0 the scan enable tree is
+constant to the timer, and the setup repair on the global routes, which
+sizes every cell for slack and area together, had sized its upper buffers
+down to BUFx2 RVT. The flow's own electrical report, read with ``scan_en``
+at 0 as well, saw none of it. A design repair on the extracted wires in the
+eco stage mended the slews but also buffered the fill bus into the farthest
+bank for slew and lost 45 ps of setup, so the eco stage now sizes up only
+the driver of each net over 95% of the limit, in its own threshold flavor,
+by up to three steps, and adds a buffer halfway to the loads where that is
+not enough. In this run it sized 11 drivers of the top (the scan enable
+tree's among them) and 3 of the bank, and added one buffer in each. The
+final report reads slew with ``scan_en`` free.
+
+Both levels said SIGNOFF PASS, and every own check passed: scan flush of
+both levels with the cut chains failing as they must, equivalence of both
+routed netlists, the targets, the top's port slacks, flat timing in every
+mode at SS and FF (setup +7.2 ps in func at SS) and the four-state reset
+check::
+
+    SIGNOFF PASS tex_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: synth_cells=20268 cell_area_um2=4937.5 power_mw=47.977
+      setup_slack_ns=0.006287 hold_slack_ns=0.003969
+    SIGNOFF PASS tex_l1: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: synth_cells=20995 cell_area_um2=5463.8 power_mw=220.45
+      setup_slack_ns=0.017673 hold_slack_ns=0.006052 timed_endpoints=63034 exceptions=26
+    PASS  ir    drop/VDD 1.9679 % (at most 2), 13.8 mV at u_bank3 (303.282, 156.87)
+                drop/VSS 1.3831 % (at most 2), 9.68 mV at _22473_ (41.283, 10.26)
+
+The bank's drop was 0.398% (VDD) and 0.379% (VSS), so the rails sum to
+2.37% and 1.76% against 2.5%. The bank has 24,098 routed cells with 1,015
+hold buffers, the top 29,486 with 3,552. The run wrote both levels' figures
+to runs/signoff.csv, the top's for the first time, and they are committed.
+The run was stopped in its final part, which at that commit still stopped
+at the final bank's eco stage (record 010); the base's part had finished.
+
+============================================  ==============  ==============
+Top, clean runs                               Run 3 (de432d0) Run 4 (1cdd358)
+============================================  ==============  ==============
+Cells, routed (hold buffers)                  28,995 (3,013)  29,486 (3,552)
+Setup SS / hold, sign-off                     +19.5 / +8.0    +17.7 / +6.1
+Static drop VDD / VSS                         1.97% / 1.39%   1.97% / 1.38%
+Slew limit                                    99 pins over    passed
+Verdict                                       FAIL            PASS
+============================================  ==============  ==============
