@@ -230,7 +230,8 @@ is covered by the runs of record 008.
        clean ``make signoff``.
      - serious
      - One ``make signoff`` from a fresh clone with an empty build folder
-       rebuilds both levels and signs them off.
+       rebuilds both levels and signs them off. Clean run 4 (commit 1cdd358)
+       gave SIGNOFF PASS at both levels with every own check passing.
      - runs/008
 
 Final revision
@@ -271,6 +272,8 @@ section on the final revision and in doc/interface.rst.
      - No logic is added to reach a size. The 55% is a bound that the
        final's placement is measured and reported against. Synthesis gives
        21,837 cells against the base's 20,277 (7.7% more) and 157 um2 more
-       cell area, about 53.1% once placed.
+       cell area, about 53.1% once placed. With the word select of record
+       010 it gives 21,559 cells, and the placed bank holds 24,317 cells
+       (7.7% over the base's placed bank) at 53.3%.
      - synthesis of the final bank (``make synth-bank-final``); the final's
        placement and its floorplan check

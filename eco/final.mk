@@ -109,7 +109,7 @@ endef
 
 define final_stage_rule
 $(FINAL)/$(1)/$(2).odb: $(FINAL)/$(1)/$(2).stamp
-	$(if $(filter floorplan,$(2)),BASE_DEF=$(BUILD)/$(1)/power.def )LEVEL=$(1) BUILD_DIR=$(FINAL)/$(1) $(RUN_ROUTER) $(call final_stage_script,$(1),$(2)) > $(FINAL)/$(1)/$(2).log 2>&1 || (tail -20 $(FINAL)/$(1)/$(2).log; exit 1)
+	$(if $(filter floorplan,$(2)),BASE_DEF=$(BUILD)/$(1)/power.def )REVISION=final LEVEL=$(1) BUILD_DIR=$(FINAL)/$(1) $(RUN_ROUTER) $(call final_stage_script,$(1),$(2)) > $(FINAL)/$(1)/$(2).log 2>&1 || (tail -20 $(FINAL)/$(1)/$(2).log; exit 1)
 
 endef
 

@@ -47,11 +47,18 @@ global_route -start_incremental
 repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_cell_moves -setup_margin $eco_setup_margin
 
 # The router's timer reads a level's output ports some 30 ps worse than the sign-off, and the swap repair
-# gives up at them, so it runs once more with the output ports left out, for the paths between registers
-# and from the inputs. The exception lasts for this repair only.
-set_false_path -to [all_outputs]
-repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_cell_moves -setup_margin $eco_setup_margin
-unset_path_exceptions -to [all_outputs]
+# gives up at them, so where the level asks for it the repair runs once more with the output ports left out,
+# for the paths between registers and from the inputs. The exception lasts for this repair only.
+if {$eco_swap_internal} {
+  set_false_path -to [all_outputs]
+  repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_cell_moves -setup_margin $eco_setup_margin
+  unset_path_exceptions -to [all_outputs]
+}
+
+# power recovery where the level asks for it, within the setup margin
+if {$eco_recover_power} {
+  repair_timing -recover_power 100 -match_cell_footprint -skip_cell_moves -setup_margin $eco_setup_margin
+}
 
 # Where a level allows it, cells on paths that still miss are sized up as well. Their neighbours make room
 # in the detailed placement before routing.

@@ -71,6 +71,13 @@ set hold_margin 5
 # Setup slack that the routed eco aims for with threshold swaps. The router reads port paths about 30 ps
 # worse than the sign-off, so the aim is past that.
 set eco_setup_margin 30
+# The final revision's bank has a path from the head slot to select_word that the swap repair reaches only
+# with the output ports left out, and draws 1 mW more than the base's, which put the top's static drop
+# 0.004% over its share on the frozen grid. Its eco stage swaps once more on the internal paths and recovers
+# power within the setup margin. The base's bank is closed without either.
+set final_revision [expr {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"}]
+set eco_swap_internal $final_revision
+set eco_recover_power $final_revision
 # hold slack that a hold buffer's output must keep before the eco takes the buffer out
 set eco_hold_keep 30
 # longest span of a hold buffer's two nets, in um, that the eco takes out

@@ -107,6 +107,8 @@ set eco_setup_margin 10
 # three BUFx3 on 35 fF each, which only a larger size mends. The bank's eco sizes nothing, since the
 # router's timer reads its output ports some 30 ps worse than the sign-off.
 set eco_size_up 1
+set eco_swap_internal 1
+set eco_recover_power 0
 set eco_hold_keep 30
 # longest span of a hold buffer's two nets, in um, that the eco takes out
 set eco_hold_span 40
