@@ -54,10 +54,10 @@ Clocks
 ------
 
 ==============  ========================  ===========================================
-Clock pin       Period                    Mean insertion at the top's registers, SS / FF (runs/008)
+Clock pin       Period                    Mean insertion at the top's registers, SS / FF (runs/010)
 ==============  ========================  ===========================================
 ``clk``         909 ps, 10 ns in test     534.3 / 332.9 ps
-``ring_clk``    5 ns, 10 ns in test       138.3 / 78.5 ps
+``ring_clk``    5 ns, 10 ns in test       140.6 / 79.8 ps
 ==============  ========================  ===========================================
 
 The two clocks are asynchronous, and the chip must treat them so. Only the
@@ -68,9 +68,9 @@ Every port budget of constraints/tex_l1_func.sdc counts from the mean clock
 arrival at the top's own registers of that clock, not from the clock pin.
 The chip's trees must therefore reach ``clk`` and ``ring_clk`` early by the
 insertion above, as the top does for its banks. The banks' registers are
-balanced onto the same mean at SS and FF together. In the third clean run
-of runs/008 they lay between 4.5 ps before and 2.1 ps after it at SS, and
-between 3.7 ps before and 3.1 ps after it at FF. The insertion moves with each layout, and the flow's clock report of
+balanced onto the same mean at SS and FF together. In the base revision of
+clean run 6 (runs/010) they lay between 1.2 ps before and 4.7 ps after it at
+SS, and between 8.1 and 6.2 ps before it at FF. The insertion moves with each layout, and the flow's clock report of
 the routed top (``final_clock.rpt`` in the top's build folder, written by
 ``make route-top``) gives it for the layout that is handed over. The timing
 views carry it on each clock pin as the clock tree's minimum and maximum
@@ -304,11 +304,13 @@ sign-off installation (``/opt/signoff/sdc.tcl``). A flow that reads them
 needs that file, or a procedure of the same name that returns the clock and
 its reference pin.
 
-``make handoff`` has been run on the routed base revision, and has been
-seen to stop on a top GDS older than the top's routed database. The final
-revision is not built yet. ``make handoff-final`` has been run on a copy of
-the base revision's databases laid out as the final revision's folders,
-and stops at its first missing input without them.
+``make handoff`` has been run on the base revision of clean run 6 (commit
+520365d) and wrote every file of the table above, and it has been seen to
+stop on a top GDS older than the top's routed database. The final
+revision's top is not signed off yet (runs/010), so its hand-off has not
+been written from a signed-off database. ``make handoff-final`` has been run
+on a copy of the base revision's databases laid out as the final revision's
+folders, and stops at its first missing input without them.
 
 Revisions
 ---------

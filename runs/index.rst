@@ -344,3 +344,91 @@ zero where global routing ran, and n/a before it.
      - 0
      - n/a
      - f119dce
+   * - 008
+     - tex_bank
+     - clean run 4
+     - sign-off PASS, 28 checks
+     - +6.3
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 4,938
+     - 1cdd358
+   * - 008
+     - tex_l1
+     - clean run 4, slew sizing in the eco stage
+     - sign-off PASS, 29 checks
+     - +17.7
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 5,464
+     - 1cdd358
+   * - 010
+     - tex_bank final
+     - word select before the arrival test
+     - sign-off slack and electrical on the working layout
+     - +18.0
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 5,138
+     - 2940779
+   * - 010
+     - tex_l1 final
+     - top eco sizes up
+     - sign-off slack on the working layout; whole run failed ir (VDD 2.0037%)
+     - +23.5
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 5,541
+     - 2940779
+   * - 010
+     - tex_bank
+     - clean run 6, same layout as clean run 4
+     - sign-off PASS, 28 checks
+     - +6.3
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 4,938
+     - 520365d
+   * - 010
+     - tex_l1
+     - clean run 6, same layout as clean run 4
+     - sign-off PASS, 29 checks
+     - +17.7
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 5,464
+     - 520365d
+   * - 010
+     - tex_bank final
+     - clean run 6, power recovery
+     - sign-off PASS, 29 checks
+     - +18.3
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 5,123
+     - 520365d
+   * - 010
+     - tex_l1 final
+     - clean run 6, on the recovered bank
+     - flow's final stage; stopped at the balance bound (-11.6 ps at SS)
+     - -7.6 (flow)
+     - -20.8
+     - +9.3 (flow)
+     - 0
+     - 0
+     - 5,600
+     - 520365d

@@ -13,6 +13,20 @@ tex_bank,setup_slack_ns,0.006287
 tex_bank,synth_cells,20268
 tex_bank,timed_endpoints,57261
 tex_bank,wire_length_um,256089
+tex_bank_final,bench_hit_footprints_per_cycle,1
+tex_bank_final,bench_hit_latency_cycles,15
+tex_bank_final,cell_area_um2,5122.77
+tex_bank_final,core_area_um2,15383.9
+tex_bank_final,die_area_um2,15553.9
+tex_bank_final,excepted_endpoints,0
+tex_bank_final,exceptions,6
+tex_bank_final,hold_slack_ns,0.005585
+tex_bank_final,period_ns,0.909
+tex_bank_final,power_mw,48.9082
+tex_bank_final,setup_slack_ns,0.018298
+tex_bank_final,synth_cells,21550
+tex_bank_final,timed_endpoints,57276
+tex_bank_final,wire_length_um,302062
 tex_l1,bench_hit_footprints_per_cycle,1
 tex_l1,bench_hit_latency_cycles,15
 tex_l1,cell_area_um2,5463.83
