@@ -99,11 +99,12 @@ four-state simulator and in Verilator, because it changes `rst_n` at a
 falling edge and samples it there; the sign-off runs it in Verilator. The
 router's own timer reads the bank's output ports about 30 ps worse than the
 sign-off, so `make port-slacks-tex_bank` fails on a layout that the
-sign-off passes; the sign-off's figure stands. In an earlier draw of
-mutants the final bench left one alive in the data SRAM enable (a stuck
-enable adds unused reads only); a bench check through hierarchical
-references caught it, but the sign-off refuses benches that reach inside
-the design.
+sign-off passes; the sign-off's figure stands. The final bench
+leaves one mutant alive in the data SRAM enable (`adv_pop && head_block`
+stuck at 1, which adds unused reads only): the final top's draw on the
+working layout of 2940779 caught 29 of 30. A bench check through
+hierarchical references caught it, but the sign-off refuses benches that
+reach inside the design.
 
 ## Hand-off views
 
