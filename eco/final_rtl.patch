@@ -312,3 +312,35 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
+--- a/rtl/tex_fill_queue.sv
++++ b/rtl/tex_fill_queue.sv
+@@ -92,7 +92,13 @@
+     beat_bank[beat_id[5:4]] = beat_current;
+   end
+ 
+-  // fan-out registers, one data bus tapped by every bank
++  // fan-out registers, one data bus tapped by every bank. The entry, beat and data registers
++  // load only with a forwarded beat, and in a core reset so that they leave it known: the l2
++  // may drive anything on its fill pins between beats, and the bus runs past all four banks.
++  logic bus_load;
++
++  assign bus_load = beat_current || !rst_n;
++
+   always_ff @(posedge clk) begin
+     if (!rst_n)
+       bank_fill_valid <= '0;
+@@ -101,9 +107,11 @@
+   end
+ 
+   always_ff @(posedge clk) begin
+-    bank_fill_entry <= beat_id[3:0];
+-    bank_fill_beat <= beat_number;
+-    bank_fill_data <= beat_data;
++    if (bus_load) begin
++      bank_fill_entry <= beat_id[3:0];
++      bank_fill_beat <= beat_number;
++      bank_fill_data <= beat_data;
++    end
+   end
+ 
+   // credit as a beat leaves the pin register, forwarded or dropped
