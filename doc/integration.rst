@@ -316,8 +316,11 @@ Revisions
 ---------
 
 Both revisions have the same ports, outline, pins, macro placement, power
-grid and targets, and the top's RTL is the same. The final revision changes
-the bank alone. It adds a fill bypass, by which a pass at the head of a
+grid and targets. The final revision changes the bank, and at the top only
+the fill queue's fan-out registers, which load only with a forwarded beat so
+that the fill bus inside the block holds still between beats (doc/spec.rst,
+Fill bus at the top); what the L2 drives between beats is still free in both.
+The bank's change adds a fill bypass, by which a pass at the head of a
 bank's wait FIFO that waits on its own fill pops in the cycle of the fill's
 second beat and takes its texels from the line as that beat completes it
 (doc/spec.rst, Final revision: fill bypass). Seen from the chip, the
@@ -336,8 +339,8 @@ The base revision is built by the Makefile into ``build/tex_bank`` and
 ``make route-top gds-top``, or with ``make signoff``, which rebuilds both
 levels from a clean checkout and runs their sign-off. ``make handoff`` then
 writes its views. The final revision is built by the rules of
-eco/final.mk, which the Makefile includes, from the base with the bank's
-RTL patch applied to a copy (doc/spec.rst, Revisions). It keeps the base
+eco/final.mk, which the Makefile includes, from the base with the RTL
+patch of the bank and the fill queue applied to a copy (doc/spec.rst, Revisions). It keeps the base
 floorplan, pins, macro placement and grid, and its build folders are
 ``build/final/tex_bank`` and ``build/final/tex_l1``, with the same file
 names inside. ``make handoff-final`` reads it from there.

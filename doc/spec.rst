@@ -612,8 +612,10 @@ selected from the line as that beat completes it, and the line is written
 into the data SRAMs at the same edge. The final relies on the L2 sending the
 two beats of a fill on consecutive cycles (doc/interface.rst, Miss and
 fill), which the base must not assume. Both revisions have the same ports,
-outline, pins, macro placement and power grid. Only the bank changes. The
-top's RTL, including its four-way AND and ``adv_pop``, is that of the base.
+outline, pins, macro placement and power grid. The bank changes, and at the
+top only the fill queue's fan-out registers, which load only with a
+forwarded beat (Fill bus at the top, below). The rest of the top's RTL,
+including its four-way AND and ``adv_pop``, is that of the base.
 
 Head and beat
 ~~~~~~~~~~~~~
@@ -866,6 +868,32 @@ FIFO slots at -118 ps, and the base met timing after placement and
 repair. Whether the new path closes is decided by the final's placement
 and timing runs, which have not been made.
 
+Fill bus at the top
+~~~~~~~~~~~~~~~~~~~
+
+In the base the fill queue's fan-out registers (``bank_fill_entry``,
+``bank_fill_beat`` and ``bank_fill_data``) load from the pin register at
+every edge, so whatever the L2 drives on its fill pins between beats runs
+along the whole fill bus and into all four banks. The interface allows any
+value there, and the bench's L2 drives random data between beats. In the
+whole sign-off of the final top's first closed layout (commit 2940779,
+runs/010) the repeaters of that bus drew 6.0 mW of the top's own 21.4 mW,
+with the fill pins toggling in every cycle and beats on 15% of the cycles,
+and the static drop at a bank's supply pin ended 0.004% over the top's
+share on the frozen grid.
+
+In the final revision these three registers load only when a beat is
+forwarded to a bank (``beat_current``), and in a core reset, so that they
+leave the reset with known values. A bank reads its ``fill_`` inputs only
+with its ``fill_valid``, which is registered from the same term, so the
+banks see the same beats at the same edges as in the base. The change adds
+a load enable on 261 registers, about 265 cells, and no flop. The bus now
+moves only with a beat. ``tools/fill_bus_hold.sh`` checks this on the fill
+queue alone, with random pins in every cycle: each forwarded beat must reach
+the bus with the entry, beat number and data that the pins carried two edges
+before, and the bus must hold in every other cycle outside a reset. The
+base's fill queue, which loads at every edge, fails it.
+
 Cells and scan
 ~~~~~~~~~~~~~~
 
@@ -912,7 +940,7 @@ registers, so its 512 bits of line select and its control took about 600
      - about 1,170
 
 That is 5.8% of the base bank's cells, below the requirements' estimate of
-about 8%. The top adds nothing. In area the additions come to about
+about 8%. The top adds the load enable of its fill bus (above). In area the additions come to about
 150 um2 synthesized, mostly 1,024 AO22 cells of 0.131 um2, or about 195 um2
 after the placement growth of 1.276.
 

@@ -141,7 +141,8 @@ $(FINAL)/$(BANK)/$(BANK)_$(1).lib: $(FINAL)/$(BANK)/$(BANK)_$(1).stamp
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call final_timing_view_rule,$(corner))))
 
-# The final top is the base's RTL, synthesized against the final bank's slow view.
+# The final top is the patched copy's RTL (the base's, with the fill queue's load enable), synthesized
+# against the final bank's slow view.
 RTL_FINAL_$(TOP) = $(addprefix $(FINAL_SRC)/,$(RTL_$(TOP)))
 
 $(FINAL)/$(TOP)/synth.stamp: $(FINAL)/src.ok $(FINAL)/$(BANK)/$(BANK)_slow.lib FORCE

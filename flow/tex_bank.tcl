@@ -72,12 +72,13 @@ set hold_margin 5
 # worse than the sign-off, so the aim is past that.
 set eco_setup_margin 30
 # The final revision's bank has a path from the head slot to select_word that the swap repair reaches only
-# with the output ports left out, and draws 1 mW more than the base's, which put the top's static drop
-# 0.004% over its share on the frozen grid. Its eco stage swaps once more on the internal paths and recovers
-# power within the setup margin. The base's bank is closed without either.
+# with the output ports left out, so its eco stage swaps once more on the internal paths; the base's bank is
+# closed without that pass. A power recovery within the setup margin saved 0.06 mW of the final bank's
+# 48.97 and slowed its fill inputs, which cost the top's fill bus 27 ps (runs/010), so neither revision
+# recovers power.
 set final_revision [expr {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"}]
 set eco_swap_internal $final_revision
-set eco_recover_power $final_revision
+set eco_recover_power 0
 # hold slack that a hold buffer's output must keep before the eco takes the buffer out
 set eco_hold_keep 30
 # longest span of a hold buffer's two nets, in um, that the eco takes out

@@ -84,6 +84,16 @@ set bank_repeater_distance 100
 set bank_clock_layers M6-M7
 set bank_delay_buffer BUFx12_ASAP7_75t_L
 set bank_delay_sizes $clock_buffers
+# The final revision's top stopped once at the final stage's bound below, after a balance on the global
+# routes that ended 8.3 ps from its aim with these three sizes, the last delay buffer being a step of about
+# 20 ps (runs/010). Its balance also tries the sizes between, so that a new buffer and the chains' heads
+# tune the banks in steps of a few ps. The base's top keeps the three sizes it was closed with.
+if {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"} {
+  set bank_delay_sizes {}
+  foreach size {2 3 4 5 6f 8 10 12} {
+    lappend bank_delay_sizes BUFx${size}_ASAP7_75t_L
+  }
+}
 # The bound holds on the global routes and on the extracted wires of the final stage. On the tree's estimated
 # wires the two corners read up to 20 ps apart, so the clock tree stage balances without a bound. Extraction
 # put the banks 2 to 10 ps later against the top's registers than the global routes had, so those stages aim
