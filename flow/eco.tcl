@@ -44,6 +44,20 @@ set block [ord::get_db_block]
 set before [net_pins $block]
 remove_fillers
 global_route -start_incremental
+
+# Where the level asks for it, the banks' clock branch is sized once more on the routed wires, against the
+# final stage's aim of the top registers' mean (flow/tex_l1_bank_clock.tcl). Its nets are routed again with
+# the eco's own.
+if {[info exists eco_bank_clock_tune] && $eco_bank_clock_tune} {
+  source flow/clock_report.tcl
+  source flow/tex_l1_bank_clock.tcl
+  set bank_clock_aim 0
+  set bank_insertion [read_bank_insertion $build/bank_insertion.txt]
+  report_bank_clocks $build/eco_clock.rpt $bank_insertion
+  tune_bank_clocks $bank_insertion {}
+  report_bank_clocks $build/eco_clock.rpt $bank_insertion
+}
+
 repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_cell_moves -setup_margin $eco_setup_margin
 
 # The router's timer reads a level's output ports some 30 ps worse than the sign-off, and the swap repair
@@ -169,7 +183,25 @@ proc slew_misses {} {
     }
     if {[get_full_name $driver] ne $name} {
       dict lappend misses [get_full_name [get_cells -of_objects $driver]] $name
+    } else {
+      lappend ::slew_driver_misses $name
     }
+  }
+  return $misses
+}
+
+# A driver's own pin over the limit: its net's loads, as if each were over the limit. The eco takes these
+# only once no load is over the limit, since a load's repair often mends its driver's pin too.
+proc slew_driver_loads {} {
+  set misses {}
+  foreach name $::slew_driver_misses {
+    set driver [get_pins $name]
+    set net [get_nets -of_objects $driver]
+    set loads [lmap pin [get_pins -quiet -of_objects $net -filter "direction == input"] { get_full_name $pin }]
+    foreach port [get_ports -quiet -of_objects $net -filter "direction == output"] {
+      lappend loads [get_full_name $port]
+    }
+    dict lappend misses [get_full_name [get_cells -of_objects $driver]] {*}$loads
   }
   return $misses
 }
@@ -214,7 +246,15 @@ set_max_transition [expr {0.95 * [sta::max_slew_check_limit]}] [current_design]
 set resized {}
 set slew_buffers {}
 set rounds 0
-while {[dict size [set misses [slew_misses]]]} {
+while {1} {
+  set ::slew_driver_misses {}
+  set misses [slew_misses]
+  if {![dict size $misses]} {
+    set misses [slew_driver_loads]
+  }
+  if {![dict size $misses]} {
+    break
+  }
   if {[incr rounds] > 12} {
     error "eco: slew still over the limit after 12 rounds: $misses"
   }
@@ -226,8 +266,14 @@ while {[dict size [set misses [slew_misses]]]} {
       dict lappend resized $inst $master
       continue
     }
-    # a buffer halfway between the driver and the loads that are over the limit
-    lassign [pin_location [get_full_name [get_pins -of_objects [get_cells $inst] -filter "direction == output"]]] x0 y0
+    # a buffer halfway between the driver's pin on this net (a bank has many) and the loads that are over
+    # the limit
+    set first [get_pins -quiet [lindex $pins 0]]
+    if {$first eq ""} {
+      set first [get_ports [lindex $pins 0]]
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $first] -filter "direction == output"]
+    lassign [pin_location [get_full_name $driver]] x0 y0
     set xs {}
     set ys {}
     foreach pin $pins {

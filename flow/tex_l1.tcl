@@ -88,11 +88,16 @@ set bank_delay_sizes $clock_buffers
 # routes that ended 8.3 ps from its aim with these three sizes, the last delay buffer being a step of about
 # 20 ps (runs/010). Its balance also tries the sizes between, so that a new buffer and the chains' heads
 # tune the banks in steps of a few ps. The base's top keeps the three sizes it was closed with.
+# On the routed wires its banks still landed 8 to 10 ps later against the top's registers than on the
+# global routes, and one of them 10.5 ps after the mean at SS, over the final stage's bound. Its eco stage
+# therefore sizes the bank clock branch once more on the extracted wires, aiming at the mean itself.
+set eco_bank_clock_tune 0
 if {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"} {
   set bank_delay_sizes {}
   foreach size {2 3 4 5 6f 8 10 12} {
     lappend bank_delay_sizes BUFx${size}_ASAP7_75t_L
   }
+  set eco_bank_clock_tune 1
 }
 # The bound holds on the global routes and on the extracted wires of the final stage. On the tree's estimated
 # wires the two corners read up to 20 ps apart, so the clock tree stage balances without a bound. Extraction

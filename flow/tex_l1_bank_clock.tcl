@@ -213,7 +213,22 @@ proc balance_bank_clocks {insertion retime} {
     }
     set error $next
   }
+  tune_bank_clocks $insertion $retime $start
+}
 
+# The branch's middle buffer, the heads of the chains and the branch's two ends, one after the other, take
+# the sizes that bring the farthest bank nearest the aim at the worse corner. The branch and the chains are
+# let go while they change, and held from the repairs after.
+proc tune_bank_clocks {insertion retime {start {}}} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clock_(bank|delay)_} [$inst getName]]} {
+      $inst setDoNotTouch 0
+    }
+  }
+  if {$start eq {}} {
+    uplevel #0 $retime
+    set start [balance_error $insertion]
+  }
   set tuned [list [list clock_bank_middle $::bank_clock_sizes]]
   foreach side {register bank} {
     set head [delay_head $side]
