@@ -53,12 +53,16 @@ The supply pins are ``VDD`` and ``VSS`` (Supplies below).
 Clocks
 ------
 
-==============  ========================  ===========================================
-Clock pin       Period                    Mean insertion at the top's registers, SS / FF (runs/010)
-==============  ========================  ===========================================
-``clk``         909 ps, 10 ns in test     534.3 / 332.9 ps
-``ring_clk``    5 ns, 10 ns in test       140.6 / 79.8 ps
-==============  ========================  ===========================================
+==============  ========================  ==========================  ==========================
+Clock pin       Period                    Base, SS / FF               Final, SS / FF
+==============  ========================  ==========================  ==========================
+``clk``         909 ps, 10 ns in test     569.5 / 359.0 ps            561.7 / 349.4 ps
+``ring_clk``    5 ns, 10 ns in test       140.6 / 79.8 ps             135.9 / 77.2 ps
+==============  ========================  ==========================  ==========================
+
+The figures are the mean clock arrival at the top's own registers on the
+extracted wires of clean run 7 (runs/011), from the flow's clock report of
+each routed top; the base's layout is the same as clean run 6's.
 
 The two clocks are asynchronous, and the chip must treat them so. Only the
 ring node's handshake crosses between them inside the block (doc/spec.rst,
@@ -69,8 +73,10 @@ arrival at the top's own registers of that clock, not from the clock pin.
 The chip's trees must therefore reach ``clk`` and ``ring_clk`` early by the
 insertion above, as the top does for its banks. The banks' registers are
 balanced onto the same mean at SS and FF together. In the base revision of
-clean run 6 (runs/010) they lay between 1.2 ps before and 4.7 ps after it at
-SS, and between 8.1 and 6.2 ps before it at FF. The insertion moves with each layout, and the flow's clock report of
+clean runs 6 and 7 (runs/010, runs/011) they lay between 1.2 ps before and
+4.7 ps after it at SS, and between 8.1 and 6.2 ps before it at FF; in the
+final revision of clean run 7 between 0.3 ps before and 2.9 ps after it at
+SS, and between 3.7 ps before and 0.6 ps after it at FF. The insertion moves with each layout, and the flow's clock report of
 the routed top (``final_clock.rpt`` in the top's build folder, written by
 ``make route-top``) gives it for the layout that is handed over. The timing
 views carry it on each clock pin as the clock tree's minimum and maximum

@@ -15,18 +15,18 @@ tex_bank,timed_endpoints,57261
 tex_bank,wire_length_um,256089
 tex_bank_final,bench_hit_footprints_per_cycle,1
 tex_bank_final,bench_hit_latency_cycles,15
-tex_bank_final,cell_area_um2,5122.77
+tex_bank_final,cell_area_um2,5138.01
 tex_bank_final,core_area_um2,15383.9
 tex_bank_final,die_area_um2,15553.9
 tex_bank_final,excepted_endpoints,0
 tex_bank_final,exceptions,6
-tex_bank_final,hold_slack_ns,0.005585
+tex_bank_final,hold_slack_ns,0.005606
 tex_bank_final,period_ns,0.909
-tex_bank_final,power_mw,48.9082
-tex_bank_final,setup_slack_ns,0.018298
+tex_bank_final,power_mw,45.5901
+tex_bank_final,setup_slack_ns,0.017749
 tex_bank_final,synth_cells,21550
 tex_bank_final,timed_endpoints,57276
-tex_bank_final,wire_length_um,302062
+tex_bank_final,wire_length_um,301892
 tex_l1,bench_hit_footprints_per_cycle,1
 tex_l1,bench_hit_latency_cycles,15
 tex_l1,cell_area_um2,5463.83
@@ -42,3 +42,18 @@ tex_l1,setup_slack_ns,0.017673
 tex_l1,synth_cells,20995
 tex_l1,timed_endpoints,63034
 tex_l1,wire_length_um,556061
+tex_l1_final,bench_hit_footprints_per_cycle,1
+tex_l1_final,bench_hit_latency_cycles,15
+tex_l1_final,cell_area_um2,5583.62
+tex_l1_final,core_area_um2,18602.8
+tex_l1_final,die_area_um2,93411.7
+tex_l1_final,excepted_endpoints,886
+tex_l1_final,exceptions,26
+tex_l1_final,hold_slack_ns,0.005602
+tex_l1_final,max_delays_ns,0.909
+tex_l1_final,period_ns,0.909
+tex_l1_final,power_mw,204.803
+tex_l1_final,setup_slack_ns,0.017405
+tex_l1_final,synth_cells,21232
+tex_l1_final,timed_endpoints,63034
+tex_l1_final,wire_length_um,534659

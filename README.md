@@ -11,37 +11,52 @@ hardened bank partition `tex_bank` placed four times, with 38 SRAM macros.
 
 ![Routed top level](doc/tex_l1_routed.png)
 
-The picture shows the routed top of the base revision (clean run 6, commit
-520365d): the four banks in a row on the strip of top-level logic along the
-south edge, with the descriptor and border SRAMs at its west end and the pins
-on the south edge. doc/tex_bank_routed.png shows the routed base bank, and
-doc/tex_bank_final_routed.png the final revision's bank from the same run.
+The picture shows the routed top of the base revision (clean run 7, runs/011):
+the four banks in a row on the strip of top-level logic along the south
+edge, with the descriptor and border SRAMs at its west end and the pins on
+the south edge. doc/tex_l1_final_routed.png shows the final revision's top,
+doc/tex_bank_routed.png the routed base bank and
+doc/tex_bank_final_routed.png the final revision's bank, all from the same
+run.
 
 ## Revisions
 
 | Revision | What it is | Where it is built |
 |---|---|---|
 | base | the RTL in rtl/ and the bench in tb/ | `build/tex_bank`, `build/tex_l1` |
-| final | the base with the fill bypass: eco/final_rtl.patch and eco/final_tb.patch applied to a copy under `build/final/src` | `build/final/tex_bank`, `build/final/tex_l1` |
+| final | the base with the fill bypass in the bank and a load enable on the top's fill bus: eco/final_rtl.patch and eco/final_tb.patch applied to a copy under `build/final/src` | `build/final/tex_bank`, `build/final/tex_l1` |
 
 In the final revision a pass at the head of a bank's wait FIFO that waits on
 its own fill pops in the cycle of the fill's second beat and takes its
 texels from the beat (doc/spec.rst, Final revision: fill bypass). Its L2 must
-send a fill's two beats on consecutive cycles (doc/interface.rst). Both
-revisions have the same ports, outline, pins, macro placement, power grid
-and targets. The final is laid out on the base's grid database.
+send a fill's two beats on consecutive cycles (doc/interface.rst). The top's
+fill queue loads the fill bus into the banks only with a forwarded beat, so
+that the bus holds still between beats (doc/spec.rst, Fill bus at the top).
+Both revisions have the same ports, outline, pins, macro placement, power
+grid and targets. The final is laid out on the base's grid database.
 
 ## Status
 
-The base revision is closed. One `make signoff` from a fresh clone with an
-empty build folder, at commit 520365d (clean run 6, runs/008 and runs/010),
-rebuilt both revisions to GDS and ran the project's own checks and the
-sign-off of all four configurations. The base bank and the base top said
-SIGNOFF PASS, with every own check passing, as they had in clean run 4 at
-commit 1cdd358, whose layout run 6 repeated cell for cell. The final bank
-said SIGNOFF PASS with its own checks passing. The final top is not signed
-off: in clean run 6 its flow stopped at the final stage, where the banks' registers lay 11.6 ps before the top registers' mean at SS against the flow's bound of 10 ps, with setup at -7.6 ps in the flow on the fill bus into the farthest bank. The whole sign-off of the previous final top on the working build (commit 2940779, runs/010) passed 28 checks and failed the static drop on VDD, 2.0037% against the top's 2.0%, and levels and record, which followed from that build's final bank having no record row. Release 1.0 has not been made. Every figure below
-comes from clean run 6 unless its row names another run.
+Both revisions are closed at both levels. One `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder
+(clean run 7, runs/011) rebuilt both revisions to GDS, ran the project's own
+checks and the sign-off of all four configurations, and wrote their rows of
+runs/signoff.csv. It was started at commit 09aa2f9 and brought to commit
+98fdb51, which only empties signoff/pending, before the final revision's
+sign-off runs. It said:
+
+| Configuration | Verdict |
+|---|---|
+| tex_bank | SIGNOFF PASS, 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record |
+| tex_l1 | SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt, faults, record |
+| tex_bank_final | SIGNOFF PASS, 29 passed; not applicable: antenna, rebuilt, levels, faults, record |
+| tex_l1_final | SIGNOFF PASS, 30 passed; not applicable: antenna, rebuilt, faults, record |
+
+Every own check of both revisions passed in the same run. The base's
+layouts are those of clean runs 4 and 6, cell for cell. signoff/pending is
+empty. Every figure below comes from clean run 7 unless its row names
+another run. The release runs and release 1.0 are in the section Release
+below.
 
 The RTL of the base is frozen at commit deacdc2. The outline derived at the
 freeze (doc/spec.rst, Sizes and margins) is a goal of both levels' locked
@@ -51,60 +66,63 @@ limits.
 |---|---|---|---|---|
 | Hit throughput, conflict-free | 1 footprint/cycle | 1.000 | 1.000 | sign-off bench `test=workload` |
 | Hit latency | at most 16 cycles | 15 | 15 | sign-off bench `test=workload` |
-| Core clock, setup at SS with 5% OCV | 1.1 GHz (909 ps) | bank +6.3 ps, top +17.7 ps | bank +18.3 ps, top +23.5 ps (2940779); -7.6 ps in the flow in run 6 | sign-off `slack`, every mode |
-| Hold at SS and FF | not negative | bank +4.0 ps, top +6.1 ps | bank +5.6 ps, top +3.5 ps (2940779) | sign-off `slack`, every mode |
-| Flat timing, whole hierarchy | not negative | setup +7.2 ps (func SS), hold +6.5 ps (FF), every mode | setup +17.5 ps (func SS), hold +5.6 ps (FF), every mode (2940779) | `make flat-timing`, `make flat-timing-final` |
+| Core clock, setup at SS with 5% OCV | 1.1 GHz (909 ps) | bank +6.3 ps, top +17.7 ps | bank +17.7 ps, top +17.4 ps | sign-off `slack`, every mode |
+| Hold at SS and FF | not negative | bank +4.0 ps, top +6.1 ps | bank +5.6 ps, top +5.6 ps | sign-off `slack`, every mode |
+| Flat timing, whole hierarchy | not negative | setup +7.2 ps (func SS), hold +6.5 ps (FF), every mode | setup +14.2 ps (func SS), hold +5.6 ps (FF), every mode | `make flat-timing`, `make flat-timing-final` |
 | Uncertainty | 25 ps setup, 8 ps hold | in every mode's constraints | the same constraints | constraints/ |
-| Request port, input | 360 ps | worst setup +27.2 ps (SS), hold +15.2 ps (FF) | worst setup +82.8 ps, hold +14.5 ps (2940779) | `make port-slacks-tex_l1`, `-final` |
-| Fill port, input | 450 ps | worst setup +107.8 ps, hold +13.9 ps | worst setup +110.4 ps, hold +13.4 ps (2940779) | same |
-| Return port, output | 320 ps | worst setup +45.5 ps, hold +21.8 ps | worst setup +80.7 ps, hold +19.8 ps (2940779) | same |
-| Miss port, output | 500 ps | worst setup +20.4 ps, hold +18.4 ps | worst setup +31.6 ps, hold +14.6 ps (2940779) | same |
-| Ring ports | 2.0 ns each way | worst setup +2,313 ps, hold +13.4 ps | worst setup +2,430 ps, hold +14.4 ps (2940779) | same |
+| Request port, input | 360 ps | worst setup +27.2 ps (SS), hold +15.2 ps (FF) | worst setup +90.7 ps, hold +13.9 ps | `make port-slacks-tex_l1`, `-final` |
+| Fill port, input | 450 ps | worst setup +107.8 ps, hold +13.9 ps | worst setup +123.6 ps, hold +13.8 ps | same |
+| Return port, output | 320 ps | worst setup +45.5 ps, hold +21.8 ps | worst setup +80.4 ps, hold +24.7 ps | same |
+| Miss port, output | 500 ps | worst setup +20.4 ps, hold +18.4 ps | worst setup +25.9 ps, hold +16.4 ps | same |
+| Ring ports | 2.0 ns each way | worst setup +2,313 ps, hold +13.4 ps | worst setup +2,304 ps, hold +13.8 ps | same |
 | Ring clock | 200 MHz, asynchronous | 5.0 ns in every mode, crossings listed and checked | the same | sign-off `slack`, `crossings` |
 | Scan shift | 100 MHz | shift mode timed at 10 ns, met at SS and FF | the same | sign-off `slack` |
 | Full scan | every flop on a chain | bank 6 chains of at most 1,500; top 32 chains (24 through the banks), longest 1,330; 0 flops on no chain (the top's 6 reset synchronizer stages stay off by design) | the same chains | `make targets-*`, scan flush |
 | Clock gating | | 76.8% of the bank's flops and 72.8% of the top's behind a clock gate | bank 79.6%, top 72.8% | `make targets-*` |
-| SLVT share of cells | at most 28% | bank 4.8%, top 4.1% (routed) | bank 5.8%, top 7.0% (2940779) | `make targets-*` |
-| Bank utilization, detail placement | 55% final, near 51% base | 51.0% (53.8% routed) | 53.3% (55.8% routed) | `make targets-tex_bank-placed`, `-final-placed` |
+| SLVT share of cells | at most 28% | bank 4.8%, top 4.1% (routed) | bank 7.1%, top 6.4% (routed) | `make targets-*` |
+| Bank utilization, detail placement | 55% final, near 51% base | 51.0% (53.8% routed) | 53.3% (56.0% routed) | `make targets-tex_bank-placed`, `-final-placed` |
 | Bank cell growth, final over base | about 8% | | +7.7% placed (24,317 against 22,578) | `make targets-tex_bank-final-placed` |
 | Channels between banks | at most 12 um | 10.044 um | the same floorplan | `make targets-tex_l1` |
 | Outline | 1.3:1 | 348.408 x 268.11 um (1.2995), 93,412 um2; bank 75.6 x 205.74 um | the same, frozen | `make targets-tex_l1`, sign-off `frozen` |
 | Pins | four wide interfaces south in the neighbors' bit order, ring and clocks west | south: request, return, miss and fill on M3; west: clocks, resets, scan and ring on M4 | the same, frozen | floorplan check, sign-off `frozen` |
 | Routing layers | banks M1 to M5, top M1 to M7, M8 and M9 power | banks M2 to M5 signals, M5 supply pins; top M2 to M7 signals, M8 and M9 supply only | the same | sign-off `routing` |
-| Static drop, VDD | 2.5% a rail (0.5% bank, 2.0% top) | bank 0.40%, top 1.97%, sum 2.37% | bank 0.40%, top 2.0037% (2940779), over its share; sum 2.40% | sign-off `ir` |
-| Static drop, VSS | 2.5% a rail (0.5% bank, 2.0% top) | bank 0.38%, top 1.38%, sum 1.76% | bank 0.43%, top 1.36% (2940779), sum 1.79% | sign-off `ir` |
-| Bank cells | about 20,000 | 20,268 synthesized, 22,578 placed, 24,098 routed (1,015 hold buffers) | 21,550 synthesized, 24,317 placed, 25,638 routed (705 hold buffers) | flow summaries |
-| Top's own cells | about 18,000 | 20,995 synthesized, 24,440 placed, 29,486 routed (3,552 hold buffers) | 20,967 synthesized, 24,499 placed, 30,743 routed (4,462 hold buffers) | flow summaries |
-| Whole cache, placed cells | about 98,000 | 114,752 placed (102,001 synthesized); `MISS_ENTRIES` = 13 was set by the bank's count (runs/001, runs/002) | 121,767 placed | flow summaries |
-| Power, workload | | 48.0 mW a bank, 220.4 mW the whole top with its four banks | 48.9 mW a bank, top 224.2 mW with its four banks (2940779) | sign-off `power` |
-| Coverage, lines and branches | 90% | bank 100% / 100%, top 99.7% / 99.0% | bank 100% / 100%, top 99.7% / 99.0% (2940779) | sign-off `coverage` |
-| Mutants caught | 85% of all, 70% of control | bank 30 of 30, 20 of 20; top 30 of 30, 20 of 20 | bank 30 of 30, 20 of 20; top 29 of 30, 20 of 20 (2940779) | sign-off `mutants` |
-| Sign-off | SIGNOFF PASS | bank PASS (28 checks), top PASS (29 checks) | bank PASS (29 checks), top not signed off; on 2940779 ir failed (signoff/pending), with levels and record from the working build | clean run 6, commit 520365d |
+| Static drop, VDD | 2.5% a rail (0.5% bank, 2.0% top) | bank 0.40%, top 1.97%, sum 2.37% | bank 0.40%, top 1.85%, sum 2.25% | sign-off `ir` |
+| Static drop, VSS | 2.5% a rail (0.5% bank, 2.0% top) | bank 0.38%, top 1.38%, sum 1.76% | bank 0.38%, top 1.43%, sum 1.81% | sign-off `ir` |
+| Bank cells | about 20,000 | 20,268 synthesized, 22,578 placed, 24,098 routed (1,015 hold buffers) | 21,550 synthesized, 24,317 placed, 25,674 routed (741 hold buffers) | flow summaries, sign-off `size` |
+| Top's own cells | about 18,000 | 20,995 synthesized, 24,440 placed, 29,486 routed (3,552 hold buffers) | 21,232 synthesized, 24,874 placed, 30,205 routed (3,657 hold buffers) | flow summaries, sign-off `size` |
+| Whole cache, placed cells | about 98,000 | 114,752 placed (102,001 synthesized); `MISS_ENTRIES` = 13 was set by the bank's count (runs/001, runs/002) | 122,142 placed (107,366 synthesized, the sign-off's count) | flow summaries |
+| Power, workload | | 48.0 mW a bank, 220.4 mW the whole top with its four banks | 45.6 mW a bank, 204.8 mW the whole top with its four banks | sign-off `power` |
+| Coverage, lines and branches | 90% | bank 100% / 100%, top 99.7% / 99.0% | bank 100% / 100%, top 99.7% / 99.0% | sign-off `coverage` |
+| Mutants caught | 85% of all, 70% of control | bank 30 of 30, 20 of 20; top 30 of 30, 20 of 20 | bank 30 of 30, 20 of 20; top 29 of 30, 20 of 20 | sign-off `mutants` |
+| Sign-off | SIGNOFF PASS | bank PASS (28 checks), top PASS (29 checks) | bank PASS (29 checks), top PASS (30 checks) | clean run 7 |
 
-Closed: both levels of the base revision, in clean runs 4 and 6, with bench,
-gate simulation, coverage, mutants, equivalence, crossings, slack in every
-mode and corner, clocks, static drop, DRC and LVS among the sign-off's
-checks; equivalence of both routed netlists with the RTL, proved by the
-equivalence checker; the scan flush through all 32 chains on the final
-netlists, with a cut chain failing as it must; flat timing of the whole
-hierarchy in every mode at SS and FF; the four-state check that no control
-output is unknown after a reset; the floorplan, target and port-slack
-checks with their bad inputs. The final bank's sign-off and own checks in
-the same run, including the frozen floorplan (outline, pins, macros, grid
-layers) and the project's check of its supply wiring on the signal layers.
+Closed: all four configurations in clean run 7, and the base's in clean runs
+4 and 6 before it, with bench, gate simulation, coverage, mutants,
+equivalence, crossings, slack in every mode and corner, clocks, static drop,
+DRC and LVS among the sign-off's checks, and for the final the frozen
+floorplan (outline, pins, pin order, macro placement, grid layers M8 and
+M9). The own checks of both revisions in the same run: equivalence of the
+routed netlists of both levels with the RTL, proved by the equivalence
+checker; the scan flush through every chain on the final netlists, with a
+cut chain failing as it must; flat timing of the whole hierarchy in every
+mode at SS and FF; the targets and port slacks; the project's check of the
+final's supply wiring on M1 to M7 against the base; the four-state check
+that no control output is unknown after a reset. The test command adds the
+final's fill bus hold check, with the base's fill queue as its bad input.
 
-Open: the final top's sign-off, on two items listed in signoff/pending with their figures and causes: setup on the fill bus into the farthest bank, and the static drop on VDD at a bank's supply pin, which the final bank's extra milliwatt raises over the top's share on the frozen grid. The flow's clock balance bound at the final stage also stopped clean run 6. Release 1.0 and the hand-off of the final revision
-wait for it. The base bench counts the power-up edges one apart in the
-four-state simulator and in Verilator, because it changes `rst_n` at a
-falling edge and samples it there; the sign-off runs it in Verilator. The
+Weaknesses, listed and not mended: the final bench leaves one mutant alive
+in the data SRAM enable (`adv_pop && head_block` stuck at 1, which adds
+unused reads only): the final top's draw in clean run 7 caught 29 of 30. A
+bench check through hierarchical references caught it, but the sign-off
+refuses benches that reach inside the design. The fill bus's load enable at
+the top is invisible at the ports, so the sign-off's bench cannot catch a
+mutant that loads the bus at every edge; `tools/fill_bus_hold.sh` checks it
+on the fill queue alone. The base bench counts the power-up edges one apart
+in the four-state simulator and in Verilator, because it changes `rst_n` at
+a falling edge and samples it there; the sign-off runs it in Verilator. The
 router's own timer reads the bank's output ports about 30 ps worse than the
 sign-off, so `make port-slacks-tex_bank` fails on a layout that the
-sign-off passes; the sign-off's figure stands. The final bench
-leaves one mutant alive in the data SRAM enable (`adv_pop && head_block`
-stuck at 1, which adds unused reads only): the final top's draw on the
-working layout of 2940779 caught 29 of 30. A bench check through
-hierarchical references caught it, but the sign-off refuses benches that
-reach inside the design.
+sign-off passes; the sign-off's figure stands.
 
 ## Hand-off views
 
@@ -123,7 +141,7 @@ holds a MANIFEST.txt naming the command and database of every file.
 | tex_l1_func.sdc, tex_l1_shift.sdc, tex_l1_capture.sdc and the bank's | constraints of each mode |
 
 doc/integration.rst describes them and what the chip must provide around
-the block. The base's views were written by `make handoff` from clean run 6's build (commit 520365d). The final's wait for its top to be signed off.
+the block. The base's views were written by `make handoff` from clean run 6's build (commit 520365d), whose layouts clean run 7 repeated; the final's by `make handoff-final` from clean run 7's build (section Release).
 
 ## Use
 
@@ -133,7 +151,8 @@ The test command, which CI runs:
 
 It runs the model's self-checks, the sign-off's function checks of both
 levels (bench, coverage and mutants), the final revision's bench at both
-levels, the four-state reset check and its bad input, the bank flow through detailed placement with its
+levels, the four-state reset check and its bad input, the final's fill bus
+hold check and its bad input (the base's fill queue), the bank flow through detailed placement with its
 constraint, macro and supply checks and their bad-input cases, equivalence
 of the placed bank netlist with the RTL, the floorplan check, and the early
 sign-off of both levels.
