@@ -310,13 +310,13 @@ sign-off installation (``/opt/signoff/sdc.tcl``). A flow that reads them
 needs that file, or a procedure of the same name that returns the clock and
 its reference pin.
 
-``make handoff`` has been run on the base revision of clean run 6 (commit
-520365d) and wrote every file of the table above, and it has been seen to
-stop on a top GDS older than the top's routed database. The final
-revision's top is not signed off yet (runs/010), so its hand-off has not
-been written from a signed-off database. ``make handoff-final`` has been run
-on a copy of the base revision's databases laid out as the final revision's
-folders, and stops at its first missing input without them.
+``make handoff`` and ``make handoff-final`` have been run on clean run 7's
+build at commit 00ff500 (runs/011), after all four configurations had said
+SIGNOFF PASS there, and each wrote every file of the table above into its
+folder with its ``MANIFEST.txt``. ``make handoff`` had also been run on
+clean run 6's build (commit 520365d), whose base layouts clean run 7
+repeated, and had been seen to stop on a top GDS older than the top's routed
+database.
 
 Revisions
 ---------

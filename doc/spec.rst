@@ -865,8 +865,9 @@ complete term and ``line_write``. About half of its delay in the bank is two
 undersized cells that drive 15 and 4 loads with slews above 300 ps. The
 base's worst path in the same synthesis runs from ``adv_pop`` to the wait
 FIFO slots at -118 ps, and the base met timing after placement and
-repair. Whether the new path closes is decided by the final's placement
-and timing runs, which have not been made.
+repair. The final's layout runs met it after the texel select was
+rearranged (runs/010), and both levels of the final are signed off
+(runs/011).
 
 Fill bus at the top
 ~~~~~~~~~~~~~~~~~~~

@@ -210,3 +210,5 @@ Top drop VDD / VSS                            1.97% / 1.38%    2.0037% / 1.36% *
 ============================================  ===============  ===============
 
 ``*`` whole sign-off of the working layout of commit 2940779.
+
+Record 011 takes both items to their causes and closes the final top.

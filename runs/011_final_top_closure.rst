@@ -109,3 +109,42 @@ sign-off. The clone was brought to that commit after the base bank's
 sign-off had started (the removed rows name only the final top) and before
 any sign-off of the final revision; no file that the flow reads changed
 between the two commits.
+
+All four configurations said SIGNOFF PASS, and every own check of both
+revisions passed (scan flush with the cut chains failing, equivalence of the
+routed netlists, targets, port slacks, flat timing in every mode at SS and
+FF, the final's grid check of both levels, the four-state reset check)::
+
+    SIGNOFF PASS tex_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tex_l1: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS tex_bank_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tex_l1_final: 30 passed; not applicable: antenna, rebuilt, faults, record
+    figures: bench_hit_footprints_per_cycle=1 bench_hit_latency_cycles=15 synth_cells=21232 die_area_um2=93412
+      core_area_um2=18603 cell_area_um2=5583.6 wire_length_um=5.3466e+05 power_mw=204.8 period_ns=0.909
+      setup_slack_ns=0.017405 hold_slack_ns=0.005602 timed_endpoints=63034 exceptions=26
+      excepted_endpoints=886 max_delays_ns=0.909
+
+The base bank and the base top were identical to clean runs 4 and 6, and the
+final bank and the final top to the working layouts of commit 09aa2f9 above,
+DEF for DEF. The final top's draw of mutants caught 29 of 30; the survivor is
+the data SRAM enable listed in the README.
+
+============================================  ===============  ===============
+Clean run 7                                   Base             Final
+============================================  ===============  ===============
+Bank, sign-off                                PASS (28)        PASS (29)
+Bank setup SS / hold, sign-off                +6.3 / +4.0 ps   +17.7 / +5.6 ps
+Bank power, workload                          47.98 mW         45.59 mW
+Bank drop VDD / VSS                           0.40% / 0.38%    0.40% / 0.38%
+Top, sign-off                                 PASS (29)        PASS (30)
+Top setup SS / hold, sign-off                 +17.7 / +6.1 ps  +17.4 / +5.6 ps
+Top power with its four banks                 220.45 mW        204.80 mW
+Top drop VDD / VSS                            1.97% / 1.38%    1.85% / 1.43%
+Flat timing, setup func SS / hold FF          +7.2 / +6.5 ps   +14.2 / +5.6 ps
+Top cells routed (hold buffers)               29,486 (3,552)   30,205 (3,657)
+SLVT, bank / top, routed                      4.8% / 4.1%      7.1% / 6.4%
+============================================  ===============  ===============
+
+``make handoff`` and ``make handoff-final`` then wrote both revisions' views
+from this build at commit 00ff500, which holds this run's rows of
+runs/signoff.csv.

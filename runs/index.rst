@@ -432,3 +432,36 @@ zero where global routing ran, and n/a before it.
      - 0
      - 5,600
      - 520365d
+   * - 011
+     - tex_bank final
+     - working 09aa2f9 and clean run 7, no power recovery, the top's fill bus still between beats
+     - sign-off PASS, 29 checks
+     - +17.7
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 5,138
+     - 98fdb51
+   * - 011
+     - tex_l1 final
+     - working 09aa2f9 and clean run 7, fill bus load enable, bank clocks sized on the routed wires
+     - sign-off PASS, 30 checks
+     - +17.4
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 5,584
+     - 98fdb51
+   * - 011
+     - tex_bank and tex_l1 base
+     - clean run 7, the layouts of clean runs 4 and 6
+     - sign-off PASS, 28 and 29 checks
+     - +6.3, +17.7
+     - 0
+     - +4.0, +6.1
+     - 0
+     - 0
+     - 4,937, 5,464
+     - 98fdb51
