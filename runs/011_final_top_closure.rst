@@ -148,3 +148,18 @@ SLVT, bank / top, routed                      4.8% / 4.1%      7.1% / 6.4%
 ``make handoff`` and ``make handoff-final`` then wrote both revisions' views
 from this build at commit 00ff500, which holds this run's rows of
 runs/signoff.csv.
+
+Release runs
+------------
+
+At commit 00ff500, in clean run 7's folder and build, each configuration
+then ran ``signoff run signoff/NAME.toml --release -j 8`` in a run of its
+own, one after the other, between 22:32 and 00:14 UTC::
+
+    SIGNOFF PASS tex_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tex_bank_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS tex_l1: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS tex_l1_final: 31 passed; not applicable: antenna, rebuilt, faults
+
+Each run's ``record`` check compared its figures with clean run 7's rows and
+passed. Commit 00ff500 is release 1.0 (tag ``v1.0``).

@@ -55,8 +55,7 @@ sign-off runs. It said:
 Every own check of both revisions passed in the same run. The base's
 layouts are those of clean runs 4 and 6, cell for cell. signoff/pending is
 empty. Every figure below comes from clean run 7 unless its row names
-another run. The release runs and release 1.0 are in the section Release
-below.
+another run. Release 1.0 is commit 00ff500 (section Release).
 
 The RTL of the base is frozen at commit deacdc2. The outline derived at the
 freeze (doc/spec.rst, Sizes and margins) is a goal of both levels' locked
@@ -123,6 +122,25 @@ a falling edge and samples it there; the sign-off runs it in Verilator. The
 router's own timer reads the bank's output ports about 30 ps worse than the
 sign-off, so `make port-slacks-tex_bank` fails on a layout that the
 sign-off passes; the sign-off's figure stands.
+
+## Release
+
+Release 1.0 is commit 00ff500, tagged `v1.0`. It holds clean run 7's rows
+of runs/signoff.csv; the flow's inputs are those of the commits that clean
+run 7 built and signed off (09aa2f9 and 98fdb51), and later commits change
+documents only. At that commit, in clean run 7's folder and build, each
+configuration then passed `signoff run signoff/NAME.toml --release -j 8` in
+a run of its own, one after the other:
+
+| Configuration | Release run |
+|---|---|
+| tex_bank | SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults |
+| tex_bank_final | SIGNOFF PASS, 30 passed; not applicable: antenna, rebuilt, levels, faults |
+| tex_l1 | SIGNOFF PASS, 30 passed; not applicable: frozen, antenna, rebuilt, faults |
+| tex_l1_final | SIGNOFF PASS, 31 passed; not applicable: antenna, rebuilt, faults |
+
+The hand-off views of both revisions (section Hand-off views) were written
+from the same build at commit 00ff500.
 
 ## Hand-off views
 
