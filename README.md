@@ -121,7 +121,11 @@ in the four-state simulator and in Verilator, because it changes `rst_n` at
 a falling edge and samples it there; the sign-off runs it in Verilator. The
 router's own timer reads the bank's output ports about 30 ps worse than the
 sign-off, so `make port-slacks-tex_bank` fails on a layout that the
-sign-off passes; the sign-off's figure stands.
+sign-off passes; the sign-off's figure stands. In one rehearsal of CI at
+commit e3b12d2 the sign-off's mutant check of the base top stopped because
+one of its benches did not start ("Text file busy", when the tool launched
+a script that it had just written). The next rehearsal at the same commit
+passed all 10 checks. The test command does not retry.
 
 ## Release
 
