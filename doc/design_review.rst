@@ -277,3 +277,79 @@ section on the final revision and in doc/interface.rst.
        (7.7% over the base's placed bank) at 53.3%.
      - synthesis of the final bank (``make synth-bank-final``); the final's
        placement and its floorplan check
+
+Clock budget of release 1.1
+---------------------------
+
+The clock budget (doc/spec.rst, Clocking) was reviewed in the same way, with
+only the requirements and that section to hand, as findings C1 to C5. The
+review ran while the first trial trees of the bank were built. The section and
+the flow were fixed from its findings before the runs that release 1.1
+records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Both branches below the tap are 305 ps at SS, but the budget scaled
+       every part to FF by one ratio. A bank branch of long wires that keeps
+       0.69 of its SS delay against a top branch of short stages that keeps
+       0.60 lands 27 ps apart at FF, against the 10 ps bound, and a
+       top-to-bank path then needs 56 ps of hold.
+     - serious
+     - The FF figures are each part's own. Both branches are built of the
+       same SLVT buffers, the tap drives the pair buffers directly so that
+       the register side needs half the delay, the delay buffers stand apart
+       along the strip so that part of their delay is wire, and the flow
+       stops where a bank lands more than 10 ps off the top registers' mean
+       at either corner. The first top run showed the fault: 23 ps between
+       the corners with the old branch.
+     - the top's clock reports at the clock tree, global route and final
+       stages (runs/012)
+   * - C2
+     - The memories' lead counted from the registers' mean. A write register
+       15 ps below the mean under another level-4 buffer leaves a lead of
+       10 ps at FF, and its path then needs 56 ps from its clock to the
+       memory pin.
+     - serious
+     - Each memory's clock leads the mean of the registers that drive its
+       inputs, not the mean of all registers.
+     - hold buffers at the memories' write pins in the run record
+       (runs/012)
+   * - C3
+     - A line-buffer gate drives 256 registers over 135 um of the center
+       channel. Its level-2 stage reaches 77 um, not 40, and its clock pin
+       arrives two stages before its registers, which the enable path loses
+       and the budget left out.
+     - serious
+     - The gate moves to the middle of what it drives, so its own levels
+       cover 135 um with the same reaches as the rest. The section gives the
+       enable paths' loss. The gates were not copied, since the enables keep
+       their slack at one gate each.
+     - setup of the gates' enable pins in the run record (runs/012)
+   * - C4
+     - A scan link from the top into a bank shares only the trunk, and one
+       from the ring clock's registers to ``clk`` registers shares nothing,
+       so each needs far more hold than the 7 ps that the section gave.
+     - none
+     - No such link exists. A chain never mixes clock domains and stays in
+       its level, and the links through the scan ports are port paths. The
+       section says so.
+     - the chains' lists and the scan flush of each level; shift-mode hold
+       in the sign-off
+   * - C5
+     - The insertion was bounded only at SS, yet the chip must deliver
+       ``clk`` early by it at every corner and in each revision. The table
+       also charged a port path twice the variation of the block's own
+       clock path.
+     - moderate
+     - The insertion is a figure of each revision's layout at SS and FF,
+       given in doc/integration.rst and carried by the views. The table
+       gives the block's side of a port path alone.
+     - doc/integration.rst, Clocks; the sign-off's port budgets

@@ -380,8 +380,8 @@ passed on as retries until the node's reset synchronizer releases.
 Each reset must be held for at least 10 ``ring_clk`` cycles (50 ns), so that
 each domain sees the other's reset.
 
-Floorplan and clocking
-----------------------
+Floorplan
+---------
 
 The die is a 1.3:1 rectangle, wider than tall, because about 700 signal pins
 sit on its south edge. The four banks stand in one row, ``u_bank0`` to
@@ -407,10 +407,172 @@ about 37 um tall, holds the tag SRAMs, the wait FIFO, the lookup queue and
 pipeline and the miss entries' control, next to the bank's pins. All bank
 signal pins are on its south edge.
 
-Each bank's clock tree is built from its own ``clk`` pin. The top's tree
-drives each bank's ``clk`` pin early by the bank's insertion delay, so that
-bank and top registers are balanced and the bank's port budgets, which
-count from the mean clock arrival at its registers, hold at the top.
+Clocking
+--------
+
+Every register of ``clk`` in the block, in the banks and at the top, is
+clocked at one mean arrival, and the port budgets of both levels count from
+it. The chip delivers ``clk`` to the block's pin early by that insertion, so
+the insertion is paid once by the chip, and again as on-chip variation on
+every path whose launch and capture clocks part inside the block. The
+structure below is the shortest that the floorplan allows for that balance.
+Its budget was set from the libraries' stage delays and the wires of a trial
+build of the bank at placement, before the trees of the flow were built. The
+flow's clock reports are given against it in doc/integration.rst and runs/.
+
+Structure
+~~~~~~~~~
+
+``clk`` enters on the west edge, 2 um above the south-west corner. A trunk
+of three buffers runs north and then east along the top of the strip to a
+tap at the middle of the four banks, 190 um from the pin. Two branches leave
+the tap.
+
+- The bank branch is an H on M6 and M7. The tap drives two pair buffers,
+  each midway between two banks' ``clk`` pins and 85 um from the tap, and
+  each pair buffer drives its two pins, 43 um away. Every bank pin is
+  reached through the same cells and the same length of wire.
+- The register tree of the top starts at the tap and covers the strip, 348
+  by 54 um. A short chain of delay buffers at its head makes up the
+  difference between the two branches. Its buffers stand 30 um apart along
+  the strip, so that part of its delay is wire, as on the bank branch.
+
+Inside each bank a root buffer at the ``clk`` pin, 2.3 um from the bank's
+south-west corner, drives the bank's own tree. The ring clock has a tree of
+its own from its pin on the west edge. It is asynchronous to ``clk`` and is
+not balanced with it.
+
+Both levels build their register trees by one rule, from the registers up.
+Registers are grouped by halving their spread across its longer side until
+each group has at most 20 registers within 24 um, and each group gets a leaf
+buffer at its center. The leaf buffers are grouped the same way, at most 8
+a group, within 60 um at the second level, 150 um at the third and 400 um
+above, until one buffer remains. A clock gate takes the place of a buffer.
+Its own registers get levels of their own first, the gate is moved to the
+middle of what it drives, and its clock pin joins the tree at the level that
+its depth gives, so that every register sees the same number of cells from
+the root. Each memory's clock pin has a buffer of its own, which hangs one
+level above the leaf buffers. Buffers and gates are SLVT, which takes about
+15% off the insertion at SS for a few hundred cells, and the wires are
+estimated on M5, where the tree is routed. The nets from the fourth level
+up, the root's, the trunk's and the branch's run at twice the width and
+spacing, which halves their resistance. Cell sizes then balance the tree at
+SS and FF together.
+
+Bank tree
+~~~~~~~~~
+
+A bank has 8,998 registers in 75.6 x 205.74 um: 2,086 on the free clock
+and 6,912 behind 27 clock gates. Each of 26 gates clocks one half of a miss
+entry's line buffer, 256 registers spread over the 135 um of the center
+channel, and one gates the texel output registers. Its ten memory clock pins
+lie on the SRAMs' inner edges. The farthest register is about 240 um of
+wire from the ``clk`` pin.
+
+================  =====  =================  ========  =====  =====
+Stage             Cells  Cell               Reach     SS ps  FF ps
+================  =====  =================  ========  =====  =====
+root at the pin   1      BUFx24             135 um    65     45
+level 5           1      BUFx24             100 um    40     27
+level 4           4      BUFx16f to x24     60 um     35     23
+level 3 or gate   31     BUFx12 to x24,     40 um     35     23
+                         ICGx8DC
+level 2           100    BUFx8 to x16f      30 um     35     23
+leaf              670    BUFx4 to x12       12 um     35     22
+================  =====  =================  ========  =====  =====
+
+The budget is 245 ps at SS and 163 ps at FF from the pin to the registers'
+mean, against 341 and 206 ps for the tree of release 1.0, whose builder
+split the clock in two at almost every level and reached the registers
+through ten or eleven cells. The FF figures are each part's own, from the
+FF library on the same wires; the wire-heavy upper stages keep a larger
+share of their SS delay than the short leaf stages. The skew bound is 30 ps
+at each corner.
+
+A gate's clock pin arrives about two stages, some 70 ps at SS, ahead of its
+registers, so the path that sets its enable has that much less of the cycle
+than a path between registers. The line buffers' enables had 170 ps of
+setup slack or more with the gates beside their enable logic. Each gate now
+sits up to 70 um from that logic, which costs its enable some 30 ps of wire.
+
+Top tree and branch
+~~~~~~~~~~~~~~~~~~~
+
+=======================================  =====  =====
+Part                                     SS ps  FF ps
+=======================================  =====  =====
+pin to the tap, three buffers, 190 um    110    72
+tap to the bank pins, one buffer         45     30
+bank tree, pin to registers              245    163
+bank registers from the block's pin      400    265
+top tree from the tap, six levels        240    160
+delay at the top tree's head             50     33
+top registers from the block's pin       400    265
+=======================================  =====  =====
+
+The target for the mean ``clk`` insertion at the top's registers is at most
+455 ps at SS, 20% below release 1.0's 569 ps, which leaves 55 ps for what
+placement, routing and the balance add. The two branches below the tap are
+built of the same SLVT buffers, and the delay at the top tree's head is
+sized at SS and FF together. Wire delay is the same at both corners while a
+cell's falls to about 0.65 at FF, so a branch with more of its delay in
+wire is late at FF against one of cells. The bank side has the long wires
+of the branch and of the bank's upper levels. A delay chain of cells beside
+the tap, behind a branch that had a buffer of its own below the tap, left
+the banks 23 ps apart between the corners against the bound of 10 ps
+either way. The tap therefore drives the pair buffers directly, which
+halves the delay that the register side needs, and the delay buffers are
+spread along the strip. The banks' registers must land within 10 ps of
+the top registers' mean at SS and at FF, and the flow stops where either
+corner misses.
+
+The insertion is a figure of the layout. The chip takes it, at SS and FF,
+from the integration notes of the revision that it builds in, and the
+timing views carry it on the ``clk`` pin.
+
+On-chip variation
+~~~~~~~~~~~~~~~~~
+
+Each path carries 5% of the clock delay on the parts of its launch and
+capture trees that it does not share, late on one and early on the other.
+The timer credits the shared part back.
+
+==========================  ========================  ===========  ===========  ==========
+Path                        Shared clock path         Unshared SS  Setup at SS  Hold at FF
+==========================  ========================  ===========  ===========  ==========
+bank to top, top to bank    pin to the tap            290 ps each  29 ps        19 ps
+inside a bank               pin to level 5 at least   140 ps each  14 ps        9 ps
+inside the top              pin to the tap at least   290 ps each  29 ps        19 ps
+port path, block's side     none                      400 ps       20 ps        13 ps
+==========================  ========================  ===========  ===========  ==========
+
+A port's budget counts from the registers' mean arrival, so the block's
+side of a port path carries the variation of its whole clock path, and the
+chip's tree carries the other side. Release 1.0 carried 44 ps on a path
+between a bank and the top at SS and 28 ps at FF, and 28 and 18 ps on the
+block's side of a port path.
+
+Memories, scan and the ring clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every memory asks 50 ps of hold at its write pins, which the registers that
+write it, a few microns away, cannot give alone. Each memory's clock
+therefore leads the mean arrival of the registers that drive its inputs by
+35 ps at SS and 25 ps at FF. This costs the memories' input paths as much
+setup and gives it to their read paths. The texel output registers are
+clocked at the mean like the rest. Release 1.0 clocked them 10 ps early for
+the bank's ``texel_data`` budget of 100 ps from the mean to the pin, which
+the shorter tree meets without, and the early registers widened the skew
+that the shift paths see.
+
+In shift and capture modes both clocks run at 10 ns on the same trees, and
+only hold binds. A chain never mixes clock domains and never leaves its
+level (Test), so every link lies inside one tree, and the links that pass
+the block's or a bank's scan ports are port paths.
+
+The ring clock drives 169 registers of the ring node beside its pin. Its
+tree is three levels and a root, about 130 ps at SS, and the ring budgets
+of 2.0 ns count from its own mean.
 
 Power grid
 ----------
