@@ -32,7 +32,8 @@ stage_script = flow/$(if $(filter $(2),$(LEVEL_STAGES) $(LEVEL_STAGES_$(1))),$(1
 # routed bank; its global route balances the banks again on the routed wires, and its final stage adds
 # the banks' registers to the clock report.
 LEVEL_STAGES_$(TOP) := clock_tree global_route final
-STAGE_INPUTS_$(TOP)_clock_tree := $(BUILD)/$(TOP)/bank_insertion.txt flow/tex_l1_bank_clock.tcl
+STAGE_INPUTS_$(TOP)_clock_tree := $(BUILD)/$(TOP)/bank_insertion.txt flow/tex_l1_bank_clock.tcl flow/clock_levels.tcl
+STAGE_INPUTS_$(BANK)_clock_tree := flow/clock_levels.tcl
 STAGE_INPUTS_$(TOP)_global_route := $(BUILD)/$(TOP)/bank_insertion.txt flow/tex_l1_bank_clock.tcl
 STAGE_INPUTS_$(TOP)_final := $(BUILD)/$(TOP)/bank_insertion.txt flow/tex_l1_bank_clock.tcl flow/final.tcl
 

@@ -11,129 +11,71 @@ set_dont_use [lsearch -all -inline -not $dont_use_cells SDF*]
 # Clock wires are estimated on M5, where the tree is routed, not at the platform's average clock wire.
 set_wire_rc -clock -layer $clock_layer
 
-# The memories come off the clock net before the tree is built and go on the register tree after it, so
-# that the tree builder does not give them a branch of their own, clocked apart from the registers.
+# The tree is built by levels from the registers up (flow/clock_levels.tcl). Each memory's clock pin has a
+# buffer of its own in place of a leaf buffer, and the clock gates move to the middle of what they drive. A
+# root buffer at the clock pin drives the top level.
+source flow/clock_levels.tcl
 set block [ord::get_db_block]
-set memory_clocks {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in $memory_clock_pins && [$iterm getNet] ne "NULL"} {
-      lappend memory_clocks [list $iterm [$iterm getNet]]
-      $iterm disconnect
-    }
+set port [$block findBTerm clk]
+set port_net [$port getNet]
+set sinks {}
+set gates {}
+set memory_buffers {}
+foreach iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
+    lappend gates $inst
+  } elseif {[[$inst getMaster] isBlock]} {
+    lassign [clock_load $iterm] pin x y
+    set buffer [clock_buffer clock_memory_[expr {[llength $memory_buffers] + 1}] $clock_memory_buffer $x $y]
+    clock_attach $iterm [[$buffer findITerm Y] getNet]
+    lappend memory_buffers [$buffer getName]
+    lappend sinks [list [$buffer findITerm A] $clock_memory_level]
+  } else {
+    lappend sinks [list $iterm 1]
   }
 }
-puts "memory clock pins taken off: [llength $memory_clocks]"
+set top [build_clock_levels $sinks $gates $clock_fanouts $clock_spans $clock_masters clock_level]
+foreach name $memory_buffers {
+  lappend clock_level_nodes [list 1 $name]
+}
+set box [$port getBBox]
+set root [clock_buffer clock_root $clock_root_buffer [expr {([$box xMin] + [$box xMax]) / 2}] \
+  [expr {[$box yMax] + round($clock_root_offset * [$block getDbUnitsPerMicron])}]]
+clock_attach [lindex $top 0] [[$root findITerm Y] getNet]
+[$root findITerm A] connect $port_net
 
-# The registers that drive output ports have the bank's 100 ps from the mean clock arrival to the pin.
-# Where the settings ask for it, the tree clocks them early by that much; hold at the same ports, against
-# the same mean and at the fast corner, bounds how early.
-if {$early_output_registers > 0} {
-  set port_outputs [get_ports -filter "direction == output" $early_output_ports]
-  set port_clock_pins {}
-  foreach pin [get_fanin -to $port_outputs -startpoints_only] {
-    if {![get_property $pin is_port] && ![get_property [$pin instance] is_macro]} {
-      lappend port_clock_pins $pin
-    }
+# The root's net and the nets of the upper levels run across the bank at twice the width.
+set wide_nets [list clock_root_net]
+foreach node $clock_level_nodes {
+  lassign $node level name
+  if {$level >= $clock_wide_level} {
+    lappend wide_nets ${name}_net
   }
-  set_clock_latency -$early_output_registers $port_clock_pins
-  puts "output port registers clocked early: [llength $port_clock_pins]"
 }
+widen_clock_nets $wide_nets
 
-clock_tree_synthesis -latency_as_skew -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+# The new cells are legalized first, since the gates that drive alike spread registers land on one spot.
+detailed_placement
 
-# Each memory clock pin gets a buffer of its own at the pin, fed from the net of the register tree whose
-# arrival brings the memory nearest the registers' mean at the slow corner. The data memories' pins lie
-# far up their edges, where only gated leaves run, so the nearest leaf would clock them late. Only
-# buffers are followed from the clock port, never a clock gate, since the memories run on the free clock.
-proc center_of {object} {
-  set box [$object getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc register_mean {} {
-  set times {}
-  foreach pin [all_registers -clock_pins -edge_triggered] {
-    if {[get_property [$pin instance] ref_name] ni $::macro_names} {
-      lappend times [clock_arrival $pin slow clk]
-    }
-  }
-  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
-}
-
+# Sizes balance the tree at the slow and the fast corner together, with the nodes that the settings name
+# early by their leads. The memories ask 50 ps of hold at their write pins, which the line buffers reach
+# from a few microns away.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set mean [register_mean]
-set tree_nets {}
-set pending [list [lindex $memory_clocks 0 1]]
-while {[llength $pending]} {
-  set pending [lassign $pending net]
-  foreach load [$net getITerms] {
-    set inst [$load getInst]
-    if {[$load isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
-      set output [[$inst findITerm Y] getNet]
-      lappend tree_nets [list $output $inst]
-      lappend pending $output
-    }
-  }
-}
-set tree_arrival {}
-foreach entry $tree_nets {
-  lassign $entry net driver
-  dict set tree_arrival [$net getName] [clock_arrival [get_pins [$driver getName]/Y] slow clk]
-}
+balance_clock_levels clk $clock_buffer_sizes $clock_gate_sizes $clock_leads
 
-set dbu [$block getDbUnitsPerMicron]
-set memory_buffers 0
-foreach entry $memory_clocks {
-  lassign $entry iterm old_net
-  lassign [center_of $iterm] mx my
-  set name clock_memory_[incr memory_buffers]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] $name]
-  $buffer setLocation $mx $my
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-
-  # candidates by their estimated arrival at the memory, then measured, until one lands within reach
-  set ranked {}
-  foreach tree_entry $tree_nets {
-    lassign $tree_entry tree_net driver
-    lassign [center_of $driver] dx dy
-    set distance [expr {(abs($dx - $mx) + abs($dy - $my)) / double($dbu)}]
-    set estimate [expr {[dict get $tree_arrival [$tree_net getName]] + $memory_buffer_delay + $memory_wire_delay * $distance}]
-    lappend ranked [list [expr {abs($estimate - $mean)}] $tree_net]
+# A second pass over the gates and the levels above the leaves samples more registers under each node: the
+# line buffers' gates each spread their registers over the whole center channel, and four samples left
+# them up to 35 ps apart at FF.
+balance_clock_levels clk $clock_buffer_sizes $clock_gate_sizes $clock_leads 2 12
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(level|memory|root)} [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
   }
-  set best {}
-  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 9] {
-    set tree_net [lindex $candidate 1]
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    $input connect $tree_net
-    estimate_parasitics -placement
-    set arrival [clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slow clk]
-    set error [expr {abs($arrival - $mean)}]
-    if {$best eq {} || $error < [lindex $best 0]} {
-      set best [list $error $tree_net $arrival]
-    }
-    if {$error < $memory_clock_tolerance} {
-      break
-    }
-  }
-  lassign $best error tree_net arrival
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $tree_net
-  puts [format "memory clock %s/%s from %s, %.1f ps against the registers' mean of %.1f ps" \
-    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$tree_net getName] $arrival $mean]
 }
-puts "memory clock pins on the register tree: [llength $memory_clocks]"
+puts "clock tree: [llength [lsearch -all -regexp [lmap inst [$block getInsts] { $inst getName }] {^clock_(level|memory|root)}]] buffers, [llength $gates] gates"
 
 # Port budgets follow the tree: the constraints are read again with the tree standing, so that each
 # port delay counts from the registers' mean clock arrival.

@@ -51,23 +51,43 @@ set scan_block_chains {}
 set scan_band 1.62
 set scan_enable_fanout 24
 
-# Clock tree, built on M5 from strong LVT buffers. The skew limit keeps the port registers within the
-# 30 ps of the mean clock arrival that the sign-off allows on ASAP7.
+# Clock tree by levels on M5 (doc/spec.rst, Clocking): leaf buffers of at most 20 registers within 24 um,
+# then three levels of at most 8 loads, in SLVT, which is 15 % faster than LVT at SS for a few hundred cells.
 set clock_layer M5
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_max_skew 30
+set clock_fanouts {20 8 8 8}
+set clock_spans {24 60 150 400}
+set clock_masters {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_root_offset 3.0
+set clock_memory_buffer BUFx12_ASAP7_75t_SL
+set clock_gate_cell ICGx8DC_ASAP7_75t_SL
+# Nets from this level up run at twice the width. The root's 135 um to the bank's middle and the next level's
+# 100 um made most of the bank's wire delay, which the corners do not scale as they scale the cells, and the
+# banks then came 20 ps later at FF than at SS against the top's registers.
+set clock_wide_level 4
+set clock_buffer_sizes {}
+foreach size {4 6f 8 10 12 16f 24} {
+  lappend clock_buffer_sizes BUFx${size}_ASAP7_75t_SL
+}
+set clock_gate_sizes {}
+foreach size {3 4 5 6p67DC 8DC} {
+  lappend clock_gate_sizes ICGx${size}_ASAP7_75t_SL
+}
 set memory_clock_pins {clk wclk rclk}
-set memory_buffer_delay 40
-set memory_wire_delay 0.3
-set memory_clock_tolerance 10
-set early_output_ports {texel_*}
-set early_output_registers 10
+# The memories' buffers hang one level above the leaf buffers, and their clocks lead the registers that write
+# them by this much, in ps.
+set clock_memory_level 3
+set memory_clock_lead {slow 35 fast 25}
+set clock_leads [list clock_memory_* $memory_clock_lead drivers]
 
 # Repair margins, in ps: the setup margin covers the step from estimated to extracted wires, the hold
 # margin the few ps that flat timing of the top finds worse inside a bank.
 set setup_margin 10
 set hold_margin 5
+# Hold is repaired once, on the routed wires of the eco stage. Repaired on the global routes, with the
+# router's own padding for coupling, it took 670 buffers in the bank, of which the eco took 460 out again on
+# the routed wires and then put some back (runs/012).
+set hold_on_routes 1
 # Setup slack that the routed eco aims for with threshold swaps. The router reads port paths about 30 ps
 # worse than the sign-off, so the aim is past that.
 set eco_setup_margin 30

@@ -63,59 +63,81 @@ set scan_block_chains {{u_bank0 6 0} {u_bank1 6 6} {u_bank2 6 12} {u_bank3 6 18}
 set scan_band 1.62
 set scan_enable_fanout 24
 
-# clock trees on M5, as in the bank
+# Clock trees by levels on M5, as in the bank (doc/spec.rst, Clocking). The ring clock's tree is built the
+# same way from its own port.
 set clock_layer M5
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_max_skew 30
+set clock_fanouts {20 8 8 8}
+set clock_spans {24 60 150 400}
+set clock_masters {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_memory_buffer BUFx12_ASAP7_75t_SL
+set clock_gate_cell ICGx8DC_ASAP7_75t_SL
+set clock_wide_level 4
+set clock_buffer_sizes {}
+foreach size {4 6f 8 10 12 16f 24} {
+  lappend clock_buffer_sizes BUFx${size}_ASAP7_75t_SL
+}
+set clock_gate_sizes {}
+foreach size {3 4 5 6p67DC 8DC} {
+  lappend clock_gate_sizes ICGx${size}_ASAP7_75t_SL
+}
 set memory_clock_pins {clk}
-set memory_buffer_delay 40
-set memory_wire_delay 0.3
-set memory_clock_tolerance 10
+set clock_memory_level 3
+set memory_clock_lead {slow 35 fast 25}
 
 # The banks' clock pins are driven early by the banks' own insertion delay, from a tap at the end of the
 # trunk that also feeds the register tree, so the reports list them apart from the registers, like the
 # memories. The register tree's delay behind the tap is made of the tree's own buffers, which scale between
 # the corners as the banks' trees do. The bound holds at SS and FF alike.
 lappend macro_names tex_bank
-set bank_clock_buffer BUFx16f_ASAP7_75t_L
-set bank_clock_sizes {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# The pair buffers may also take LVT and RVT cells, which slow down between FF and SS more than SLVT cells
+# and wires do. The banks' side has more wire than the register tree, and with SLVT cells alone the banks
+# came 20 ps later against the top's registers at FF than at SS, twice the bound's room.
+set bank_clock_buffer BUFx24_ASAP7_75t_SL
+set bank_clock_sizes {}
+foreach flavor {SL L R} {
+  foreach size {8 10 12 12f 16f 24} {
+    lappend bank_clock_sizes BUFx${size}_ASAP7_75t_$flavor
+  }
+}
 set bank_repeater_distance 100
 set bank_clock_layers M6-M7
-set bank_delay_buffer BUFx12_ASAP7_75t_L
-set bank_delay_sizes $clock_buffers
-# The final revision's top stopped once at the final stage's bound below, after a balance on the global
-# routes that ended 8.3 ps from its aim with these three sizes, the last delay buffer being a step of about
-# 20 ps (runs/010). Its balance also tries the sizes between, so that a new buffer and the chains' heads
-# tune the banks in steps of a few ps. The base's top keeps the three sizes it was closed with.
-# On the routed wires its banks still landed 8 to 10 ps later against the top's registers than on the
-# global routes, and one of them 10.5 ps after the mean at SS, over the final stage's bound. Its eco stage
-# therefore sizes the bank clock branch once more on the extracted wires, aiming at the mean itself.
-set eco_bank_clock_tune 0
-if {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"} {
-  set bank_delay_sizes {}
-  foreach size {2 3 4 5 6f 8 10 12} {
-    lappend bank_delay_sizes BUFx${size}_ASAP7_75t_L
-  }
-  set eco_bank_clock_tune 1
+set bank_delay_buffer BUFx12_ASAP7_75t_SL
+# With the delay buffers beside the tap, the top's registers scaled from SS to FF by 0.645 and the banks' by
+# 0.70, since the banks' side has more of its delay in wire, and the two corners' offsets lay 23 ps apart
+# against a bound of 10 ps either way.
+set bank_delay_spacing 30
+# No delay buffer smaller than BUFx8: a BUFx2 or BUFx4 on the chain's wire was slew-bound and fell from SS to
+# FF to 0.5 or 0.6 of its delay where the banks' side fell to 0.7, and the banks came 17 to 20 ps apart
+# between the corners.
+set bank_delay_sizes {}
+foreach size {8 10 12 16f} {
+  lappend bank_delay_sizes BUFx${size}_ASAP7_75t_SL
 }
+# The balance tries eight delay sizes, so that a new buffer and the chains' heads tune the banks in steps of a
+# few ps (runs/010). On the routed wires the banks landed up to 10 ps later against the top's registers than
+# on the global routes, so the eco stage sizes the bank clock branch once more on the extracted wires, aiming
+# at the mean itself.
+set eco_bank_clock_tune 1
 # The bound holds on the global routes and on the extracted wires of the final stage. On the tree's estimated
 # wires the two corners read up to 20 ps apart, so the clock tree stage balances without a bound. Extraction
 # put the banks 2 to 10 ps later against the top's registers than the global routes had, so those stages aim
 # the banks 6 ps early and the final stage holds them to the bound around the mean itself.
 set bank_clock_tolerance 10
 set bank_clock_aim -6
-set early_output_ports {}
-set early_output_registers 0
 
 # The fill bus to the farthest bank missed setup at SS by 5 ps with its registers on the mean, and by 1 ps
-# with the data registers 17 ps early. Their own input paths from the fill pin register have some 600 ps in hand, and hold
-# at the banks' fill pins 70 ps at FF.
+# with the data registers 17 ps early. Their own input paths from the fill pin register have some 600 ps in
+# hand, and hold at the banks' fill pins 70 ps at FF. Their leaf buffers lead the registers' mean by this much.
 set early_registers {u_fill.bank_fill_*}
-set early_register_advance 35
+set early_register_lead {slow 35 fast 25}
 set setup_margin 10
 # The sign-off's extraction at FF read hold on the banks' texel buses 6 ps worse than the flow's.
 set hold_margin 10
+# Hold is repaired once, on the routed wires of the eco stage. Repaired on the global routes, with the
+# router's own padding for coupling, it took 670 buffers in the bank, of which the eco took 460 out again on
+# the routed wires and then put some back (runs/012).
+set hold_on_routes 1
 # setup slack that the routed eco aims for with threshold swaps alone
 set eco_setup_margin 10
 # In the final revision the fill bus into the farthest bank missed by 13 ps on the routed wires, through

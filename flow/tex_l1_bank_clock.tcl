@@ -99,7 +99,9 @@ proc delay_chain {side} {
 }
 
 # A delay buffer goes in at the head of one side, between the tap net and that side's loads on it: the
-# branch's middle buffer, or the register tree's root.
+# branch's pair buffers, or the register tree's root. Each new buffer stands the settings' spacing further
+# along the strip from the tap, so that part of the chain's delay is wire, which is the same at both corners,
+# as on the bank branch and in the banks.
 proc add_delay {side cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -111,7 +113,7 @@ proc add_delay {side cell} {
     if {$name eq "clock_bank_tap"} {
       continue
     }
-    if {($side eq "bank") == ($name eq "clock_bank_middle" || [string match clock_delay_bank* $name])} {
+    if {($side eq "bank") == ([string match clock_bank_pair_* $name] || [string match clock_delay_bank* $name])} {
       lappend loads $iterm
     }
   }
@@ -121,9 +123,9 @@ proc add_delay {side cell} {
   }
   set name clock_delay_${side}_$index
   lassign [$tap getLocation] x y
-  set step [expr {round(0.27 * $dbu) * (2 + $index)}]
+  set step [expr {round($::bank_delay_spacing * $dbu) * (1 + $index)}]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-  $inst setLocation $x [expr {$side eq "bank" ? $y + $step : $y - $step}]
+  $inst setLocation [expr {$side eq "bank" ? $x + $step : $x - $step}] [expr {$y - round(0.54 * $dbu)}]
   $inst setPlacementStatus PLACED
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
@@ -160,11 +162,10 @@ proc balance_error {insertion} {
 }
 
 # Brings the banks' registers onto the aim, against the top registers' mean, at the slow and the fast corner
-# at once. Delay
-# buffers come out of the late side's chain, or go in at the head of the early side, one at a time while
-# that lowers the larger of the two corners' offsets. Then the branch's middle buffer, the heads of the
-# chains and the branch's two ends, one after the other, take the sizes that bring the farthest bank
-# nearest at the worse corner. The script given re-times after each change. The trunk, the branch and the
+# at once. Delay buffers come out of the late side's chain, or go in at the head of the early side, one at a
+# time while that lowers the larger of the two corners' offsets. Then the heads of the chains and the
+# branch's two ends, one after the other, take the sizes that bring the farthest bank nearest at the worse
+# corner. The script given re-times after each change. The trunk, the branch and the
 # chains are held from the repairs, and let go here while they change.
 proc balance_bank_clocks {insertion retime} {
   foreach inst [[ord::get_db_block] getInsts] {
@@ -216,8 +217,8 @@ proc balance_bank_clocks {insertion retime} {
   tune_bank_clocks $insertion $retime $start
 }
 
-# The branch's middle buffer, the heads of the chains and the branch's two ends, one after the other, take
-# the sizes that bring the farthest bank nearest the aim at the worse corner. The branch and the chains are
+# The heads of the chains and the branch's two ends, one after the other, take the sizes that bring the
+# farthest bank nearest the aim at the worse corner. The branch and the chains are
 # let go while they change, and held from the repairs after.
 proc tune_bank_clocks {insertion retime {start {}}} {
   foreach inst [[ord::get_db_block] getInsts] {
@@ -229,7 +230,7 @@ proc tune_bank_clocks {insertion retime {start {}}} {
     uplevel #0 $retime
     set start [balance_error $insertion]
   }
-  set tuned [list [list clock_bank_middle $::bank_clock_sizes]]
+  set tuned {}
   foreach side {register bank} {
     set head [delay_head $side]
     if {$head ne {}} {

@@ -12,121 +12,89 @@ set_dont_use [lsearch -all -inline -not $dont_use_cells SDF*]
 # Clock wires are estimated on M5, where the tree is routed, not at the platform's average clock wire.
 set_wire_rc -clock -layer $clock_layer
 
-# The memories' and the banks' clock pins come off the clock net before the tree is built. The memories go
-# on the register tree afterwards, the banks on a branch of their own from the clock port.
+# The banks' clock pins come off the clock net. They get a branch of their own from the clock port below.
+source flow/clock_levels.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set memory_clocks {}
 set bank_clocks {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] ni $blocks} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] ni $memory_clock_pins || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    if {[[$inst getMaster] getName] in $blocks} {
+    if {[[$iterm getMTerm] getName] in $memory_clock_pins && [$iterm getNet] ne "NULL"} {
       lappend bank_clocks $iterm
-    } else {
-      lappend memory_clocks [list $iterm [$iterm getNet]]
+      $iterm disconnect
     }
-    $iterm disconnect
   }
 }
-puts "clock pins taken off: [llength $memory_clocks] memories, [llength $bank_clocks] banks"
+puts "bank clock pins taken off: [llength $bank_clocks]"
 
-# The fill fan-out registers drive a bus that crosses the die to the farthest bank, while their own input
-# paths from the fill pin register are short, so the tree clocks them early by the settings' amount.
-set early_pins [get_pins -of_objects [get_cells $early_registers] -filter "lib_pin_name == CLK"]
-set_clock_latency -$early_register_advance $early_pins
-puts "registers clocked $early_register_advance ps early: [llength $early_pins]"
+# The registers' trees are built by levels from the registers up (flow/clock_levels.tcl), as in the bank.
+# Each memory's clock pin has a buffer of its own at the settings' level. The fill fan-out registers
+# drive a bus that crosses the die to the farthest bank, while their own input paths from the fill pin
+# register are short, so they have leaf buffers of their own that the balance brings early.
+set memory_buffers {}
+foreach clock {clk ring_clk} {
+  set port [$block findBTerm $clock]
+  set port_net [$port getNet]
 
-clock_tree_synthesis -latency_as_skew -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+  # a port buffer that the flow keeps at the pin stays, and the tree hangs from its output
+  set loads [lmap iterm [$port_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  if {[llength $loads] == 1 && [string match port_buffer* [[[lindex $loads 0] getInst] getName]]} {
+    set port_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  set tree_net($clock) $port_net
+  set sinks {}
+  set gates {}
+  set early {}
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
+      lappend gates $inst
+    } elseif {[[$inst getMaster] isBlock]} {
+      lassign [clock_load $iterm] pin x y
+      set buffer [clock_buffer clock_memory_[expr {[llength $memory_buffers] + 1}] $clock_memory_buffer $x $y]
+      clock_attach $iterm [[$buffer findITerm Y] getNet]
+      lappend memory_buffers [$buffer getName]
+      lappend sinks [list [$buffer findITerm A] $clock_memory_level]
+    } elseif {[lsearch -exact [lmap pattern $early_registers { string match $pattern [$inst getName] }] 1] >= 0} {
+      lappend early [clock_load $iterm]
+    } else {
+      lappend sinks [list $iterm 1]
+    }
+  }
+  if {[llength $early]} {
+    set clock_level_now 1
+    foreach load [clock_level $early [lindex $clock_fanouts 0] [lindex $clock_spans 0] [lindex $clock_masters 0] clock_early] {
+      lappend sinks [list [lindex $load 0] 2]
+    }
+    puts "registers on leaf buffers of their own, to come early: [llength $early]"
+  }
+  set tree_top($clock) [lindex [build_clock_levels $sinks $gates $clock_fanouts $clock_spans $clock_masters clock_${clock}_level] 0]
+}
+foreach name $memory_buffers {
+  lappend clock_level_nodes [list 1 $name]
+}
 
-# Each memory clock pin gets a buffer of its own at the pin, fed from the net of the register tree whose
-# arrival brings the memory nearest the registers' mean at the slow corner. Only buffers are followed from
-# the clock port, never a clock gate, since the memories run on the free clock.
+# The ring clock's tree hangs from the buffer at its port.
+clock_attach $tree_top(ring_clk) $tree_net(ring_clk)
+
 proc center_of {object} {
   set box [$object getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set mean [mean_of [top_register_arrivals slow clk]]
-set tree_nets {}
-set pending [list [[$block findBTerm clk] getNet]]
-while {[llength $pending]} {
-  set pending [lassign $pending net]
-  foreach load [$net getITerms] {
-    set inst [$load getInst]
-    if {[$load isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
-      set output [[$inst findITerm Y] getNet]
-      lappend tree_nets [list $output $inst]
-      lappend pending $output
-    }
-  }
-}
-set tree_arrival {}
-foreach entry $tree_nets {
-  lassign $entry net driver
-  dict set tree_arrival [$net getName] [clock_arrival [get_pins [$driver getName]/Y] slow clk]
-}
-
-set memory_buffers 0
-foreach entry $memory_clocks {
-  lassign $entry iterm old_net
-  lassign [center_of $iterm] mx my
-  set name clock_memory_[incr memory_buffers]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] $name]
-  $buffer setLocation $mx $my
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-
-  # candidates by their estimated arrival at the memory, then measured, until one lands within reach
-  set ranked {}
-  foreach tree_entry $tree_nets {
-    lassign $tree_entry tree_net driver
-    lassign [center_of $driver] dx dy
-    set distance [expr {(abs($dx - $mx) + abs($dy - $my)) / double($dbu)}]
-    set estimate [expr {[dict get $tree_arrival [$tree_net getName]] + $memory_buffer_delay + $memory_wire_delay * $distance}]
-    lappend ranked [list [expr {abs($estimate - $mean)}] $tree_net]
-  }
-  set best {}
-  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 9] {
-    set tree_net [lindex $candidate 1]
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    $input connect $tree_net
-    estimate_parasitics -placement
-    set arrival [clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slow clk]
-    set error [expr {abs($arrival - $mean)}]
-    if {$best eq {} || $error < [lindex $best 0]} {
-      set best [list $error $tree_net $arrival]
-    }
-    if {$error < $memory_clock_tolerance} {
-      break
-    }
-  }
-  lassign $best error tree_net arrival
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $tree_net
-  puts [format "memory clock %s/%s from %s, %.1f ps against the registers' mean of %.1f ps" \
-    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$tree_net getName] $arrival $mean]
-}
-
 # One trunk from the clock port feeds both sides. It runs north from the port, then east under the banks to
-# their middle, where the last trunk buffer drives the tap net. The banks' branch leaves the tap as a
-# balanced H whose two ends each drive the pins of two banks, all at one height. The register tree leaves
-# the same tap behind a delay of the tree's own buffers, which makes up for the banks' insertion. Both sides
-# share the trunk, so a path between a bank and the top sees the derate of the branch and the delay alone,
-# and both scale alike between the corners.
+# their middle, where the last trunk buffer, the tap, drives the banks' branch and the register tree. The
+# branch is two pair buffers at one height, each midway between two banks' clock pins. The register tree
+# leaves the same tap behind a delay of the tree's own buffers, which makes up for the banks' insertion. Both
+# sides share the trunk, so a path between a bank and the top sees the derate of the branch and the delay
+# alone.
 proc add_clock_buffer {name master x y} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
@@ -145,7 +113,7 @@ proc drive {driver loads name} {
 }
 
 set port_net [[$block findBTerm clk] getNet]
-set register_roots [$port_net getITerms]
+set register_roots [list $tree_top(clk)]
 lassign [center_of [lindex [[$block findBTerm clk] getBPins] 0]] port_x port_y
 set pins [lsort -integer -index 1 [lmap iterm $bank_clocks { list $iterm {*}[center_of $iterm] }]]
 set row [expr {round(0.27 * $dbu)}]
@@ -158,21 +126,16 @@ foreach {west east} $pins {
   lappend pairs [list $pair $x]
 }
 set middle_x [expr {([lindex $pairs 0 1] + [lindex $pairs 1 1]) / 2}]
-set middle [add_clock_buffer clock_bank_middle $bank_clock_buffer $middle_x $branch_y]
-drive $middle [list [[lindex $pairs 0 0] findITerm A] [[lindex $pairs 1 0] findITerm A]] clock_bank_middle_net
 
-# the tap beside the middle buffer, with the register tree's root moved onto it
-set tap [add_clock_buffer clock_bank_tap $bank_clock_buffer [expr {$middle_x - 4 * $row}] $branch_y]
-foreach root $register_roots {
-  $root disconnect
-}
-drive $tap [concat [list [$middle findITerm A]] $register_roots] clock_bank_tap_net
+# the tap midway between the pair buffers, which drives them and the register tree's root
+set tap [add_clock_buffer clock_bank_tap $bank_clock_buffer $middle_x $branch_y]
+drive $tap [concat [lmap entry $pairs { [lindex $entry 0] findITerm A }] $register_roots] clock_bank_tap_net
 
 # the trunk from the port to the tap
 set trunk_length [expr {(abs($branch_y - $port_y) + abs($middle_x - $port_x)) / double($dbu)}]
 set repeaters [expr {int(ceil($trunk_length / $bank_repeater_distance)) - 1}]
 set load [$tap findITerm A]
-set bank_buffers [list $tap $middle {*}[lmap entry $pairs { lindex $entry 0 }]]
+set bank_buffers [list $tap {*}[lmap entry $pairs { lindex $entry 0 }]]
 for {set index $repeaters} {$index >= 0} {incr index -1} {
   set along [expr {$index * $trunk_length * $dbu / ($repeaters + 1)}]
   set rise [expr {abs($branch_y - $port_y)}]
@@ -195,11 +158,33 @@ puts "clock trunk: [llength $bank_buffers] buffers, [format %.1f $trunk_length] 
 # The banks' registers must land on the mean of the top's, with the branch's nets on the upper layers on
 # which they are routed. The repairs keep the branch, the delay chain and the memory buffers as built.
 set_net_routing -layers $bank_clock_layers [get_nets clock_bank_*]
+
+# The trunk, the branch and the register trees' upper nets run at twice the width, as in the bank.
+set wide_nets [lmap net [get_nets clock_bank_*] { get_full_name $net }]
+foreach node $clock_level_nodes {
+  lassign $node level name
+  if {$level >= $clock_wide_level} {
+    lappend wide_nets ${name}_net
+  }
+}
+widen_clock_nets $wide_nets
+
+# The new cells are legalized first, since the gates that drive alike spread registers land on one spot.
+detailed_placement
+
+# Sizes balance the registers' tree at the slow and the fast corner together. The memories and the fill
+# fan-out registers come early by their leads: the memories ask 50 ps of hold at their write pins.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_leads [list clock_memory_* $memory_clock_lead drivers clock_early_* $early_register_lead mean]
+balance_clock_levels clk $clock_buffer_sizes $clock_gate_sizes $register_leads
+balance_clock_levels clk $clock_buffer_sizes $clock_gate_sizes $register_leads 2 12
+foreach name $memory_buffers {
+  set_dont_touch [get_cells $name]
+}
+
 set insertion [read_bank_insertion $build/bank_insertion.txt]
 balance_bank_clocks $insertion {estimate_parasitics -placement}
-for {set index 1} {$index <= $memory_buffers} {incr index} {
-  set_dont_touch [get_cells clock_memory_$index]
-}
 
 # Port budgets follow the tree: the constraints are read again with the tree standing, so that each
 # port delay counts from the registers' mean clock arrival.
