@@ -7,6 +7,7 @@ read_constraints $sdc_file
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use [lsearch -all -inline -not $dont_use_cells SDF*]
+unset_dont_use $hold_cells
 set_routing_layers -signal ${min_layer}-${max_layer} -clock ${clock_min_layer}-${max_layer}
 set_global_routing_layer_adjustment ${min_layer}-${max_layer} $route_adjustment
 run_hooks route_layers
@@ -147,7 +148,9 @@ proc take_out_unneeded {} {
   }
   puts "eco: $unneeded of [llength $screened] further hold buffers with more than $::eco_hold_keep ps of hold slack taken out"
 }
-take_out_unneeded
+if {!$hold_on_routes} {
+  take_out_unneeded
+}
 
 # Slew on the routed wires, with scan_en still free. The functional constraints hold scan_en at 0, so
 # every stage before saw the scan enable tree as a constant: the setup repair on the global routes sized
@@ -352,14 +355,16 @@ if {[worst_slack -min] < $hold_margin} {
   route_changes $before "after the eco's hold repair"
 
   # The repair reads the new nets without wires and inserts more than they need, so the screen runs once
-  # more on the extracted wires.
-  set before [net_pins $block]
-  remove_fillers
-  global_route -start_incremental
-  unset_case_analysis [get_ports scan_en]
-  take_out_unneeded
-  set_case_analysis 0 [get_ports scan_en]
-  route_changes $before "after the second screen"
+  # more on the extracted wires, where the earlier stages repaired hold.
+  if {!$hold_on_routes} {
+    set before [net_pins $block]
+    remove_fillers
+    global_route -start_incremental
+    unset_case_analysis [get_ports scan_en]
+    take_out_unneeded
+    set_case_analysis 0 [get_ports scan_en]
+    route_changes $before "after the second screen"
+  }
 }
 # Output ports are timed here against one register for both corners, the one nearest the mean at each,
 # which can sit 10 ps off the mean at FF. The sign-off times each corner alone against its own mean, so a

@@ -7,6 +7,7 @@ read_constraints $sdc_file
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use [lsearch -all -inline -not $dont_use_cells SDF*]
+unset_dont_use $hold_cells
 
 # Layers, and the share of each layer's tracks that the global router keeps back for the detailed
 # router's vias and pin access. The clock stays on the upper layers.
@@ -22,10 +23,12 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
+if {!$hold_on_routes} {
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 1 [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 0 [get_ports scan_en]
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route_congestion.rpt
 check_placement -verbose

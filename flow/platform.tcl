@@ -31,3 +31,13 @@ set fast_libs [corner_libs FF]
 # The platform's barred cells, the one flop without a scan twin, and the scan flops, which the flow
 # swaps in itself after the floorplan.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF*_ASAP7*}
+
+# The delay cells fall under the bar above, but hold repair takes them: each gives two to three times the
+# delay of the smallest buffer, so a hold miss takes fewer cells.
+set hold_cells {}
+foreach flavor {L R} {
+  foreach size {1 2 3 4} {
+    lappend hold_cells HB${size}xp67_ASAP7_75t_$flavor
+  }
+}
+

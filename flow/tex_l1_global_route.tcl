@@ -14,6 +14,7 @@ source $platform_dir/setRC.tcl
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 
 set_dont_use [lsearch -all -inline -not $dont_use_cells SDF*]
+unset_dont_use $hold_cells
 
 # Detailed routing took about 11 ps from the fill bus's paths to the far banks after a repair at 10 ps of
 # margin, so the repair on the global routes aims further.
@@ -38,10 +39,12 @@ global_route -start_incremental
 # 320 ps limit of the banks' pins, so the repair keeps 5% of each limit in hand.
 repair_design -slew_margin 5
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
+if {!$hold_on_routes} {
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 1 [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 0 [get_ports scan_en]
+}
 run_hooks route_layers
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route_congestion.rpt
@@ -63,10 +66,12 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
+if {!$hold_on_routes} {
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 1 [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Every signal port meets a buffer of its own, which the sign-off asks for. Repair can leave an input on
 # logic, and an output driven by a gate (ret_valid leaves an AND), so the ports are looked at again here
