@@ -107,11 +107,11 @@ set bank_delay_buffer BUFx12_ASAP7_75t_SL
 # 0.70, since the banks' side has more of its delay in wire, and the two corners' offsets lay 23 ps apart
 # against a bound of 10 ps either way.
 set bank_delay_spacing 30
-# No delay buffer smaller than BUFx8: a BUFx2 or BUFx4 on the chain's wire was slew-bound and fell from SS to
+# No delay buffer smaller than BUFx6f: a BUFx2 or BUFx4 on the chain's wire was slew-bound and fell from SS to
 # FF to 0.5 or 0.6 of its delay where the banks' side fell to 0.7, and the banks came 17 to 20 ps apart
 # between the corners.
 set bank_delay_sizes {}
-foreach size {8 10 12 16f} {
+foreach size {6f 8 10 12 16f} {
   lappend bank_delay_sizes BUFx${size}_ASAP7_75t_SL
 }
 # The balance tries eight delay sizes, so that a new buffer and the chains' heads tune the banks in steps of a

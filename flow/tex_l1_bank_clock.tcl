@@ -163,9 +163,8 @@ proc balance_error {insertion} {
 
 # Brings the banks' registers onto the aim, against the top registers' mean, at the slow and the fast corner
 # at once. Delay buffers come out of the late side's chain, or go in at the head of the early side, one at a
-# time while that lowers the larger of the two corners' offsets. Then the heads of the chains and the
-# branch's two ends, one after the other, take the sizes that bring the farthest bank nearest at the worse
-# corner. The script given re-times after each change. The trunk, the branch and the
+# time while that lowers the larger of the two corners' offsets. Then the chains' buffers and the branch's
+# two ends take the sizes that bring the farthest bank nearest at the worse corner. The script given re-times after each change. The trunk, the branch and the
 # chains are held from the repairs, and let go here while they change.
 proc balance_bank_clocks {insertion retime} {
   foreach inst [[ord::get_db_block] getInsts] {
@@ -217,8 +216,8 @@ proc balance_bank_clocks {insertion retime} {
   tune_bank_clocks $insertion $retime $start
 }
 
-# The heads of the chains and the branch's two ends, one after the other, take the sizes that bring the
-# farthest bank nearest the aim at the worse corner. The branch and the chains are
+# Every buffer of the chains and the branch's two ends, one after the other and twice over, take the sizes
+# that bring the farthest bank nearest the aim at the worse corner. The branch and the chains are
 # let go while they change, and held from the repairs after.
 proc tune_bank_clocks {insertion retime {start {}}} {
   foreach inst [[ord::get_db_block] getInsts] {
@@ -232,9 +231,8 @@ proc tune_bank_clocks {insertion retime {start {}}} {
   }
   set tuned {}
   foreach side {register bank} {
-    set head [delay_head $side]
-    if {$head ne {}} {
-      lappend tuned [list $head $::bank_delay_sizes]
+    foreach name [delay_chain $side] {
+      lappend tuned [list $name $::bank_delay_sizes]
     }
   }
   foreach inst [[ord::get_db_block] getInsts] {
@@ -242,7 +240,7 @@ proc tune_bank_clocks {insertion retime {start {}}} {
       lappend tuned [list [$inst getName] $::bank_clock_sizes]
     }
   }
-  foreach entry $tuned {
+  foreach entry [concat $tuned $tuned] {
     lassign $entry name sizes
     set inst [[ord::get_db_block] findInst $name]
     set best [list [balance_error $insertion] [[$inst getMaster] getName]]
