@@ -345,6 +345,12 @@ if {[worst_slack -min] < $hold_margin} {
   set before [net_pins $block]
   remove_fillers
   global_route -start_incremental
+
+  # The repair times the nets that it makes on their global routes, and every other net on the same footing,
+  # since new nets with no wire at all read too fast and drew more buffers than they needed.
+  if {$hold_on_routes} {
+    estimate_parasitics -global_routing
+  }
   repair_timing -hold -hold_margin $hold_margin
 
   # Shift paths are repaired under scan_en at 1, as on the global routes. With scan_en free the repair
