@@ -159,8 +159,10 @@ puts "clock trunk: [llength $bank_buffers] buffers, [format %.1f $trunk_length] 
 # which they are routed. The repairs keep the branch, the delay chain and the memory buffers as built.
 set_net_routing -layers $bank_clock_layers [get_nets clock_bank_*]
 
-# The trunk, the branch and the register trees' upper nets run at twice the width, as in the bank.
-set wide_nets [lmap net [get_nets clock_bank_*] { get_full_name $net }]
+# The register trees' upper nets run at twice the width, as in the bank. The trunk and the branch keep the
+# normal width on M6 and M7: at twice the width the detailed router wrote 1,200 um of them at the normal
+# width near the pins, and the banks came 20 ps later on the routed wires than on the global routes.
+set wide_nets {}
 foreach node $clock_level_nodes {
   lassign $node level name
   if {$level >= $clock_wide_level} {
