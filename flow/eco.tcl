@@ -346,9 +346,10 @@ if {[worst_slack -min] < $hold_margin} {
   remove_fillers
   global_route -start_incremental
 
-  # The repair times the nets that it makes on their global routes, and every other net on the same footing,
-  # since new nets with no wire at all read too fast and drew more buffers than they needed.
-  if {$hold_on_routes} {
+  # Where the level asks for it, the repair times the nets that it makes on their global routes, and every
+  # other net on the same footing, since new nets with no wire at all read too fast and drew more buffers
+  # than they needed on the top's long buses.
+  if {[info exists eco_hold_on_global_routes] && $eco_hold_on_global_routes} {
     estimate_parasitics -global_routing
   }
   repair_timing -hold -hold_margin $hold_margin

@@ -138,6 +138,11 @@ set hold_margin 10
 # router's own padding for coupling, it took 670 buffers in the bank, of which the eco took 460 out again on
 # the routed wires and then put some back (runs/012).
 set hold_on_routes 1
+# The eco's hold repair times the nets on their global routes: on the extracted wires, where the nets that it
+# makes have no wire, the base top took 4,077 hold buffers, and 2,866 on the global routes. The bank keeps the
+# extracted wires, where its short nets took 469 against 543, and the final bank's global routes left a hold
+# miss of 5 ps on the routed wires.
+set eco_hold_on_global_routes 1
 # setup slack that the routed eco aims for with threshold swaps alone
 set eco_setup_margin 10
 # In the final revision the fill bus into the farthest bank missed by 13 ps on the routed wires, through
