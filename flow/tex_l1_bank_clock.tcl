@@ -125,7 +125,12 @@ proc add_delay {side cell} {
   lassign [$tap getLocation] x y
   set step [expr {round($::bank_delay_spacing * $dbu) * (1 + $index)}]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-  $inst setLocation [expr {$side eq "bank" ? $x + $step : $x - $step}] [expr {$y - round(0.54 * $dbu)}]
+  set core [$block getCoreArea]
+  set new_x [expr {$side eq "bank" ? $x + $step : $x - $step}]
+  if {$new_x < [$core xMin] + 5 * $dbu || $new_x > [$core xMax] - 5 * $dbu} {
+    set new_x [expr {$side eq "bank" ? $x - $step : $x + $step}]
+  }
+  $inst setLocation $new_x [expr {$y - round(0.54 * $dbu)}]
   $inst setPlacementStatus PLACED
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK

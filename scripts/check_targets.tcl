@@ -220,7 +220,7 @@ proc synchronizer_stage {inst} {
     if {[string match TIE* $master] || [asynchronous_reset $driver]} {
       return 1
     }
-    if {![regexp {^(BUF|INV)} $master]} {
+    if {![regexp {^(BUF|INV|HB)} $master]} {
       return 0
     }
     set net [[$driver findITerm A] getNet]
@@ -257,7 +257,7 @@ proc clock_source {net} {
     set master [[$driver getMaster] getName]
     if {[string match ICG* $master]} {
       set source [list [lindex [clock_source [[$driver findITerm CLK] getNet]] 0] 1]
-    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       set source [clock_source [[$driver findITerm A] getNet]]
     } else {
       set source [list [$driver getName] 0]
@@ -309,7 +309,7 @@ proc scan_sinks {net} {
         }
       } elseif {$pin eq "SI"} {
         lappend sinks [list flop $inst]
-      } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [output_net $inst] ne "NULL"} {
+      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [output_net $inst] ne "NULL"} {
         lappend pending [output_net $inst]
       }
     }
