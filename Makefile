@@ -35,6 +35,8 @@ LEVEL_STAGES_$(TOP) := clock_tree global_route final
 STAGE_INPUTS_$(TOP)_clock_tree := $(BUILD)/$(TOP)/bank_insertion.txt flow/tex_l1_bank_clock.tcl flow/clock_levels.tcl
 STAGE_INPUTS_$(BANK)_clock_tree := flow/clock_levels.tcl
 STAGE_INPUTS_$(TOP)_global_route := $(BUILD)/$(TOP)/bank_insertion.txt flow/tex_l1_bank_clock.tcl
+STAGE_INPUTS_$(TOP)_eco := $(BUILD)/$(TOP)/bank_insertion.txt flow/tex_l1_bank_clock.tcl flow/clock_levels.tcl
+STAGE_INPUTS_$(BANK)_eco := flow/clock_levels.tcl
 STAGE_INPUTS_$(TOP)_final := $(BUILD)/$(TOP)/bank_insertion.txt flow/tex_l1_bank_clock.tcl flow/final.tcl
 
 # The equivalence check takes the scan outputs off the netlist's port list line by line, which misses the

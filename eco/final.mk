@@ -82,7 +82,8 @@ FINAL_BLOCK_GDS_$(TOP) := $(FINAL)/$(BANK)/$(BANK).gds
 FINAL_STAGE_INPUTS_$(TOP)_clock_tree := $(FINAL)/$(TOP)/bank_insertion.txt flow/tex_l1_bank_clock.tcl flow/clock_levels.tcl
 FINAL_STAGE_INPUTS_$(BANK)_clock_tree := flow/clock_levels.tcl
 FINAL_STAGE_INPUTS_$(TOP)_global_route := $(FINAL)/$(TOP)/bank_insertion.txt flow/tex_l1_bank_clock.tcl
-FINAL_STAGE_INPUTS_$(TOP)_eco := $(FINAL)/$(TOP)/bank_insertion.txt flow/tex_l1_bank_clock.tcl
+FINAL_STAGE_INPUTS_$(TOP)_eco := $(FINAL)/$(TOP)/bank_insertion.txt flow/tex_l1_bank_clock.tcl flow/clock_levels.tcl
+FINAL_STAGE_INPUTS_$(BANK)_eco := flow/clock_levels.tcl
 FINAL_STAGE_INPUTS_$(TOP)_final := $(FINAL)/$(TOP)/bank_insertion.txt flow/tex_l1_bank_clock.tcl flow/final.tcl
 
 # $(1) level

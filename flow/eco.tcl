@@ -339,6 +339,34 @@ proc route_changes {before label} {
 }
 route_changes $before "after the eco"
 
+# The hold repair can leave a few endpoints under its margin (RSZ-0064): the final bank's shift link into
+# u_miss_entries.miss_set[5] stayed at +1.1 ps at FF against 5. Each such register pin with setup to spare
+# gets a delay cell of its own ahead of it, for up to three rounds; output ports are left to the sign-off,
+# as below.
+proc mend_hold {margin} {
+  set mended 0
+  for {set round 0} {$round < 3} {incr round} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+      set endpoint [get_property $path endpoint]
+      if {[get_ports -quiet [get_full_name $endpoint]] ne ""} {
+        continue
+      }
+      if {[get_property $endpoint slack_max] > $::hold_mend_setup} {
+        lappend pins $endpoint
+      }
+    }
+    if {![llength $pins]} {
+      break
+    }
+    foreach pin $pins {
+      insert_buffer -load_pins $pin -buffer_cell $::hold_mend_cell -buffer_name hold_mend -net_name hold_mend_net
+    }
+    incr mended [llength $pins]
+  }
+  puts "eco: $mended delay cells ahead of register pins that the hold repair left under $margin ps"
+}
+
 # The threshold swaps also speed up cells that hold paths share. Where the routed wires leave hold under
 # the level's margin, hold is repaired on them and routed again.
 if {[worst_slack -min] < $hold_margin} {
@@ -352,14 +380,45 @@ if {[worst_slack -min] < $hold_margin} {
   if {[info exists eco_hold_on_global_routes] && $eco_hold_on_global_routes} {
     estimate_parasitics -global_routing
   }
-  repair_timing -hold -hold_margin $hold_margin
+  # The repair aims at the margin alone: by default it also keeps time in hand at ends that already meet
+  # the margin, and on the base top's texel buses it put an HB2xp67 of 92 ps at FF ahead of registers that
+  # met hold by 13 ps, 3,695 cells where 1,323 met the same margin (runs/012). Where the level gives a
+  # setup margin for it, the repair keeps that much setup on the paths that it lengthens, and a second
+  # repair then takes only the ends that still miss hold outright, whatever their setup.
+  set hold_setup_margin 0
+  if {[info exists eco_hold_setup_margin]} {
+    set hold_setup_margin $eco_hold_setup_margin
+  }
+  proc repair_hold_once {margin setup_margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only -setup_margin $setup_margin
+    if {$setup_margin > 0} {
+      repair_timing -hold -hold_margin 0 -hold_missed_only
+    }
+  }
+  repair_hold_once $hold_margin $hold_setup_margin
 
   # Shift paths are repaired under scan_en at 1, as on the global routes. With scan_en free the repair
   # also saw the scan enable tree as data and sized its buffers down for hold, past the slew limit.
   set_case_analysis 1 [get_ports scan_en]
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold_once $hold_margin $hold_setup_margin
+  mend_hold $hold_margin
   set_case_analysis 0 [get_ports scan_en]
+  mend_hold $hold_margin
   route_changes $before "after the eco's hold repair"
+
+  # More ends now sit near the margin, and the routes of the new cells move some of them under it: those
+  # get a delay cell each, on the extracted wires, and are routed once more. On the global routes the top's
+  # texel buses read hold up to 10 ps better than extracted, and ended at +0.0 ps.
+  if {[worst_slack -min] < $hold_margin} {
+    set before [net_pins $block]
+    remove_fillers
+    global_route -start_incremental
+    set_case_analysis 1 [get_ports scan_en]
+    mend_hold $hold_margin
+    set_case_analysis 0 [get_ports scan_en]
+    mend_hold $hold_margin
+    route_changes $before "after the eco's second hold mend"
+  }
 
   # The repair reads the new nets without wires and inserts more than they need, so the screen runs once
   # more on the extracted wires, where the earlier stages repaired hold.

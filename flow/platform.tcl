@@ -41,3 +41,8 @@ foreach flavor {L R} {
   }
 }
 
+
+# the delay cell that the eco puts ahead of a register pin that the hold repair left under its margin, and
+# the setup slack (ps) that such a pin must have
+set hold_mend_cell HB1xp67_ASAP7_75t_R
+set hold_mend_setup 60

@@ -81,9 +81,11 @@ set memory_clock_lead {slow 35 fast 25}
 set clock_leads [list clock_memory_* $memory_clock_lead drivers]
 
 # Repair margins, in ps: the setup margin covers the step from estimated to extracted wires, the hold
-# margin the few ps that flat timing of the top finds worse inside a bank.
+# margin the few ps that flat timing of the top finds worse inside a bank. Since the repair keeps no time in
+# hand beyond the margin (flow/eco.tcl), the worst ends sit at the margin itself, and the margin is the
+# sign-off's hold slack of the bank; 5 ps left the final bank at +5.2, under release 1.0's +5.6.
 set setup_margin 10
-set hold_margin 5
+set hold_margin 8
 # Hold is repaired once, on the routed wires of the eco stage. Repaired on the global routes, with the
 # router's own padding for coupling, it took 670 buffers in the bank, of which the eco took 460 out again on
 # the routed wires and then put some back (runs/012).

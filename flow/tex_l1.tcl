@@ -143,8 +143,12 @@ set hold_on_routes 1
 # extracted wires, where its short nets took 469 against 543, and the final bank's global routes left a hold
 # miss of 5 ps on the routed wires.
 set eco_hold_on_global_routes 1
-# setup slack that the routed eco aims for with threshold swaps alone
-set eco_setup_margin 10
+# Setup slack that the routed eco aims for with threshold swaps alone, and that its hold repair keeps on the
+# paths that it lengthens. Once the repair kept no time in hand beyond the hold margin, it took a working
+# build's top from +11.7 to +4.3 ps of setup with an HB2xp67 on the miss_ready input's path, against the
+# sign-off's +17.7 ps of release 1.0 (runs/012).
+set eco_setup_margin 25
+set eco_hold_setup_margin 25
 # In the final revision the fill bus into the farthest bank missed by 13 ps on the routed wires, through
 # three BUFx3 on 35 fF each, which only a larger size mends. The bank's eco sizes nothing, since the
 # router's timer reads its output ports some 30 ps worse than the sign-off.
