@@ -311,7 +311,9 @@ records.
        at either corner. The first top run showed the fault: 23 ps between
        the corners with the old branch.
      - the top's clock reports at the clock tree, global route and final
-       stages (runs/012)
+       stages (runs/012). The fault is not closed: in clean run 11 the
+       final top's corners lay 15 ps apart and its global-route stage
+       stopped on the bound (signoff/pending, final-top-bank-balance)
    * - C2
      - The memories' lead counted from the registers' mean. A write register
        15 ps below the mean under another level-4 buffer leaves a lead of

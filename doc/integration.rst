@@ -56,13 +56,18 @@ Clocks
 ==============  ========================  ==========================  ==========================
 Clock pin       Period                    Base, SS / FF               Final, SS / FF
 ==============  ========================  ==========================  ==========================
-``clk``         909 ps, 10 ns in test     569.5 / 359.0 ps            561.7 / 349.4 ps
-``ring_clk``    5 ns, 10 ns in test       140.6 / 79.8 ps             135.9 / 77.2 ps
+``clk``         909 ps, 10 ns in test     409.8 / 289.9 ps            436.5 / 309.0 ps
+``ring_clk``    5 ns, 10 ns in test       125.1 / 75.6 ps             114.5 / 70.4 ps
 ==============  ========================  ==========================  ==========================
 
 The figures are the mean clock arrival at the top's own registers on the
-extracted wires of clean run 7 (runs/011), from the flow's clock report of
-each routed top; the base's layout is the same as clean run 6's.
+extracted wires, from the flow's clock report of each routed top, with the
+trees of release 1.1 (doc/spec.rst, Clocking): the base's from clean run 11
+(commit db9aed0), the final's from clean run 10 (commit 1843182), the last
+run that routed the final top (runs/012). Release 1.1 is not cut yet, and
+the views handed over are release 1.0's, whose insertion was 569.5 / 359.0
+ps for ``clk`` in the base and 561.7 / 349.4 ps in the final, and 140.6 /
+79.8 ps and 135.9 / 77.2 ps for ``ring_clk``.
 
 The two clocks are asynchronous, and the chip must treat them so. Only the
 ring node's handshake crosses between them inside the block (doc/spec.rst,
@@ -71,16 +76,18 @@ Register ring node).
 Every port budget of constraints/tex_l1_func.sdc counts from the mean clock
 arrival at the top's own registers of that clock, not from the clock pin.
 The chip's trees must therefore reach ``clk`` and ``ring_clk`` early by the
-insertion above, as the top does for its banks. The banks' registers are
-balanced onto the same mean at SS and FF together. In the base revision of
-clean runs 6 and 7 (runs/010, runs/011) they lay between 1.2 ps before and
-4.7 ps after it at SS, and between 8.1 and 6.2 ps before it at FF; in the
-final revision of clean run 7 between 0.3 ps before and 2.9 ps after it at
-SS, and between 3.7 ps before and 0.6 ps after it at FF. The insertion moves with each layout, and the flow's clock report of
-the routed top (``final_clock.rpt`` in the top's build folder, written by
-``make route-top``) gives it for the layout that is handed over. The timing
-views carry it on each clock pin as the clock tree's minimum and maximum
-path.
+insertion of the layout that is built in, at each corner and for its
+revision (the figures above for release 1.1, those of release 1.0 for its
+views), as the top does for its banks. The banks' registers are balanced onto the same
+mean at SS and FF together, within 10 ps. In the base revision of clean run
+11 they lay between 3.7 and 0.2 ps before it at SS, and between 1.7 ps before
+and 1.9 ps after it at FF; in the final revision of clean run 10 between
+7.9 and 0.8 ps before it at SS and between 4.6 and 0.3 ps before it at FF.
+The insertion moves with each layout,
+and the flow's clock report of the routed top (``final_clock.rpt`` in the
+top's build folder, written by ``make route-top``) gives it for the layout
+that is handed over. The timing views carry it on each clock pin as the
+clock tree's minimum and maximum path.
 
 The budgets of functional mode are given in ps after that mean. The input
 delay is the neighbor's arrival, and the output delay is the part of the

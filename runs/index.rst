@@ -465,3 +465,36 @@ zero where global routing ran, and n/a before it.
      - 0
      - 4,937, 5,464
      - 98fdb51
+   * - 012
+     - tex_bank base and final, tex_l1 base
+     - clean run 8, trees by levels, hold repaired once on the routed wires
+     - sign-off PASS, 28, 29 and 29 checks; the final top stopped at global route
+     - +22.2, +31.8, +14.6
+     - 0
+     - +7.8, +1.0, +11.8
+     - 0
+     - 0
+     - 4,918, 5,153, 5,716
+     - 80216c2
+   * - 012
+     - tex_bank base and final, tex_l1 base and final
+     - clean run 10, the same flow at commit 1843182
+     - sign-off PASS, 28, 29, 29 and 30 checks
+     - +22.2, +31.8, +52.5, +11.8
+     - 0
+     - +7.8, +1.0, +8.9, +3.6
+     - 0
+     - 0
+     - 4,918, 5,153, 5,662, 5,578
+     - 1843182
+   * - 012
+     - tex_bank base and final, tex_l1 base and final
+     - clean run 11, hold repaired to the margin alone, bank margin 8 ps
+     - sign-off PASS for both banks and the base top, 28, 29 and 29 checks; the final top stopped at global route (bank balance at FF)
+     - +19.9, +31.7, +28.4
+     - 0
+     - +5.4, +8.0, +7.6
+     - 0
+     - 0
+     - 4,900, 5,137, 5,391
+     - db9aed0

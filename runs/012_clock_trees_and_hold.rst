@@ -1,0 +1,376 @@
+012: clock trees by levels, and hold repaired once (release 1.1)
+================================================================
+
+Release 1.0 clocked the top's registers 569 ps after the ``clk`` pin at SS
+(359 ps at FF), and every path between a bank and the top carried 5% of
+about 445 ps of unshared clock on each side. Its layouts held 3,552 hold
+buffers in the base top and 1,015 in the base bank (3,657 and 741 in the
+final), and the top's eco stage took out about as many as the global-route
+stage had put in. This record covers the clock budget of doc/spec.rst
+(Clocking), the trees built to it, and hold read class by class and repaired
+once on the routed wires.
+
+Trees
+-----
+
+The stock tree builder split the clock in two at almost every level. The
+bank reached its registers through ten or eleven cells (341 ps at SS on the
+routed bank of clean run 7). Its options were tried once each on the base
+bank's placement, at the clock tree stage on estimated wires, each for a
+reason that the paths gave:
+
+==========================================================  =======  ===========
+Builder option                                              Levels   SS mean ps
+==========================================================  =======  ===========
+as in release 1.0                                           10-11    354
+BUFx16f and BUFx24 allowed, clusters of 32                  10-11    328
+at most 100 um between buffers                              10-11    346
+non-default rule on every level                             10-11    354
+SLVT buffers                                                11       314
+slew aim of 60 ps                                           9-11     363
+clusters of 64 within 60 um, SLVT                           9-10     290
+clusters of 64, SLVT, load ratio 1.2, 80 um between         10-11    275
+==========================================================  =======  ===========
+
+None changed the builder's depth, so the trees are now built by
+flow/clock_levels.tcl from the registers up (doc/spec.rst, Clocking). Its
+first build left each clock gate beside its enable logic, 70 um below the
+middle of the 135 um of center channel that its registers span, and the long
+wire behind the gate's weak cell put the gated registers 112 ps after the
+free ones. Moving each gate to the middle of what it drives and sizing the
+gates up to ICGx8DC took the skew to 53 ps before the balance and 18 ps
+after it at SS. The balance first aimed every node at the mean of all
+registers, which for the one node over every register is no aim at all, and
+it took its smallest size and added 30 ps to every register. It now aims
+each node at the mean of the registers elsewhere and leaves a node that
+covers them all as built. A second pass samples twelve registers under each
+gate and upper node, since the 26 line-buffer gates each spread their
+registers over the whole channel.
+
+At the top, the first build hung the register tree on the trunk's tap behind
+a chain of delay buffers, with a buffer of the bank branch's own below the
+tap. The banks then sat 17 ps before the top's registers at SS and 3 to 6 ps
+after them at FF, so the global-route stage stopped at its bound of 10 ps
+around an aim of -6 ps. The banks' side has more of its delay in wire, which
+the corners do not scale, than the register tree and its chain of cells. The
+tap now drives the pair buffers directly, the delay buffers stand 30 um apart
+along the strip, the long upper nets of both trees run at twice the width,
+and the pair buffers may take LVT and RVT cells, which slow down between FF
+and SS more than SLVT cells and wires do.
+
+Hold
+----
+
+Release 1.0's hold buffers were traced to the endpoints that they serve, at
+FF on the routed databases of clean run 7 before the eco stage, and on its
+final databases. The classes of the base bank, on the final database:
+
+================================  =======  ================  ======  ==================================
+Class                             Buffers  Launch / capture  CRPR    Cause
+================================  =======  ================  ======  ==================================
+data memories' write data         621      190 / 227 ps      8 ps    memory clock late, 50 ps of hold
+other memories                    120      196 / 216 ps      11 ps   the same
+input ports                       198      191 / 219-225 ps  none    reference and capture unshared
+shift paths                       57       195 / 223 ps      11 ps   skew between chain neighbors
+other                             19
+================================  =======  ================  ======  ==================================
+
+The launch of an input port is the reference register that the port budgets
+count from, timed early, and the capture is timed late, with no common path
+for the timer to credit back.
+
+At the top the banks' input pins needed 1 buffer: the bank's fast view asks
+111 to 169 ps of hold there, mostly its own insertion, and the pins kept 43
+to 200 ps. The texel and other buses from the banks into the top took 1,342
+(launch 141 ps at the bank pin, capture 384 ps, 11 ps of common path), the
+top's own input ports 1,826, with about five BUFx2 each, the two top memories
+134 and the shift paths 228. The global-route estimate
+differed from the routed wires by a median of +0.2 to +3.5 ps; it was
+pessimistic only at the memories' write pins and on the texel bus, by 7 to 14
+ps, which the eco's screen of buffers with more than 30 ps of slack took out.
+
+The fixes, by cause:
+
+- The memories' clocks lead the registers that write them (35 ps at SS and
+  25 ps at FF aimed, 12 to 33 ps reached), so the memory classes keep a few
+  buffers where they had 741.
+- The shorter trees cut the variation that a port path and a path between a
+  bank and the top carry, and the delay cells ``HB1xp67`` to ``HB4xp67``,
+  which the platform bars with its other fractional cells, are allowed for
+  hold repair, so a miss takes one cell where it took several buffers.
+- Hold is repaired once, in the eco stage on the extracted wires, with the
+  level's margin, and no buffer is taken out again. Repaired on the global
+  routes with the router's own padding for coupling, the base bank took 670
+  buffers, of which the eco took 460 out and then put some back.
+
+Hold classes of clean run 9's banks, read from their final databases at FF
+before that run was cut off (clean run 10 repeated the same layouts), traced as
+for release 1.0 above (the final bank's 1.0 figures in parentheses):
+
+================================  ==============  ==============  ================  ======
+Class                             Base 1.0        Base 1.1        Final 1.1 (1.0)   CRPR
+================================  ==============  ==============  ================  ======
+memories' write pins              741             36              18 (390)          9-13 ps
+shift paths                       57              99              119 (121)         12 ps
+input ports                       198             306             368 (179)         none
+other                             19              28              42 (51)
+================================  ==============  ==============  ================  ======
+
+The memory classes are gone: the memories' clocks now come 11 to 33 ps
+before the registers that write them. The input ports and the shift paths
+took more. Their capture registers are the line buffers and the lookup
+queue, which the routed tree clocks 29 to 36 ps after the reference register
+of the port budgets at FF (launch 149 to 153 ps, capture 177 to 190 ps, both
+with their derates), against 28 to 34 ps in release 1.0 on a tree half again
+as long. The tree's skew at FF was 20 ps on the estimated wires of the clock
+tree stage and 31 to 34 ps on the routed wires, mostly between the line
+buffers' gated subtrees, each of which spans the 135 um of the channel. The
+balance runs before routing and is not repeated on the routed wires.
+
+Two more attempts at the input-port class were run on the final bank, each
+from the same placement, and neither was kept:
+
+- The gates and the levels above the leaves were balanced once more in the
+  eco stage, on the extracted wires of the routed bank, as the clock tree
+  stage balances them on estimated ones. It resized 69 of 937 nodes and took
+  the skew from 28.4 to 26.0 ps at SS and from 29.8 to 30.0 ps at FF; the
+  spread lies within the leaf groups and the gates' subtrees, which sizes
+  of the upper nodes do not reach, and the resized nets' new routes left
+  hold at -51.7 ps before the repair.
+- The nodes over the registers that capture the input ports within 15 ps
+  of hold (462 registers, 32 nodes) were led by 20 ps at SS and FF in a
+  third pass of the balance. On the estimated wires of the clock tree stage
+  the skew fell to 16.2 / 20.0 ps (SS / FF); on the routed wires the tree
+  came 30 ps later and spread over 31.3 / 34.9 ps, and the bank took 669
+  hold buffers against 547, the input ports 552 of them against 424. The
+  estimate of the clock tree stage does not foretell the routed tree closely
+  enough to aim a few registers 20 ps off the mean.
+
+Most hold buffers were not needed at all. On the routed base top of clean run
+10, 1,439 of its 3,083 hold buffers kept more than 30 ps of hold slack beyond
+their own delay at both corners, and the texel buses from the banks held up
+to 125 ps of delay cells where they needed none: the register
+``u_return.u_merge.g_bank[3].value[53]`` met hold by +13.1 ps at FF and
++16.9 ps at SS on the global routes of the eco stage, against the top's
+margin of 10 ps, and the repair put an ``HB2xp67`` of 92 ps at FF ahead of
+it. The router's hold repair, by default, also keeps time in hand at ends
+that already meet the margin. Repeated on the same database with
+``-hold_missed_only``, which aims at the margin alone, it inserted 1,323
+cells where it had inserted 3,695, and left the same worst slack (+10.0 ps).
+On this record's working build the same option took the base bank's eco
+repair from 402 cells to 53 and the final bank's from 446 to 122, with hold
+at +5.0 and +5.2 ps in the flow against the margin of 5 ps. The worst ends
+then sit at the margin itself, so the banks' margin went from 5 to 8 ps,
+which keeps the final bank's sign-off hold above release 1.0's +5.6 ps.
+
+The final bank's sign-off hold of +1.0 ps in clean runs 8 and 10 was a shift
+link, ``u_miss_entries.miss_set[3]`` to ``miss_set[5]`` at FF, which the eco
+stage's hold repair left at +1.1 ps against its margin of 5 ps (RSZ-0064,
+"unable to repair all hold checks within margin"). A register pin that the
+repair leaves under its margin now gets a delay cell of its own ahead of it
+(``mend_hold`` in flow/eco.tcl); on the final bank of this record's working
+build it took 2 cells, and the flow's hold ended at +6.0 ps. Under
+``scan_en`` held at 1 the timer was seen to clock the gated registers as
+with ``scan_en`` free (the same arrival at a line buffer's register, and
+the same 29 shift buffers in a repair with ``scan_en`` free), so the shift
+repair stays under ``scan_en`` at 1.
+
+Runs
+----
+
+Clean run 8 (``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a fresh
+clone at commit 80216c2) signed off both banks and the base top. Its final
+top stopped at the global-route stage: the sixth delay buffer at the top
+tree's head had been placed 150 um west of the tap, 11 um off the die
+(GRT-0076). Its targets checks failed on every level because they traced the
+scan chains through buffers and inverters only, and hold repair now uses
+delay cells on the shift paths. Both were fixed (commit 1843182), with two
+more changes that flow runs had shown before: the trunk and the branch of the
+top at the normal width, and the top's eco hold repair on global-route
+parasitics. Clean run 9, the same command at commit 1843182, was cut off
+with its machine, with both banks signed off and both tops in their eco
+stages; its build was lost with the machine, and only the hold classes of
+its banks above were read from it before.
+
+Clean run 10 is the same command again at commit 1843182, in a fresh clone
+with an empty build folder. All four configurations said SIGNOFF PASS (28,
+29, 29 and 30 checks passed) and every own check passed, with the figures
+below:
+
+=====================================  ==============  ==============  ==============  ==============
+Clean run 10 (commit 1843182)          Bank            Final bank      Top             Final top
+=====================================  ==============  ==============  ==============  ==============
+Setup SS / hold, sign-off              +22.2 / +7.8    +31.8 / +1.0    +52.5 / +8.9    +11.8 / +3.6
+Hold buffers (routed cells)            469 (23,811)    547 (25,835)    3,083 (29,900)  2,951 (29,617)
+``clk`` insertion SS / FF, ps          235.9 / 165.1   248.5 / 173.2   415.6 / 294.3   436.5 / 309.0
+=====================================  ==============  ==============  ==============  ==============
+
+Its final revision gave away margin: the final bank's hold (+1.0 ps, the
+shift link above), the final top's setup (+11.8 ps against 1.0's +17.4) and
+hold (+3.6 ps against +5.6), and both tops kept about 3,000 hold buffers.
+The causes above were read from its databases, and commit db9aed0 changed
+the eco stage's hold repair and the margins. Clean run 11 is the same
+command at commit db9aed0.
+
+In clean run 11 both banks and the base top were built and signed off (see
+Results), and the final top stopped at its global-route stage::
+
+    bank clocks balanced: the banks' registers -7.8 ps (SS) and 7.3 ps (FF) off the top
+      registers' mean, the farthest 14.6 ps at the worse corner, from 14.7; delay buffers 3
+      on the register side, 0 on the bank side
+    Error: tex_l1_global_route.tcl, 135 a bank's registers are 8.2 ps off the top registers'
+      mean at the fast corner, 14.2 from the aim of -6.0, over 10.0
+
+The banks' side and the final top's register tree slowed from FF to SS by
+different ratios (the banks' registers 283.2 / 396.5 ps, 0.714; the top's
+registers 275.0 / 403.8 ps, 0.681), so the two corners' offsets lay 15 ps
+apart, and no move of the balance (a whole delay buffer, or a size of the
+chain's buffers and of the pair buffers in SLVT, LVT or RVT) centered them
+on the aim: a fourth delay buffer on the register side took the offsets to
+-21.2 / -4.2 ps at the clock tree stage. The base top of the same run, with
+the same delay chain of three buffers, had its register tree at 0.707 and
+its banks within 3.7 ps of the mean at both corners; clean run 10's final
+top, with four delay buffers, had them within 10.5 ps. The final revision's
+top differs from the base's in the fill queue's load enable and in its
+placement, so the balance of the two corners is not yet robust against a
+new placement. The inputs of the top's flow that this depends on did not
+change between clean runs 10 and 11 except through the banks' views, whose
+hold arcs changed with the banks' new hold repair.
+
+One trial on a copy of clean run 11's build spaced the top's delay buffers
+60 um apart along the strip in place of 30, so that more of the register
+side's delay is wire, which the corners scale as they scale the banks'
+side. At the clock tree stage the register tree then slowed by 0.714, like
+the banks, and the banks lay -6.1 / -0.2 ps off the mean with two delay
+buffers (a third would have left the core). At the global-route stage the
+repairs had taken the register tree to 408.1 / 283.5 ps (0.695), and the
+stage stopped again with a bank +10.2 ps off at FF. The setting was not
+kept. The open item stands in signoff/pending (final-top-bank-balance).
+
+Results
+-------
+
+Release 1.0 is clean run 7 (runs/011). Release 1.1 is not cut: the final
+top of clean run 11 has no layout. The tables give, for each level and
+revision, release 1.0's figures as its records (runs/006, runs/011,
+doc/integration.rst of release 1.0) and its own reports give them, and
+clean run 11's as ``scripts/release_figures.py`` printed them from that
+run's build (the flow's clock report and summary of each routed level, and
+the sign-off's report). The final top's are clean run 10's, the last run in
+which it was built (commit 1843182), with the eco stage as it stood before
+commit db9aed0. Figures that release 1.0's records do not hold are marked
+not recorded; the FF insertion of the base bank and the top's clock power
+of release 1.0 were read from clean run 7's reports when this record was
+begun. Power is on the workload at TT with the memories' Liberty models,
+which are typical only, so every power figure is an estimate. A top's power
+counts its four banks. The static drop of a top is its own share, and the
+row with the bank adds the bank's drop to it. Insertion and skew are the
+mean and the spread of the clock arrival at the level's own registers on
+its extracted wires; a bank's is from its clock pin.
+
+Base bank (tex_bank)
+~~~~~~~~~~~~~~~~~~~~
+
+===============================  ===================  ================
+Figure                           Release 1.0          Release 1.1
+===============================  ===================  ================
+``clk`` insertion SS / FF, ps    341.2 / 205.5        235.7 / 165.0
+Skew SS / FF, ps                 27 / not recorded    27.2 / 33.8
+Hold buffers                     1,015                155
+Routed cells                     24,098               23,497
+Utilization, routed              53.8%                53.4%
+Clock power, mW (estimate)       not recorded         2.27
+Total power, mW (estimate)       47.98                48.21
+Static drop VDD / VSS, own       0.40% / 0.38%        0.40% / 0.35%
+Setup SS / hold, sign-off, ps    +6.3 / +4.0          +19.9 / +5.4
+===============================  ===================  ================
+
+Final bank (tex_bank_final)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===============================  ================  ================
+Figure                           Release 1.0       Release 1.1
+===============================  ================  ================
+``clk`` insertion SS / FF, ps    not recorded      248.8 / 173.4
+Skew SS / FF, ps                 not recorded      28.7 / 30.4
+Hold buffers                     741               265
+Routed cells                     25,674            25,553
+Utilization, routed              56.0%             56.0%
+Clock power, mW (estimate)       not recorded      2.36
+Total power, mW (estimate)       45.59             45.86
+Static drop VDD / VSS, own       0.40% / 0.38%     0.40% / 0.35%
+Setup SS / hold, sign-off, ps    +17.7 / +5.6      +31.7 / +8.0
+===============================  ================  ================
+
+Base top (tex_l1)
+~~~~~~~~~~~~~~~~~
+
+======================================  =============================  =============================
+Figure                                  Release 1.0                    Release 1.1
+======================================  =============================  =============================
+``clk`` insertion SS / FF, ps           569.5 / 359.0                  409.8 / 289.9
+Skew SS / FF, ps                        not recorded                   38.1 / 38.5
+Banks off the top mean SS / FF, ps      -1.2 to +4.7 / -8.1 to -6.2    -3.7 to -0.2 / -1.7 to +1.9
+``ring_clk`` insertion SS / FF, ps      140.6 / 79.8                   125.1 / 75.6
+Hold buffers                            3,552                          1,673
+Routed cells                            29,486                         28,466
+Utilization, routed                     not recorded                   18.0%
+Clock power, mW (estimate)              3.57                           5.39
+Total power, mW (estimate)              220.45                         222.21
+Static drop VDD / VSS, own              1.97% / 1.38%                  1.97% / 1.42%
+Static drop VDD / VSS, with the bank    2.37% / 1.76%                  2.37% / 1.77%
+Setup SS / hold, sign-off, ps           +17.7 / +6.1                   +28.4 / +7.6
+======================================  =============================  =============================
+
+Final top (tex_l1_final), clean run 10
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================================  =============================  =============================
+Figure                                  Release 1.0                    Clean run 10
+======================================  =============================  =============================
+``clk`` insertion SS / FF, ps           561.7 / 349.4                  436.5 / 309.0
+Skew SS / FF, ps                        not recorded                   44.2 / 32.6
+Banks off the top mean SS / FF, ps      -0.3 to +2.9 / -3.7 to +0.6    -7.9 to -0.8 / -4.6 to -0.3
+``ring_clk`` insertion SS / FF, ps      135.9 / 77.2                   114.5 / 70.4
+Hold buffers                            3,657                          2,951
+Routed cells                            30,205                         29,617
+Utilization, routed                     not recorded                   18.6%
+Clock power, mW (estimate)              not recorded                   5.74
+Total power, mW (estimate)              204.80                         207.59
+Static drop VDD / VSS, own              1.85% / 1.43%                  1.86% / 1.43%
+Static drop VDD / VSS, with the bank    2.25% / 1.81%                  2.26% / 1.78%
+Setup SS / hold, sign-off, ps           +17.4 / +5.6                   +11.8 / +3.6
+======================================  =============================  =============================
+
+
+What the tables show:
+
+- The mean ``clk`` insertion at the base top's registers fell from 569.5 to
+  409.8 ps at SS (28% less, target at most 455) and from 359.0 to 289.9 ps
+  at FF, with the banks' registers within 3.7 ps of that mean at both
+  corners. Each bank's own tree fell from 341.2 to 235.7 ps at SS.
+- Hold buffers: the base bank's fell from 1,015 to 155 and the final
+  bank's from 741 to 265 (targets 507 and 370), the base top's from 3,552
+  to 1,673 (target 1,776). Of the base top's, 651 were put in by the
+  second mend on the routed wires, at ends that the global routes had read
+  over the margin.
+- Setup and hold at sign-off stayed at or above release 1.0's in the three
+  configurations that were signed off: base bank +19.9 / +5.4 ps (1.0:
+  +6.3 / +4.0), final bank +31.7 / +8.0 ps (+17.7 / +5.6), base top
+  +28.4 / +7.6 ps (+17.7 / +6.1). The base bank's hold is an input port
+  (``fill_data[5]`` into a line buffer's register at FF), which the flow
+  times against one reference register for both corners and the sign-off
+  against each corner's own, 2.7 ps apart here.
+- The top's clock power rose from 3.57 to 5.39 mW (estimate): the register
+  tree by levels has SLVT cells at every level and its upper nets at twice
+  the width, where the stock tree had LVT buffers. The whole top's power
+  rose by 0.8% (220.45 to 222.21 mW, estimate), and the static drop stayed
+  within its shares (top VDD 1.97% against 2.0%).
+- In clean run 10 the final top's setup (+11.8 ps, below 1.0's +17.4, on
+  the fill bus from ``u_fill.bank_fill_entry[1]`` to the farthest bank's
+  ``fill_entry[1]`` at SS) and hold (+3.6 ps, below +5.6, from the input
+  ``fill_data[20]`` to ``u_fill.beat_data[20]`` at FF) fell short; the eco stage of commit db9aed0
+  keeps 25 ps of setup in the top's hold repair and mends hold on the routed
+  wires, which took the base top from clean run 10's +52.5 / +8.9 to
+  +28.4 / +7.6 with 1,673 hold buffers in place of 3,083. The final top has
+  not been built with it.

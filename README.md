@@ -11,13 +11,13 @@ hardened bank partition `tex_bank` placed four times, with 38 SRAM macros.
 
 ![Routed top level](doc/tex_l1_routed.png)
 
-The picture shows the routed top of the base revision (clean run 7, runs/011):
-the four banks in a row on the strip of top-level logic along the south
-edge, with the descriptor and border SRAMs at its west end and the pins on
-the south edge. doc/tex_l1_final_routed.png shows the final revision's top,
-doc/tex_bank_routed.png the routed base bank and
-doc/tex_bank_final_routed.png the final revision's bank, all from the same
-run.
+The picture shows the routed top of the base revision (clean run 11,
+runs/012): the four banks in a row on the strip of top-level logic along
+the south edge, with the descriptor and border SRAMs at its west end and the
+pins on the south edge. doc/tex_bank_routed.png shows the routed base bank
+and doc/tex_bank_final_routed.png the final revision's bank, from the same
+run; doc/tex_l1_final_routed.png shows the final revision's top of release
+1.0 (clean run 7, runs/011), since clean run 11 did not route it.
 
 ## Revisions
 
@@ -37,7 +37,71 @@ grid and targets. The final is laid out on the base's grid database.
 
 ## Status
 
-Both revisions are closed at both levels. One `make signoff THREADS=8
+Release 1.0 (commit 00ff500, tag `v1.0`) is the signed-off release: both
+levels of both revisions, from clean run 7 (runs/011). Section Release 1.0
+below gives its figures; it stays as it was.
+
+Release 1.1 is open and not tagged. It changes the clock trees and the
+repair of hold, and nothing in the RTL, the bench, the outline, the pins,
+the macro placement or the grid:
+
+- Both levels build their trees by levels from the registers up
+  (flow/clock_levels.tcl, doc/spec.rst, Clocking) in place of the stock
+  tree builder, with the clock gates moved to the middle of what they drive,
+  SLVT clock cells, the upper nets at twice the width, and sizes balanced at
+  SS and FF together. The top's trunk feeds the bank branch and its register
+  tree from one tap, with a delay chain spread along the strip.
+- The memories' clocks lead the registers that write them, for the 50 ps
+  of hold that the memories ask.
+- Hold is repaired once, in the eco stage, on the routed wires (on their
+  global routes at the top, with the ends that the routed wires leave under
+  the margin mended on them), with the delay cells HB1xp67 to HB4xp67,
+  aiming at the margin alone, and no hold buffer is taken out again. The
+  banks' hold margin is 8 ps and the top's 10 ps; the top's repair keeps
+  25 ps of setup on the paths that it lengthens.
+
+The clock budget was reviewed before the trees were built
+(doc/design_review.rst, C1 to C5). One `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder at
+commit db9aed0 (clean run 11, runs/012) said:
+
+| Configuration | Verdict |
+|---|---|
+| tex_bank | SIGNOFF PASS, 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record |
+| tex_bank_final | SIGNOFF PASS, 29 passed; not applicable: antenna, rebuilt, levels, faults, record |
+| tex_l1 | SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt, faults, record |
+| tex_l1_final | not run: the final top's flow stopped at its global-route stage, where a bank's registers lay 8.2 ps after the top registers' mean at FF, 14.2 ps from the stage's aim of -6 ps against its bound of 10 ps |
+
+The own checks of the base (targets, port slacks, flat timing in every mode
+at SS and FF, scan flush, equivalence, the four-state reset check) and of
+the final bank passed in the same run. The same command at commit 1843182
+(clean run 10) had signed off all four configurations, with the final
+revision giving margin away and the tops keeping about 3,000 hold buffers
+(runs/012); release 1.1 is not cut from it.
+
+| Target of release 1.1 | Limit | Base | Final | Run |
+|---|---|---|---|---|
+| Mean `clk` insertion at the top's registers, SS | at most 455 ps (569.5 in 1.0) | 409.8 ps | open; 436.5 ps in clean run 10 | flow clock report of the routed top |
+| Mean `clk` insertion at the top's registers, FF | none (359.0 in 1.0) | 289.9 ps | open; 309.0 ps in clean run 10 | same |
+| Banks' registers against the top's mean | within 10 ps at SS and FF | -3.7 to -0.2 ps (SS), -1.7 to +1.9 ps (FF) | open: +8.2 ps at FF on the global routes, against an aim of -6 | same; the final top's global-route stage |
+| Bank tree, pin to registers, SS / FF | 245 / 163 ps budgeted (doc/spec.rst, Clocking) | 235.7 / 165.0 ps | 248.8 / 173.4 ps | the bank's flow clock report |
+| Hold buffers, bank | at most 507 (base), 370 (final) | 155 | 265 | flow summary of the routed bank |
+| Hold buffers, top | at most 1,776 (base), 1,828 (final) | 1,673 | open; 2,951 in clean run 10 | flow summary of the routed top |
+| Setup / hold at sign-off, bank | at least 1.0's: +6.3 / +4.0 ps (base), +17.7 / +5.6 ps (final) | +19.9 / +5.4 ps | +31.7 / +8.0 ps | sign-off `slack` |
+| Setup / hold at sign-off, top | at least 1.0's: +17.7 / +6.1 ps (base), +17.4 / +5.6 ps (final) | +28.4 / +7.6 ps | open; +11.8 / +3.6 ps in clean run 10 | sign-off `slack` |
+| Flat timing, whole hierarchy | not negative, every mode at SS and FF | setup +23.5 ps (func SS), hold +8.1 ps (FF) | open | `make flat-timing` |
+| Port budgets | every interface met | all met; worst hold +9.9 ps (fill, FF), worst setup +34.9 ps (miss, SS) | open | `make port-slacks-tex_l1` |
+| SLVT share of cells, routed | at most 28% | bank 8.0%, top 9.1% | bank 13.1%, top open | `make targets-*` |
+| Static drop, VDD | 0.5% a bank, 2.0% the top | bank 0.40%, top 1.97%, sum 2.37% | bank 0.40%, top open | sign-off `ir` |
+| Static drop, VSS | 0.5% a bank, 2.0% the top | bank 0.35%, top 1.42%, sum 1.77% | bank 0.35%, top open | sign-off `ir` |
+
+The open items stand in signoff/pending, a row each, with the best figure
+so far and its cause. runs/012 compares every figure of clean run 11 with
+release 1.0's, level by level, and gives the causes and the attempts.
+
+### Release 1.0
+
+Release 1.0 closed both revisions at both levels. One `make signoff THREADS=8
 SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder
 (clean run 7, runs/011) rebuilt both revisions to GDS, ran the project's own
 checks and the sign-off of all four configurations, and wrote their rows of
@@ -53,8 +117,8 @@ sign-off runs. It said:
 | tex_l1_final | SIGNOFF PASS, 30 passed; not applicable: antenna, rebuilt, faults, record |
 
 Every own check of both revisions passed in the same run. The base's
-layouts are those of clean runs 4 and 6, cell for cell. signoff/pending is
-empty. Every figure below comes from clean run 7 unless its row names
+layouts are those of clean runs 4 and 6, cell for cell. signoff/pending was
+empty at that release. Every figure below comes from clean run 7 unless its row names
 another run. Release 1.0 is commit 00ff500 (section Release).
 
 The RTL of the base is frozen at commit deacdc2. The outline derived at the
@@ -128,6 +192,10 @@ a script that it had just written). The next rehearsal at the same commit
 passed all 10 checks. The test command does not retry.
 
 ## Release
+
+Release 1.1 is not cut (section Status). Until it is, runs/signoff.csv
+holds release 1.0's rows, and clean run 11 wrote its rows into its own clone
+only.
 
 Release 1.0 is commit 00ff500, tagged `v1.0`. It holds clean run 7's rows
 of runs/signoff.csv; the flow's inputs are those of the commits that clean
@@ -209,6 +277,10 @@ and `make signoff-final`, the final's part of `make signoff`. Hand-off views: `m
 abstracts, Liberty at SS, TT and FF, netlists with scan, SPEF and the SDC
 of each mode into `build/handoff/base` (`make handoff-final` for the final);
 the section above lists them.
+`scripts/release_figures.py BUILD [NAME ...]` prints the figures of the
+records' tables (insertion, skew, hold buffers, cells, power, static drop,
+slack) from a build folder after `make signoff`, and stops on any that is
+missing.
 Each stage keeps a stamp of its inputs' content and is redone only when that
 changes.
 
