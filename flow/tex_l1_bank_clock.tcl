@@ -181,6 +181,12 @@ proc balance_bank_clocks {insertion retime} {
   set error [balance_error $insertion]
   set start $error
   while {1} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[regexp {^clock_(bank|delay)_} [$inst getName]]} {
+        $inst setDoNotTouch 0
+      }
+    }
+    set saved [bank_clock_masters]
     set offset [expr {([bank_offset $insertion slow] + [bank_offset $insertion fast]) / 2 - $::bank_clock_aim}]
     set late [expr {$offset > 0 ? "bank" : "register"}]
     set early [expr {$offset > 0 ? "register" : "bank"}]
@@ -211,8 +217,19 @@ proc balance_bank_clocks {insertion retime} {
     }
     puts [format "bank clock balance: %s side, %.1f ps (SS) and %.1f ps (FF), farthest %.1f ps" \
       [expr {$head ne {} ? "$late out" : "$early in"}] [bank_offset $insertion slow] [bank_offset $insertion fast] $next]
+    # A chain of another length is judged with its sizes tuned: a whole buffer moves the banks by some
+    # 25 ps at SS and 17 at FF, and the sizes of the chain and the pairs then bring them back by a few ps
+    # at each corner. Judged untuned, the final top's chain stayed one buffer short with its corners 15 ps
+    # apart around the aim (runs/012).
+    set next [tune_bank_clocks $insertion $retime $error 1]
     if {$next >= $error} {
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^clock_(bank|delay)_} [$inst getName]]} {
+          $inst setDoNotTouch 0
+        }
+      }
       eval $undo
+      restore_bank_clock_masters $saved
       uplevel #0 $retime
       break
     }
@@ -221,10 +238,30 @@ proc balance_bank_clocks {insertion retime} {
   tune_bank_clocks $insertion $retime $start
 }
 
-# Every buffer of the chains and the branch's two ends, one after the other and twice over, take the sizes
-# that bring the farthest bank nearest the aim at the worse corner. The branch and the chains are
+# the cells of the chains' buffers and the branch's pair buffers, by name
+proc bank_clock_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clock_(bank_pair|delay)_} [$inst getName]]} {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  return $masters
+}
+
+proc restore_bank_clock_masters {masters} {
+  dict for {name master} $masters {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL"} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
+}
+
+# Every buffer of the chains and the branch's two ends, one after the other and twice over (or as many
+# passes as given), take the sizes that bring the farthest bank nearest the aim at the worse corner. The branch and the chains are
 # let go while they change, and held from the repairs after.
-proc tune_bank_clocks {insertion retime {start {}}} {
+proc tune_bank_clocks {insertion retime {start {}} {passes 2}} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^clock_(bank|delay)_} [$inst getName]]} {
       $inst setDoNotTouch 0
@@ -245,7 +282,11 @@ proc tune_bank_clocks {insertion retime {start {}}} {
       lappend tuned [list [$inst getName] $::bank_clock_sizes]
     }
   }
-  foreach entry [concat $tuned $tuned] {
+  set entries {}
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set entries [concat $entries $tuned]
+  }
+  foreach entry $entries {
     lassign $entry name sizes
     set inst [[ord::get_db_block] findInst $name]
     set best [list [balance_error $insertion] [[$inst getMaster] getName]]
