@@ -247,6 +247,44 @@ repairs had taken the register tree to 408.1 / 283.5 ps (0.695), and the
 stage stopped again with a bank +10.2 ps off at FF. The setting was not
 kept. The open item stands in signoff/pending (final-top-bank-balance).
 
+After clean run 11, the balance itself was changed (commit fd2fbb2). It had
+judged a chain of another length with the sizes that the shorter chain had
+left, so a fourth delay buffer, which moved the banks by some 25 ps at SS
+and 17 at FF, always looked worse than three buffers with the corners 15 ps
+apart. It now tunes the sizes of the chain and of the pair buffers after
+each step and judges the step by the tuned result, and restores the sizes
+when it undoes the step. Both tops were run again with it from clean run
+11's placements, in working builds (``make route-top-final THREADS=8`` and
+``make route-top THREADS=7`` in copies of clean run 11's build, the flow's
+inputs those of commit fd2fbb2):
+
+========================================  =====================  =====================
+Working build from clean run 11           Final top              Base top
+========================================  =====================  =====================
+Delay buffers on the register side        4                      3
+Banks off the mean, clock tree stage      -8.5 / -0.1 ps         -10.4 / +0.6 ps
+Banks off the mean, global routes         -13.2 / +0.2 ps        -13.0 / +1.7 ps
+Banks off the mean, routed, SS            -6.6 to -3.1 ps        -6.4 to -5.4 ps
+Banks off the mean, routed, FF            -6.2 to +0.9 ps        0.0 to +4.0 ps
+``clk`` insertion SS / FF, routed         446.3 / 314.8 ps       411.5 / 288.4 ps
+Hold buffers (routed cells)               1,777 (28,365)         1,391 (28,392)
+SLVT share, routed                        11.0%                  9.0%
+Setup / hold, flow                        +20.5 / +9.8 ps        +29.0 / +9.0 ps
+========================================  =====================  =====================
+
+The offsets at the clock tree stage and on the global routes are SS / FF,
+the farthest bank at the worse corner; the global-route stage's aim is -6
+ps with its bound of 10. The final top's layout was then checked by
+``signoff run signoff/tex_l1_final.toml --only slack,ir -j 8`` with an
+output folder of its own: slack passed 57 of 57 items, setup +23.6 ps at SS
+(the fill bus from ``u_fill.bank_fill_data[201]`` to ``u_bank0/fill_data[201]``)
+and hold +7.1 ps at FF (``u_bank1/texel_data[20]`` into
+``u_return.u_merge.g_bank[1].value[20]``), and ir passed. That run is
+partial (SIGNOFF PARTIAL, not signed off): its static drop rests on no
+power analysis and is not comparable with a whole sign-off's, so it is not
+given here. Neither top of these builds is a release figure; a clean run
+at commit fd2fbb2 is the next step of release 1.1.
+
 Results
 -------
 
@@ -373,4 +411,4 @@ What the tables show:
   keeps 25 ps of setup in the top's hold repair and mends hold on the routed
   wires, which took the base top from clean run 10's +52.5 / +8.9 to
   +28.4 / +7.6 with 1,673 hold buffers in place of 3,083. The final top has
-  not been built with it.
+  been built with it only in the working build above.

@@ -498,3 +498,14 @@ zero where global routing ran, and n/a before it.
      - 0
      - 4,900, 5,137, 5,391
      - db9aed0
+   * - 012
+     - tex_l1 final and base
+     - working builds from clean run 11's placements, bank balance tuned at each chain length (fd2fbb2)
+     - routed; final top sign-off --only slack,ir passed (partial, not signed off)
+     - +23.6 (final, sign-off), +29.0 (base, flow)
+     - 0
+     - +7.1 (final, sign-off), +9.0 (base, flow)
+     - 0
+     - 0
+     - 5,424, 5,448
+     - fd2fbb2

@@ -95,6 +95,16 @@ revision giving margin away and the tops keeping about 3,000 hold buffers
 | Static drop, VDD | 0.5% a bank, 2.0% the top | bank 0.40%, top 1.97%, sum 2.37% | bank 0.40%, top open | sign-off `ir` |
 | Static drop, VSS | 0.5% a bank, 2.0% the top | bank 0.35%, top 1.42%, sum 1.77% | bank 0.35%, top open | sign-off `ir` |
 
+After clean run 11, commit fd2fbb2 changed the top's bank clock balance to
+judge each length of the delay chain with its sizes tuned. Rebuilt from
+clean run 11's placements in working builds, the final top then routed
+with its banks within 6.6 ps of its registers' mean at SS and FF, 446.3 ps
+of `clk` insertion at SS and 1,777 hold buffers, and a partial sign-off of
+its slack (`--only slack,ir`, not a sign-off) read +23.6 / +7.1 ps; the
+base top routed with 1,391 hold buffers (runs/012). These are not release
+figures. The next step of release 1.1 is a clean `make signoff` at commit
+fd2fbb2, then the release runs, the hand-off views and the tag.
+
 The open items stand in signoff/pending, a row each, with the best figure
 so far and its cause. runs/012 compares every figure of clean run 11 with
 release 1.0's, level by level, and gives the causes and the attempts.
