@@ -313,7 +313,9 @@ records.
      - the top's clock reports at the clock tree, global route and final
        stages (runs/012). The fault is not closed: in clean run 11 the
        final top's corners lay 15 ps apart and its global-route stage
-       stopped on the bound (signoff/pending, final-top-bank-balance)
+       stopped on the bound. The balance of commit fd2fbb2 landed the final
+       top's banks within 6.6 ps in a working build; a clean run is still
+       to repeat it (signoff/pending, final-top-bank-balance)
    * - C2
      - The memories' lead counted from the registers' mean. A write register
        15 ps below the mean under another level-4 buffer leaves a lead of
