@@ -282,7 +282,10 @@ and hold +7.1 ps at FF (``u_bank1/texel_data[20]`` into
 ``u_return.u_merge.g_bank[1].value[20]``), and ir passed. That run is
 partial (SIGNOFF PARTIAL, not signed off): its static drop rests on no
 power analysis and is not comparable with a whole sign-off's, so it is not
-given here. Neither top of these builds is a release figure; a clean run
+given here. The base top's layout, checked the same way with
+``--only slack``, passed with setup +34.0 ps at SS (``miss_ready`` to
+``u_fill.owed[6]``) and hold +8.0 ps at FF (``u_bank3/texel_data[182]``
+into ``u_return.u_merge.g_bank[3].value[182]``). Neither top of these builds is a release figure; a clean run
 at commit fd2fbb2 is the next step of release 1.1.
 
 Results
