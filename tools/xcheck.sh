@@ -6,8 +6,12 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 patch=${1:-}
 out=${BUILD:-build}/xcheck
+# Each run has a folder of its own below $out, so that the plain run and a bad-input run can go side by
+# side without one removing the other's folder.
 if [ -n "$patch" ]; then
   out=$out/$(basename "$patch" .patch)
+else
+  out=$out/rtl
 fi
 rm -rf "$out"
 mkdir -p "$out"
