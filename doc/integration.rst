@@ -56,18 +56,17 @@ Clocks
 ==============  ========================  ==========================  ==========================
 Clock pin       Period                    Base, SS / FF               Final, SS / FF
 ==============  ========================  ==========================  ==========================
-``clk``         909 ps, 10 ns in test     409.8 / 289.9 ps            436.5 / 309.0 ps
-``ring_clk``    5 ns, 10 ns in test       125.1 / 75.6 ps             114.5 / 70.4 ps
+``clk``         909 ps, 10 ns in test     411.5 / 288.4 ps            446.3 / 314.8 ps
+``ring_clk``    5 ns, 10 ns in test       120.1 / 72.9 ps             123.3 / 74.5 ps
 ==============  ========================  ==========================  ==========================
 
 The figures are the mean clock arrival at the top's own registers on the
 extracted wires, from the flow's clock report of each routed top, with the
-trees of release 1.1 (doc/spec.rst, Clocking): the base's from clean run 11
-(commit db9aed0), the final's from clean run 10 (commit 1843182), the last
-run that routed the final top (runs/012). Release 1.1 is not cut yet, and
-the views handed over are release 1.0's, whose insertion was 569.5 / 359.0
-ps for ``clk`` in the base and 561.7 / 349.4 ps in the final, and 140.6 /
-79.8 ps and 135.9 / 77.2 ps for ``ring_clk``.
+trees of release 1.1 (doc/spec.rst, Clocking), both from clean run 12
+(commit 761cbdf, runs/012), which release 1.1 is cut from. Release 1.0's
+insertion was 569.5 / 359.0 ps for ``clk`` in the base and 561.7 / 349.4 ps
+in the final, and 140.6 / 79.8 ps and 135.9 / 77.2 ps for ``ring_clk``;
+its views carry those figures.
 
 The two clocks are asynchronous, and the chip must treat them so. Only the
 ring node's handshake crosses between them inside the block (doc/spec.rst,
@@ -79,10 +78,10 @@ The chip's trees must therefore reach ``clk`` and ``ring_clk`` early by the
 insertion of the layout that is built in, at each corner and for its
 revision (the figures above for release 1.1, those of release 1.0 for its
 views), as the top does for its banks. The banks' registers are balanced onto the same
-mean at SS and FF together, within 10 ps. In the base revision of clean run
-11 they lay between 3.7 and 0.2 ps before it at SS, and between 1.7 ps before
-and 1.9 ps after it at FF; in the final revision of clean run 10 between
-7.9 and 0.8 ps before it at SS and between 4.6 and 0.3 ps before it at FF.
+mean at SS and FF together, within 10 ps. In clean run 12 they lay between
+6.4 and 5.4 ps before it at SS and between 0.0 and 4.0 ps after it at FF in
+the base revision, and between 6.6 and 3.1 ps before it at SS and between
+6.2 ps before and 0.9 ps after it at FF in the final.
 The insertion moves with each layout,
 and the flow's clock report of the routed top (``final_clock.rpt`` in the
 top's build folder, written by ``make route-top``) gives it for the layout

@@ -245,7 +245,7 @@ the banks, and the banks lay -6.1 / -0.2 ps off the mean with two delay
 buffers (a third would have left the core). At the global-route stage the
 repairs had taken the register tree to 408.1 / 283.5 ps (0.695), and the
 stage stopped again with a bank +10.2 ps off at FF. The setting was not
-kept. The open item stands in signoff/pending (final-top-bank-balance).
+kept; the item stood open in signoff/pending until clean run 12 (below).
 
 After clean run 11, the balance itself was changed (commit fd2fbb2). It had
 judged a chain of another length with the sizes that the shorter chain had
@@ -285,29 +285,109 @@ power analysis and is not comparable with a whole sign-off's, so it is not
 given here. The base top's layout, checked the same way with
 ``--only slack``, passed with setup +34.0 ps at SS (``miss_ready`` to
 ``u_fill.owed[6]``) and hold +8.0 ps at FF (``u_bank3/texel_data[182]``
-into ``u_return.u_merge.g_bank[3].value[182]``). Neither top of these builds is a release figure; a clean run
-at commit fd2fbb2 is the next step of release 1.1.
+into ``u_return.u_merge.g_bank[3].value[182]``). Neither top of these builds is a release figure.
+
+Clean run 12 is the same command again, ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` from a fresh clone with an empty build folder, at
+commit 761cbdf. Its flow's inputs are those of commit fd2fbb2; the commits
+between change records and the four-state reset check's output folder only.
+All four configurations said SIGNOFF PASS (28, 29, 29 and 30 checks passed),
+and every own check of both revisions passed in the same run. It took 1 h 44
+min on 15 cores. Both banks repeated clean run 11's layouts figure for
+figure, and both tops the working builds above: the same delay chains (four
+buffers in the final top, three in the base), the same offsets at the clock
+tree stage and on the global routes, and the same routed figures, hold
+buffers and sign-off slacks. Release 1.1 is cut from it.
+
+Hold classes of clean run 12
+----------------------------
+
+``make hold-buffers-LEVEL`` (scripts/hold_buffer_report.tcl) was run on the
+final database of each level of clean run 12, and groups each chain of hold
+buffers by the start and end of the worst hold path through its head; every
+group's worst corner is FF. The classes, with release 1.0's from clean run
+7 for the base where the record above gives them:
+
+================================  ===========  ===========  ============  ===========  ===========
+Class                             Bank 1.0     Bank 1.1     Final bank    Top 1.1      Final top
+================================  ===========  ===========  ============  ===========  ===========
+memories' write pins              741          2            8             8            8
+the bank's input pins (top)       --           --           --            0            0
+bank-to-top buses (texel, miss)   --           --           --            561          897
+input ports                       198          131          224           677          732
+shift paths                       57           22           33            94           136
+other                             19           0            0             51           4
+total                             1,015        155          265           1,391        1,777
+================================  ===========  ===========  ============  ===========  ===========
+
+The top of release 1.0 had 1,342 buffers on the buses from the banks, 1,826
+on its own input ports, 134 at its two memories and 228 on the shift paths,
+read on the routed database before its eco stage (above). What stays, class
+by class, and its cause, with the paths read at FF on the extracted wires of
+clean run 12's final top (an ad hoc ``report_checks -path_delay min
+-format full_clock_expanded`` in the router, the functional constraints, one
+corner loaded):
+
+- Memories' write pins: 2 to 8 buffers a level, where a memory's clock could
+  not lead every register that writes it by the 50 ps that the memory asks;
+  the lead is aimed at the mean of those registers.
+- The bank's input pins: no buffer at either top.
+- Bank-to-top buses: the texel bus into ``u_return.u_merge`` (521 of the
+  base top's 561 and 815 of the final top's 897) and the miss fields into
+  the miss queue. On the worst texel path, ``u_bank1/texel_data[20]`` into
+  ``u_return.u_merge.g_bank[1].value[20]``, the bank pin's clock arrives
+  at 139.1 ps (early), the bank's fast view adds 189.8 ps to its output,
+  and the capture register's clock arrives at 337.9 ps (late), seven cells
+  below the tap on the register side including the merge's clock gate. With
+  8.0 ps of hold uncertainty, 11.0 ps of common path credited back (the
+  trunk to the tap) and 2.0 ps of hold time, the data must arrive after
+  336.9 ps, and it would come at about 329 ps without the ``HB1xp67`` of
+  17.7 ps that the repair put ahead of it (slack +9.8 ps with it, against
+  the top's margin of 10 ps in the flow). Each bit of the bus is a path of
+  this kind. The final top has more of them because its banks lie up to 6.2 ps
+  before the top registers' mean at FF, where the base's lie up to 4.0 ps
+  after it.
+- Input ports: mostly ``fill_data`` (488 and 504 at the tops; 42 and 94 in
+  the banks) and the lookup fields into the bank. A port's budget counts
+  from the reference register at the mean clock arrival, timed early, and
+  the capture is timed late, with no common path to credit back. At the
+  final top, ``fill_data[8]`` launches from the reference register
+  ``u_miss.slot_tag[12]`` at 292.2 ps and is captured at
+  ``u_fill.beat_data[8]`` at 337.1 ps, 44.9 ps later, of which the two
+  derates of 5% on about 300 ps of tree make most; with 8.0 ps of
+  uncertainty the path needs 53 ps, and takes two delay cells behind the
+  port's buffer (slack +9.2 ps). In the banks, the registers that capture
+  the ports lay 29 to 36 ps after the reference at FF in clean run 9
+  (above).
+- Shift paths: skew between neighbors of a chain that is stitched by
+  location, as in release 1.0 (above).
+- Other: in the base top, register-to-register paths inside the front
+  pipeline, from ``u_front.u_request`` to its next stage (``request_tag``
+  to ``f2_request_tag``, 18) and from ``u_front.u_address.offset`` to
+  ``f6_offset`` (13) and ``u_front.u_cube`` to ``u_address.offset`` (12),
+  where launch and capture sit under different branches of the register
+  tree; in the final top, 4 on ``request_mask`` to ``f2_mask``. Their
+  ports' paths (``ret_ready``, ``fill_beat``, ``fill_valid``) that the
+  report groups with them are counted with the input ports above.
 
 Results
 -------
 
-Release 1.0 is clean run 7 (runs/011). Release 1.1 is not cut: the final
-top of clean run 11 has no layout. The tables give, for each level and
-revision, release 1.0's figures as its records (runs/006, runs/011,
-doc/integration.rst of release 1.0) and its own reports give them, and
-clean run 11's as ``scripts/release_figures.py`` printed them from that
-run's build (the flow's clock report and summary of each routed level, and
-the sign-off's report). The final top's are clean run 10's, the last run in
-which it was built (commit 1843182), with the eco stage as it stood before
-commit db9aed0. Figures that release 1.0's records do not hold are marked
-not recorded; the FF insertion of the base bank and the top's clock power
-of release 1.0 were read from clean run 7's reports when this record was
-begun. Power is on the workload at TT with the memories' Liberty models,
-which are typical only, so every power figure is an estimate. A top's power
-counts its four banks. The static drop of a top is its own share, and the
-row with the bank adds the bank's drop to it. Insertion and skew are the
-mean and the spread of the clock arrival at the level's own registers on
-its extracted wires; a bank's is from its clock pin.
+Release 1.0 is clean run 7 (runs/011), and release 1.1 is clean run 12. The
+tables give, for each level and revision, release 1.0's figures as its
+records (runs/006, runs/011, doc/integration.rst of release 1.0) and its own
+reports give them, and clean run 12's as ``scripts/release_figures.py``
+printed them from that run's build (the flow's clock report and summary of
+each routed level, and the sign-off's report). Figures that release 1.0's
+records do not hold are marked not recorded; the FF insertion of the base
+bank and the top's clock power of release 1.0 were read from clean run 7's
+reports when this record was begun. Power is on the workload at TT with the
+memories' Liberty models, which are typical only, so every power figure is
+an estimate. A top's power counts its four banks. The static drop of a top
+is its own share, and the row with the bank adds the bank's drop to it.
+Insertion and skew are the mean and the spread of the clock arrival at the
+level's own registers on its extracted wires; a bank's is from its clock
+pin.
 
 Base bank (tex_bank)
 ~~~~~~~~~~~~~~~~~~~~
@@ -349,69 +429,69 @@ Base top (tex_l1)
 ======================================  =============================  =============================
 Figure                                  Release 1.0                    Release 1.1
 ======================================  =============================  =============================
-``clk`` insertion SS / FF, ps           569.5 / 359.0                  409.8 / 289.9
-Skew SS / FF, ps                        not recorded                   38.1 / 38.5
-Banks off the top mean SS / FF, ps      -1.2 to +4.7 / -8.1 to -6.2    -3.7 to -0.2 / -1.7 to +1.9
-``ring_clk`` insertion SS / FF, ps      140.6 / 79.8                   125.1 / 75.6
-Hold buffers                            3,552                          1,673
-Routed cells                            29,486                         28,466
-Utilization, routed                     not recorded                   18.0%
+``clk`` insertion SS / FF, ps           569.5 / 359.0                  411.5 / 288.4
+Skew SS / FF, ps                        not recorded                   39.1 / 38.8
+Banks off the top mean SS / FF, ps      -1.2 to +4.7 / -8.1 to -6.2    -6.4 to -5.4 / 0.0 to +4.0
+``ring_clk`` insertion SS / FF, ps      140.6 / 79.8                   120.1 / 72.9
+Hold buffers                            3,552                          1,391
+Routed cells                            29,486                         28,392
+Utilization, routed                     not recorded                   18.2%
 Clock power, mW (estimate)              3.57                           5.39
-Total power, mW (estimate)              220.45                         222.21
-Static drop VDD / VSS, own              1.97% / 1.38%                  1.97% / 1.42%
-Static drop VDD / VSS, with the bank    2.37% / 1.76%                  2.37% / 1.77%
-Setup SS / hold, sign-off, ps           +17.7 / +6.1                   +28.4 / +7.6
+Total power, mW (estimate)              220.45                         222.61
+Static drop VDD / VSS, own              1.97% / 1.38%                  1.98% / 1.42%
+Static drop VDD / VSS, with the bank    2.37% / 1.76%                  2.38% / 1.77%
+Setup SS / hold, sign-off, ps           +17.7 / +6.1                   +34.0 / +8.0
 ======================================  =============================  =============================
 
-Final top (tex_l1_final), clean run 10
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Final top (tex_l1_final)
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ======================================  =============================  =============================
-Figure                                  Release 1.0                    Clean run 10
+Figure                                  Release 1.0                    Release 1.1
 ======================================  =============================  =============================
-``clk`` insertion SS / FF, ps           561.7 / 349.4                  436.5 / 309.0
-Skew SS / FF, ps                        not recorded                   44.2 / 32.6
-Banks off the top mean SS / FF, ps      -0.3 to +2.9 / -3.7 to +0.6    -7.9 to -0.8 / -4.6 to -0.3
-``ring_clk`` insertion SS / FF, ps      135.9 / 77.2                   114.5 / 70.4
-Hold buffers                            3,657                          2,951
-Routed cells                            30,205                         29,617
-Utilization, routed                     not recorded                   18.6%
-Clock power, mW (estimate)              not recorded                   5.74
-Total power, mW (estimate)              204.80                         207.59
-Static drop VDD / VSS, own              1.85% / 1.43%                  1.86% / 1.43%
-Static drop VDD / VSS, with the bank    2.25% / 1.81%                  2.26% / 1.78%
-Setup SS / hold, sign-off, ps           +17.4 / +5.6                   +11.8 / +3.6
+``clk`` insertion SS / FF, ps           561.7 / 349.4                  446.3 / 314.8
+Skew SS / FF, ps                        not recorded                   30.0 / 23.3
+Banks off the top mean SS / FF, ps      -0.3 to +2.9 / -3.7 to +0.6    -6.6 to -3.1 / -6.2 to +0.9
+``ring_clk`` insertion SS / FF, ps      135.9 / 77.2                   123.3 / 74.5
+Hold buffers                            3,657                          1,777
+Routed cells                            30,205                         28,365
+Utilization, routed                     not recorded                   18.1%
+Clock power, mW (estimate)              not recorded                   5.53
+Total power, mW (estimate)              204.80                         207.10
+Static drop VDD / VSS, own              1.85% / 1.43%                  1.86% / 1.50%
+Static drop VDD / VSS, with the bank    2.25% / 1.81%                  2.26% / 1.85%
+Setup SS / hold, sign-off, ps           +17.4 / +5.6                   +23.6 / +7.1
 ======================================  =============================  =============================
-
 
 What the tables show:
 
-- The mean ``clk`` insertion at the base top's registers fell from 569.5 to
-  409.8 ps at SS (28% less, target at most 455) and from 359.0 to 289.9 ps
-  at FF, with the banks' registers within 3.7 ps of that mean at both
-  corners. Each bank's own tree fell from 341.2 to 235.7 ps at SS.
+- The mean ``clk`` insertion at the top's registers fell from 569.5 to
+  411.5 ps at SS in the base (28% less) and from 561.7 to 446.3 ps in the
+  final (21% less), against the target of at most 455 ps, and at FF from
+  359.0 to 288.4 ps and from 349.4 to 314.8 ps. The banks' registers lie
+  within 6.6 ps of that mean at both corners in both revisions, against the
+  bound of 10 ps. Each bank's own tree fell from 341.2 to 235.7 ps at SS.
+  The final top's tree is longer than the base's by a fourth delay buffer
+  on the register side, which its banks' balance took.
 - Hold buffers: the base bank's fell from 1,015 to 155 and the final
   bank's from 741 to 265 (targets 507 and 370), the base top's from 3,552
-  to 1,673 (target 1,776). Of the base top's, 651 were put in by the
-  second mend on the routed wires, at ends that the global routes had read
-  over the margin.
-- Setup and hold at sign-off stayed at or above release 1.0's in the three
-  configurations that were signed off: base bank +19.9 / +5.4 ps (1.0:
-  +6.3 / +4.0), final bank +31.7 / +8.0 ps (+17.7 / +5.6), base top
-  +28.4 / +7.6 ps (+17.7 / +6.1). The base bank's hold is an input port
-  (``fill_data[5]`` into a line buffer's register at FF), which the flow
-  times against one reference register for both corners and the sign-off
-  against each corner's own, 2.7 ps apart here.
-- The top's clock power rose from 3.57 to 5.39 mW (estimate): the register
-  tree by levels has SLVT cells at every level and its upper nets at twice
-  the width, where the stock tree had LVT buffers. The whole top's power
-  rose by 0.8% (220.45 to 222.21 mW, estimate), and the static drop stayed
-  within its shares (top VDD 1.97% against 2.0%).
-- In clean run 10 the final top's setup (+11.8 ps, below 1.0's +17.4, on
-  the fill bus from ``u_fill.bank_fill_entry[1]`` to the farthest bank's
-  ``fill_entry[1]`` at SS) and hold (+3.6 ps, below +5.6, from the input
-  ``fill_data[20]`` to ``u_fill.beat_data[20]`` at FF) fell short; the eco stage of commit db9aed0
-  keeps 25 ps of setup in the top's hold repair and mends hold on the routed
-  wires, which took the base top from clean run 10's +52.5 / +8.9 to
-  +28.4 / +7.6 with 1,673 hold buffers in place of 3,083. The final top has
-  been built with it only in the working build above.
+  to 1,391 and the final top's from 3,657 to 1,777 (targets 1,776 and
+  1,828). The final top keeps the most margin to its target of the four by
+  the fewest buffers, 51.
+- Setup and hold at sign-off stayed above release 1.0's in all four
+  configurations: base bank +19.9 / +5.4 ps (1.0: +6.3 / +4.0), final bank
+  +31.7 / +8.0 ps (+17.7 / +5.6), base top +34.0 / +8.0 ps (+17.7 / +6.1),
+  final top +23.6 / +7.1 ps (+17.4 / +5.6). The base bank's hold is an
+  input port (``fill_data[5]`` into a line buffer's register at FF), which
+  the flow times against one reference register for both corners and the
+  sign-off against each corner's own.
+- The top's clock power rose from 3.57 to 5.39 mW in the base (estimate):
+  the register tree by levels has SLVT cells at every level and its upper
+  nets at twice the width, where the stock tree had LVT buffers. The whole
+  top's power rose by 1.0% in the base (220.45 to 222.61 mW) and by 1.1% in
+  the final (204.80 to 207.10 mW), both estimates.
+- The static drop stayed within its shares, but moved the wrong way in two
+  rails: the base top's VDD from 1.97% to 1.98% of its 2.0% share, and the
+  final top's VSS from 1.43% to 1.50%. The tops draw a little more current
+  in their clock trees, on the same grid; the banks' VSS fell from 0.38% to
+  0.35%.

@@ -509,3 +509,14 @@ zero where global routing ran, and n/a before it.
      - 0
      - 5,424, 5,448
      - fd2fbb2
+   * - 012
+     - tex_bank base and final, tex_l1 base and final
+     - clean run 12, the bank balance of fd2fbb2; release 1.1
+     - sign-off PASS, 28, 29, 29 and 30 checks
+     - +19.9, +31.7, +34.0, +23.6
+     - 0
+     - +5.4, +8.0, +8.0, +7.1
+     - 0
+     - 0
+     - 4,900, 5,137, 5,448, 5,424
+     - 761cbdf
