@@ -316,13 +316,14 @@ sign-off installation (``/opt/signoff/sdc.tcl``). A flow that reads them
 needs that file, or a procedure of the same name that returns the clock and
 its reference pin.
 
-``make handoff`` and ``make handoff-final`` have been run on clean run 7's
-build at commit 00ff500 (runs/011), after all four configurations had said
-SIGNOFF PASS there, and each wrote every file of the table above into its
-folder with its ``MANIFEST.txt``. ``make handoff`` had also been run on
-clean run 6's build (commit 520365d), whose base layouts clean run 7
-repeated, and had been seen to stop on a top GDS older than the top's routed
-database.
+``make handoff`` and ``make handoff-final`` have been run on clean run 12's
+build at commit 97eb5ea, release 1.1 (tag ``v1.1``, runs/012), after all
+four configurations had said SIGNOFF PASS there and had passed ``signoff
+run --release``, and each wrote every file of the table above into its
+folder with its ``MANIFEST.txt``. Release 1.0's views were written the same
+way from clean run 7's build at commit 00ff500 (tag ``v1.0``, runs/011).
+``make handoff`` had been seen to stop on a top GDS older than the top's
+routed database (clean run 6's build, commit 520365d).
 
 Revisions
 ---------

@@ -299,6 +299,44 @@ buffers in the final top, three in the base), the same offsets at the clock
 tree stage and on the global routes, and the same routed figures, hold
 buffers and sign-off slacks. Release 1.1 is cut from it.
 
+Release runs
+------------
+
+Commit 97eb5ea brought clean run 12's rows of runs/signoff.csv, its
+pictures and its figures into the records. At that commit, in clean run
+12's folder and build, each configuration then ran ``signoff run
+signoff/NAME.toml --release -j 8`` in a run of its own, one after the
+other, between 15:03 and 16:28 UTC; each run's ``record`` check compared its
+figures with clean run 12's rows and passed. The verdicts, with the worst
+setup at SS and hold at FF in functional mode and the static drop from each
+run's report (worst setup: the output port where it binds)::
+
+    SIGNOFF PASS tex_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tex_bank_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS tex_l1: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS tex_l1_final: 31 passed; not applicable: antenna, rebuilt, faults
+    tex_bank output_setup/func/SS 0.019919 ns (at least 0), u_texel_select.texel_data[196]$_DFF_P_/QN to texel_data[196]
+    tex_bank hold/func/FF 0.005369 ns (at least 0), fill_data[5] to u_miss_entries.g_entry[11].g_used.u_line.high_beat[5]$_DFF_P_/D
+    tex_bank drop/VDD 0.39771 % (at most 0.5), 2.78 mV at u_wait_fifo.u_entries.u_macro (71.42, 20.16)
+    tex_bank drop/VSS 0.35114 % (at most 0.5), 2.46 mV at u_wait_fifo.u_entries.u_macro (71.42, 20.16)
+    tex_bank_final output_setup/func/SS 0.031709 ns (at least 0), u_texel_select.texel_data[77]$_DFF_P_/QN to texel_data[77]
+    tex_bank_final hold/func/FF 0.007969 ns (at least 0), u_tags.pending_valid$_SDFF_PP0_/QN to u_tags.l1_set[0]$_DFFE_PP_/SI
+    tex_l1 setup/func/SS 0.034022 ns (at least 0), miss_ready to u_fill.owed[6]$_DFF_P_/D
+    tex_l1 hold/func/FF 0.008046 ns (at least 0), u_bank3/texel_data[182] to u_return.u_merge.g_bank[3].value[182]$_DFF_P_/D
+    tex_l1 drop/VDD 1.9759 % (at most 2), 13.8 mV at u_bank3 (303.282, 156.87)
+    tex_l1 drop/VSS 1.422 % (at most 2), 9.95 mV at clock_clk_level_1_1 (38.556, 1.08)
+    tex_l1_final setup/func/SS 0.023584 ns (at least 0), u_fill.bank_fill_data[201]$_DFFE_PP_/QN to u_bank0/fill_data[201]
+    tex_l1_final hold/func/FF 0.00711 ns (at least 0), u_bank1/texel_data[20] to u_return.u_merge.g_bank[1].value[20]$_DFF_P_/D
+    tex_l1_final drop/VDD 1.8616 % (at most 2), 13 mV at u_bank3 (303.282, 156.87)
+    tex_l1_final drop/VSS 1.504 % (at most 2), 10.5 mV at clock_clk_level_2_1 (40.986, 23.76)
+
+The banks' worst setup (+19.9 and +31.7 ps) is an output port at SS,
+``u_texel_select.texel_data[196]`` to ``texel_data[196]`` in the base and
+``texel_data[77]`` in the final, against the texel port's budget; their
+worst setup into registers at SS is +51.6 and +51.2 ps. ``make handoff``
+and ``make handoff-final`` then wrote both revisions' views from the same
+build at commit 97eb5ea. Commit 97eb5ea is release 1.1 (tag ``v1.1``).
+
 Hold classes of clean run 12
 ----------------------------
 

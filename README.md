@@ -40,7 +40,7 @@ Release 1.1 is closed: both levels of both revisions said SIGNOFF PASS in
 one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a fresh clone with
 an empty build folder at commit 761cbdf (clean run 12, runs/012), every own
 check passed in the same run, and every target of release 1.1 below is met.
-Section Release names its commit and tag. Release 1.0 (commit 00ff500, tag
+Release 1.1 is commit 97eb5ea, tagged `v1.1` (section Release). Release 1.0 (commit 00ff500, tag
 `v1.0`) stays as it was; section Release 1.0 below gives its figures.
 
 What changed from release 1.0 is the clock trees and the repair of hold,
@@ -201,14 +201,23 @@ passed all 10 checks. The test command does not retry.
 
 ## Release
 
-Release 1.1 is the commit that brings clean run 12's rows of
-runs/signoff.csv, its pictures and its figures into this README and
-runs/012; the flow's inputs are those of commit 761cbdf, which clean run 12
-built and signed off, and the release commit changes only documents, records
-and pictures. Its commit
-and tag are named here once `signoff run --release` has passed on it for
-each configuration and the hand-off views have been written from clean run
-12's build.
+Release 1.1 is commit 97eb5ea, tagged `v1.1`. It holds clean run 12's rows
+of runs/signoff.csv; the flow's inputs are those of commit 761cbdf, which
+clean run 12 built and signed off, and commit 97eb5ea changes only
+documents, records and pictures. At that commit, in clean run 12's folder
+and build, each configuration then passed `signoff run signoff/NAME.toml
+--release -j 8` in a run of its own, one after the other, each with its
+`record` check comparing its figures with clean run 12's rows:
+
+| Configuration | Release run |
+|---|---|
+| tex_bank | SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults |
+| tex_bank_final | SIGNOFF PASS, 30 passed; not applicable: antenna, rebuilt, levels, faults |
+| tex_l1 | SIGNOFF PASS, 30 passed; not applicable: frozen, antenna, rebuilt, faults |
+| tex_l1_final | SIGNOFF PASS, 31 passed; not applicable: antenna, rebuilt, faults |
+
+`make handoff` and `make handoff-final` then wrote both revisions' views
+(section Hand-off views) from the same build at commit 97eb5ea.
 
 Release 1.0 is commit 00ff500, tagged `v1.0`. It holds clean run 7's rows
 of runs/signoff.csv; the flow's inputs are those of the commits that clean
@@ -244,7 +253,9 @@ holds a MANIFEST.txt naming the command and database of every file.
 | tex_l1_func.sdc, tex_l1_shift.sdc, tex_l1_capture.sdc and the bank's | constraints of each mode |
 
 doc/integration.rst describes them and what the chip must provide around
-the block. The base's views were written by `make handoff` from clean run 6's build (commit 520365d), whose layouts clean run 7 repeated; the final's by `make handoff-final` from clean run 7's build (section Release).
+the block. The views of release 1.1 were written by `make handoff` and
+`make handoff-final` from clean run 12's build at commit 97eb5ea (section
+Release); those of release 1.0 come from the build of its own tag.
 
 ## Use
 
