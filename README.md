@@ -197,7 +197,12 @@ sign-off passes; the sign-off's figure stands. In one rehearsal of CI at
 commit e3b12d2 the sign-off's mutant check of the base top stopped because
 one of its benches did not start ("Text file busy", when the tool launched
 a script that it had just written). The next rehearsal at the same commit
-passed all 10 checks. The test command does not retry.
+passed all 10 checks. The test command does not retry. CI at commit 0e6dc81 failed when
+`tools/xcheck.sh` and its bad-input run, started side by side, shared one
+output folder and the first removed it under the second; commit 761cbdf
+gives each its own folder. Release 1.0's checkout (tag `v1.0`) still has
+that race: its test command passed all 10 checks in a fresh clone at
+commit 00ff500 with an empty home on 2026-12-21, and can fail on it.
 
 ## Release
 
