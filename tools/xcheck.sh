@@ -1,26 +1,37 @@
 #!/usr/bin/env bash
 # Four-state simulation of tex_l1 from an unknown state with poppy: after each reset no control output
-# may be unknown. With a patch from tests/cases/ it runs on a patched copy of the RTL and passes only if
-# the simulation fails with the message the patch expects.
+# may be unknown.
+#   tools/xcheck.sh [--final] [CASE.patch]
+# It runs on the base's rtl/, or with --final on the final revision's source: a copy of rtl/ with
+# eco/final_rtl.patch applied. With a patch from tests/cases/ it runs on a copy with that patch applied
+# last, and passes only if the simulation fails with the message that the patch expects.
 set -euo pipefail
 cd "$(dirname "$0")/.."
-patch=${1:-}
-out=${BUILD:-build}/xcheck
-# Each run has a folder of its own below $out, so that the plain run and a bad-input run can go side by
-# side without one removing the other's folder.
-if [ -n "$patch" ]; then
-  out=$out/$(basename "$patch" .patch)
-else
-  out=$out/rtl
+revision=base
+if [ "${1:-}" = "--final" ]; then
+  revision=final
+  shift
 fi
+patch=${1:-}
+
+# Each run has a folder of its own, so that runs of both revisions, plain and with a bad input, can go
+# side by side without one removing another's folder.
+out=${BUILD:-build}/xcheck/$revision/$(if [ -n "$patch" ]; then basename "$patch" .patch; else echo rtl; fi)
 rm -rf "$out"
 mkdir -p "$out"
 
 rtl=rtl
-if [ -n "$patch" ]; then
+if [ "$revision" = final ] || [ -n "$patch" ]; then
   mkdir -p "$out/copy"
   cp -r rtl "$out/copy/"
-  sed -n '/^--- /,$p' "$patch" | (cd "$out/copy" && patch -s -p1)
+  if [ "$revision" = final ]; then
+    patch --batch --forward --fuzz=0 -s -p1 -d "$out/copy" -i "$PWD/eco/final_rtl.patch" ||
+      { echo "xcheck: eco/final_rtl.patch does not apply to rtl/" >&2; exit 1; }
+  fi
+  if [ -n "$patch" ]; then
+    sed -n '/^--- /,$p' "$patch" | patch --batch --forward --fuzz=0 -s -p1 -d "$out/copy" ||
+      { echo "xcheck: $patch does not apply to the $revision revision" >&2; exit 1; }
+  fi
   rtl="$out/copy/rtl"
 fi
 
@@ -36,9 +47,9 @@ if [ -z "$patch" ]; then
 else
   expect=$(sed -n 's/^expect: //p' "$patch")
   if [ "$status" != 0 ] && grep -q "$expect" "$out/sim.log"; then
-    echo "xcheck: $patch fails as expected"
+    echo "xcheck: $patch fails as expected on the $revision revision"
   else
-    echo "xcheck: $patch did not fail" >&2
+    echo "xcheck: $patch did not fail on the $revision revision" >&2
     exit 1
   fi
 fi
