@@ -130,20 +130,22 @@ The reset pins are constrained from the edge at their clock pin, bounded to
        ``ret_valid`` and ``miss_valid`` are low from the first ``clk`` edge
        after it falls. The fill port keeps running and returns a credit for
        each beat, and the ring node retries words for this node.
-     - ``req_ready`` rises at edge 8, counting the first ``clk`` edge at
-       which ``rst_n`` is sampled high as edge 1. ``miss_valid`` stays low
-       until the drain ends.
+     - ``req_ready`` rises at edge 7, counting the first ``clk`` edge at
+       which ``rst_n`` is sampled high as edge 1, so the first request is
+       taken at edge 8. ``miss_valid`` stays low until the drain ends.
    * - ``ring_rst_n``
      - clears the ring node's own state and cancels its outstanding access,
        whose response is lost. Words keep passing, and those for this node
        leave as retries.
-     - The node takes requests from the third ``ring_clk`` edge after
-       ``ring_rst_n`` rises.
+     - The first request that the node takes is the one sampled at the
+       fourth ``ring_clk`` edge after ``ring_rst_n`` rises.
    * - both together (power-up)
-     - also clears the fill queue, its credit return, the count of owed
-       beats, the drain and the epoch. A core reset that begins while the
-       ring reset is still asserted counts as a power-up reset.
-     - The L2's side of the miss and fill ports must be reset with it.
+     - Whenever both are asserted at the same time, however briefly. It also
+       clears the fill queue, its credit return, the count of owed beats,
+       the drain and the epoch (1 after the reset).
+     - The L2's side of the miss and fill ports must be reset with it. A
+       reset alone must begin at least 2 ``ring_clk`` cycles (10 ns) after
+       the other has ended.
 
 ``test_mode`` bypasses both synchronizers. The behavior at each reset is
 specified cycle by cycle in doc/interface.rst, Resets.
@@ -189,16 +191,19 @@ doc/interface.rst, Register ring.
 
 A request for this node is passed on as a retry (kind 4 or 5, address and
 data unchanged) while the node is in ring reset or its synchronizer has not
-released, while the core is in reset or its side of the handshake is not
-idle, and while another access of the node or its response is still
-outstanding. A retry tells the requester to send the request again.
+released, while the core is in reset or, after a core reset, its side of
+the handshake is not idle, and while another access of the node or its
+response is still outstanding. A retry tells the requester to send the
+request again.
 
 A ring reset can lose the response of an access that the node has taken.
 The requester must therefore repeat every request that has had neither a
 response nor a retry within 1,024 ``ring_clk`` cycles of being sent. Every
 register access is safe to repeat, and a repeat that arrives while the
-first access is outstanding is retried, so a time-out that is too short
-costs retries only.
+first access is outstanding is retried. After a ring reset, the node can
+take a request while the core side still completes an access that the
+reset cut. The new access, which may repeat the cut one, starts when that
+one is done, and its response can come after the requester's time-out.
 
 Scan and test modes
 -------------------
@@ -226,21 +231,23 @@ pass the clock while ``scan_en`` is high.
 Supplies
 --------
 
-The supply pins are the M9 straps of ``VDD`` and ``VSS``, 1.6 um wide at a
-pitch of 12.5 um over the whole block. Below them the top has M8 straps of
-the same size, M6 and M7 straps at 10.8 um, M5 straps at 2.7 um over the
-strip of top logic, and rails on M1 and M2. The banks' own supply pins are
-their M5 straps, joined to the top's M6 straps. The grid is built by
-flow/tex_l1_power.tcl from the settings in flow/tex_l1.tcl.
+The supply pins are the M9 straps of ``VDD`` and ``VSS``, 1.6 um wide, each
+rail at a pitch of 6.25 um over the whole block. Below them the top has M8
+straps of the same size and pitch, M7 straps at 10.8 um, M6 straps at 5.4
+um, M5 straps at 2.7 um over the strip of top logic, and rails on M1 and
+M2. The banks' own supply pins are their M5 straps, joined to the top's M6
+straps. The grid is built by flow/tex_l1_power.tcl from the settings in
+flow/tex_l1.tcl.
 
-The sign-off feeds the grid from a model of the GPU's bump array. Each
-rail has bumps 50 um apart in both directions, with the ``VSS`` bumps
-between the ``VDD`` bumps. Each bump is a 16 um pad over one M9 strap of
-its rail, modeled as five source points on that strap under the pad. The
-first ``VDD`` bump is centered at (8.816, 25.0) um and the first ``VSS``
-bump at (31.216, 50.0) um. scripts/bump_sources.py writes the points from
-the routed DEF into the ``[power]`` table of signoff/tex_l1.toml. The
-chip's bumps must feed the block at least as closely.
+The sign-off feeds the grid from a model of the GPU's bump array. Each rail
+has bumps 50 um apart in both directions, with the ``VSS`` bumps between
+the ``VDD`` bumps. Each bump is a 16 um pad over one M9 strap of its rail,
+every eighth strap of that rail, modeled as five source points on that
+strap under the pad. The first ``VDD`` bump is centered at (8.816, 25.0) um
+and the first ``VSS`` bump at (31.216, 50.0) um. scripts/bump_sources.py
+writes the points from the routed DEF into the ``[power]`` table of
+signoff/tex_l1.toml. The chip's bumps must feed the block at least as
+closely.
 
 The static drop limit of 2.5% of each rail is divided between the levels,
 0.5% inside a bank and 2.0% at the top, since their drops add. The figures

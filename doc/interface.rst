@@ -240,7 +240,8 @@ entry ``border`` of the descriptor, with the bits above ``S`` cleared. An
 unwanted slot returns 0. Footprints return in request order with their
 ``req_tag``. A transfer on each valid/ready port happens at an edge where
 both are high. ``ret_valid`` and ``miss_valid`` stay high, with their
-payload unchanged, until taken.
+payload unchanged, until taken. Until a request is taken, the address unit
+may withdraw it or change its payload.
 
 The return port gives one footprint per cycle whenever ``ret_ready`` is high
 and finished footprints wait, including a backlog built while it was low.
@@ -295,11 +296,10 @@ current epoch, if its entry is not waiting for a fill, or if that entry
 already has that beat.
 
 The fill queue, its credit return and the count of owed beats are reset
-only by a power-up reset, in which ``rst_n`` and ``ring_rst_n`` are both
-asserted. The L2 therefore keeps its credit count and its outstanding misses
-through a core reset and does not need to see that reset. Its own side of
-the miss and fill ports must be reset with a power-up reset (4 credits, no
-miss outstanding).
+only by a power-up reset (Resets). The L2 therefore keeps its credit count
+and its outstanding misses through a core reset and does not need to see
+that reset. Its own side of the miss and fill ports must be reset with a
+power-up reset (4 credits, no miss outstanding).
 
 The cache counts the beats that the L2 still owes, two for each miss taken
 at the port and one less for each beat received. A core reset starts a
@@ -311,10 +311,11 @@ however many core resets come before the L2 answers. A beat that the L2 does
 not owe breaks its protocol. The count does not go below zero, but such a
 beat can end a drain early.
 
-The epoch is a bit of the core domain that toggles each time the core
-reset ends. It is cleared by a power-up reset. A fill that answers a miss
-sent before a core reset carries the old epoch, so the epoch check drops it
-too. It is a second guard behind the drain.
+The epoch is a bit of the core domain that toggles each time the core reset
+ends. A power-up reset clears it and toggles it as it ends, so it is 1
+after a power-up reset. A fill that answers a miss sent before a core reset
+carries the old epoch, so the epoch check drops it too. It is a second
+guard behind the drain.
 
 Register ring
 -------------
@@ -346,7 +347,8 @@ A request for this node is passed on as a retry (kind 4 or 5, address and
 data unchanged) when:
 
 - the node is in ring reset, or its reset synchronizer has not released
-- the core is in reset, or its side of the handshake has not returned to idle
+- the core is in reset, or after a core reset its side of the handshake has
+  not returned to idle
 - another access of this node is outstanding, or its response has not yet gone
   out
 
@@ -357,9 +359,11 @@ request that has had neither a response nor a retry within 1,024
 A read changes nothing, a descriptor or border write writes the same word
 again, and a second invalidate only drops lines that refill on demand. A
 repeat that arrives while the first access is still outstanding, such as a
-border write waiting for the return path to drain, is passed on as a retry,
-so a time-out that is too short costs retries and never a second access in
-flight.
+border write waiting for the return path to drain, is passed on as a retry.
+After a ring reset, the node can take a request while the core side still
+completes an access that the reset cut. The new access, which may repeat
+the cut one, starts when that one is done, and its response can come after
+the requester's time-out.
 
 Registers:
 
@@ -438,9 +442,10 @@ Core reset against the ring
 
 Ring reset against the core
     The reset cancels the node's outstanding access. An access that the
-    core side had started completes, its response is lost and the handshake
-    returns to idle. The requester learns of this only by its time-out
-    (below).
+    core side had started completes and its response is lost. The requester
+    learns of this only by its time-out. The node can take a new request
+    while the core side still completes the cut access, and the core side
+    performs it after that one (Register ring).
 
 Fill for a miss from before a core reset
     Dropped during the drain that follows the reset, with its credit
@@ -498,29 +503,32 @@ Resets
 
 ``rst_n`` alone resets the core domain: the front end, the dispatch and
 credit counters, every bank's pipeline, valid bits, miss entries and wait
-FIFO, the miss arbiter and the return path. The cache is empty after
-it. The descriptor and border SRAMs keep their contents. ``req_ready``,
+FIFO, the miss arbiter and the return path. The cache is empty after it.
+The descriptor and border SRAMs keep their contents. ``req_ready``,
 ``ret_valid`` and ``miss_valid`` fall at the first ``clk`` edge after
 ``rst_n`` falls and stay low through the reset. A transfer at that edge
 completes before the reset reaches the cache: a request taken there is lost
-with the cache's contents, and a miss taken there is answered and dropped in
-the drain. ``req_ready`` stays low until every bank has left reset. Counting the
-first ``clk`` edge at which ``rst_n`` is sampled high as edge 1,
-``req_ready`` rises at edge 8, because the reset passes a two-stage
-synchronizer, a registered tree and the front end's registered ready. A request
-offered earlier waits. The fill port keeps running through a core reset
-and returns a credit for each beat (see Miss and fill), and ``miss_valid``
-stays low after the reset until the drain has ended.
+with the cache's contents, and a miss taken there is answered and dropped
+in the drain. ``req_ready`` stays low until every bank has left reset.
+Counting the first ``clk`` edge at which ``rst_n`` is sampled high as edge
+1, ``req_ready`` rises at edge 7, after a two-stage synchronizer, a
+registered tree and the front end's two wake-up stages, so the first
+request is taken at edge 8. A request offered earlier waits. The fill port
+keeps running through a core reset and returns a credit for each beat (see
+Miss and fill), and ``miss_valid`` stays low after the reset until the
+drain has ended.
 
-A power-up reset asserts ``rst_n`` and ``ring_rst_n`` together for at
-least 10 ``ring_clk`` cycles. It also clears the fill queue, the owed-beat
-count, the drain and the epoch, which a core reset alone leaves running. A
-core reset that begins while the node is still in ring reset counts as a
-power-up reset, so the L2 must be reset with it.
+Whenever ``rst_n`` and ``ring_rst_n`` are asserted at the same time,
+however briefly, the reset is a power-up reset, and the L2's side of the
+miss and fill ports must be reset with it. A power-up reset also clears the
+fill queue, its credit return, the owed-beat count, the drain and the epoch,
+which a core reset alone leaves running. A reset alone must begin at least
+2 ``ring_clk`` cycles (10 ns) after the other has ended.
 
 ``ring_rst_n`` alone resets the ring node's own state. Words still pass
-through it, with those for this node passed on as retries. The node takes
-requests again from the third ``ring_clk`` edge after ``ring_rst_n`` rises.
+through it, with those for this node passed on as retries. The first
+request that the node takes is the one sampled at the fourth ``ring_clk``
+edge after ``ring_rst_n`` rises.
 A request for this node that arrives in the cycle in which ``ring_rst_n``
 falls may be taken, and its response is then lost with the rest of the
 node's state.

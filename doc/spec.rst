@@ -230,8 +230,9 @@ Register ring node
 The ring node's pass-through register has no reset, so words keep moving in
 every state. A request with a hop count other than zero leaves with the count
 less one. A request with a hop count of zero is taken when the node is out of
-reset, the core is out of reset and its side of the handshake is idle, and no
-other access or response is pending. Otherwise it leaves as a retry.
+reset, the core is out of reset and the synchronized acknowledge is low, and
+no other access or response of the ring side is pending. Otherwise it leaves
+as a retry.
 
 A taken access is held in ring-domain registers and crosses by a four-phase
 handshake. The ring side raises its request, which is synchronized into the
@@ -250,8 +251,15 @@ request and answers the access with a retry. A request still high when the
 core leaves reset, which only a reset shorter than the required 10
 ``ring_clk`` cycles allows, is acknowledged without an access and answered
 with a retry. The node's reset synchronizer output is registered once more
-before use, so the node takes requests again from the third edge after
-``ring_rst_n`` rises.
+before use, so the first request that the node takes is the one sampled at
+the fourth ``ring_clk`` edge after ``ring_rst_n`` rises.
+
+A ring reset clears the ring side alone. An access that the core side had
+started goes on with its acknowledge low, so the node can take a new request
+as soon as it leaves ring reset. The core side completes the cut access, sees that its
+request went low and drops it unacknowledged, and then performs the new
+one. Its response can come after the requester's time-out, and a repeat of
+the cut access is performed after it.
 
 Register access
 ~~~~~~~~~~~~~~~

@@ -2,8 +2,9 @@
 """Prints the [power] sources of the top's sign-off configuration from its routed DEF.
 
 The GPU's bump array feeds each rail from bumps 50 um apart. A bump's 16 um pad sits over one M9 strap of
-its rail, and the sources are five points on that strap under the pad. VDD bumps stand on every second VDD
-strap from the west and on rows 50 um apart; VSS bumps sit halfway between them in both directions."""
+its rail, and the sources are five points on that strap under the pad. VDD bumps stand on the VDD straps a
+whole number of 50 um from the westmost one (every eighth at the top's pitch of 6.25 um) and on rows 50 um
+apart; VSS bumps sit halfway between them in both directions."""
 import argparse
 import re
 import sys
