@@ -363,7 +363,8 @@ $(eval $(call routed_image_rule,doc/tex_bank_routed.png,$(BUILD)/$(BANK),,x800))
 
 # Both levels of both revisions from a clean checkout to GDS and their whole sign-off, with the project's
 # own checks on the routed result: scan flush, equivalence, targets, port slacks, flat timing and the
-# four-state reset check for the base, then the same for the final with its grid check (signoff-final).
+# four-state reset check for the base, then the same for the final, the four-state check on its patched
+# source, with its grid check (signoff-final).
 # Every step runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--record writes the run's
 # figures to runs/signoff.csv.
 # The final starts from the base's grid databases, so once the base bank is routed and both grids exist,

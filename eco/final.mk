@@ -238,8 +238,9 @@ $(eval $(call routed_image_rule,doc/$(BANK)_final_routed.png,$(FINAL)/$(BANK),,x
 image-routed-top-final: doc/$(TOP)_final_routed.png
 $(eval $(call routed_image_rule,doc/$(TOP)_final_routed.png,$(FINAL)/$(TOP),$(FINAL)/$(BANK)/$(BANK).lef,800x))
 
-# The final's part of make signoff, in the order of the base's. Each group runs with -k, so that one
-# failed step does not keep the others of its group from running.
+# The final's part of make signoff, in the order of the base's, the four-state reset check on the final's
+# source. Each group runs with -k, so that one failed step does not keep the others of its group from
+# running.
 signoff-final:
 	@status=0; \
 	$(MAKE) -k gds-bank-final views-bank-final scan-flush-bank-final equivalence-final-bank-final image-routed-bank-final || status=1; \
@@ -247,6 +248,7 @@ signoff-final:
 	$(SIGNOFF_RUN) signoff/$(BANK)_final.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k gds-top-final scan-flush-top-final equivalence-final-top-final image-routed-top-final || status=1; \
 	$(MAKE) -k targets-$(TOP)-final port-slacks-$(TOP)-final flat-timing-final grid-check-final || status=1; \
+	tools/xcheck.sh --final || status=1; \
 	$(SIGNOFF_RUN) signoff/$(TOP)_final.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
