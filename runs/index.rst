@@ -520,3 +520,14 @@ zero where global routing ran, and n/a before it.
      - 0
      - 4,900, 5,137, 5,448, 5,424
      - 761cbdf
+   * - 013
+     - tex_bank base and final, tex_l1 base and final
+     - clean run 14, the four-state reset check on both revisions' sources, the capture-mode crossing taken by its synchronizer entry
+     - sign-off PASS, 28, 29, 29 and 30 checks
+     - +19.9, +31.7, +34.0, +23.6
+     - 0
+     - +5.4, +8.0, +8.0, +7.1
+     - 0
+     - 0
+     - 4,900, 5,137, 5,448, 5,424
+     - 8eb069a

@@ -36,12 +36,20 @@ grid and targets. The final is laid out on the base's grid database.
 
 ## Status
 
-Release 1.1 is closed: both levels of both revisions said SIGNOFF PASS in
-one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a fresh clone with
-an empty build folder at commit 761cbdf (clean run 12, runs/012), every own
-check passed in the same run, and every target of release 1.1 below is met.
-Release 1.1 is commit 97eb5ea, tagged `v1.1` (section Release). Release 1.0 (commit 00ff500, tag
-`v1.0`) stays as it was; section Release 1.0 below gives its figures.
+Both levels of both revisions are closed. Clean run 14 (runs/013), one
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a fresh clone with an
+empty build folder at commit 8eb069a, said SIGNOFF PASS for all four
+configurations, and every own check of both revisions passed in the same
+run, the four-state reset check on each revision's source among them.
+Every figure that it recorded in runs/signoff.csv equals clean run 12's
+(runs/012, commit 761cbdf), and every target of release 1.1 below is met.
+
+Release 1.1 is commit 97eb5ea, tagged `v1.1` (section Release), cut from
+clean run 12. In it the four-state reset check ran on the base's source
+only, and the tops' configurations took one capture-mode crossing on an
+entry whose reason was untrue; commit 8eb069a removed that entry, and the
+crossing passes as a synchronizer (runs/013). Release 1.0 (commit 00ff500,
+tag `v1.0`) stays as it was; section Release 1.0 below gives its figures.
 
 What changed from release 1.0 is the clock trees and the repair of hold,
 and nothing in the RTL, the bench, the outline, the pins, the macro
@@ -65,7 +73,7 @@ placement or the grid:
   25 ps of setup on the paths that it lengthens.
 
 The clock budget was reviewed before the trees were built
-(doc/design_review.rst, C1 to C5). Clean run 12 said:
+(doc/design_review.rst, C1 to C5). Clean runs 12 and 14 each said:
 
 | Configuration | Verdict |
 |---|---|
@@ -76,10 +84,12 @@ The clock budget was reviewed before the trees were built
 
 The own checks of both revisions (targets, port slacks, flat timing in every
 mode at SS and FF, scan flush with its cut-chain case, equivalence, the
-grid's identity between the revisions, the four-state reset check) passed
-in the same run. Every figure of the table comes from clean run 12 at
-commit 761cbdf, as `scripts/release_figures.py` prints it from that run's
-build, or from the own check named in its row.
+grid's identity between the revisions, the four-state reset check on each
+revision's source) passed in clean run 14; in clean run 12 the four-state
+check ran on the base's source only. Every figure of the table comes from
+clean run 12 at commit 761cbdf, as `scripts/release_figures.py` prints it
+from that run's build, or from the own check named in its row, and clean
+run 14 at commit 8eb069a gave each again.
 
 | Target of release 1.1 | Limit | Base | Final | Source |
 |---|---|---|---|---|
@@ -105,7 +115,7 @@ base, 1.8 of its 2.2 mW are the clock tree's (3.57 to 5.39 mW). runs/012 gives e
 side, level by level, the hold buffers of each level by class with their
 causes, and the runs and attempts that led here.
 
-Nothing of release 1.1 is open. signoff/pending is empty.
+Nothing is open. signoff/pending is empty.
 
 ### Release 1.0
 
@@ -177,9 +187,10 @@ routed netlists of both levels with the RTL, proved by the equivalence
 checker; the scan flush through every chain on the final netlists, with a
 cut chain failing as it must; flat timing of the whole hierarchy in every
 mode at SS and FF; the targets and port slacks; the project's check of the
-final's supply wiring on M1 to M7 against the base; the four-state check
-that no control output is unknown after a reset. The test command adds the
-final's fill bus hold check, with the base's fill queue as its bad input.
+final's supply wiring on M1 to M7 against the base; and, on the base's
+source alone in that release, the four-state check that no control output
+is unknown after a reset. The test command adds the final's fill bus hold
+check, with the base's fill queue as its bad input.
 
 Weaknesses, listed and not mended: the final bench leaves one mutant alive
 in the data SRAM enable (`adv_pop && head_block` stuck at 1, which adds
@@ -202,7 +213,14 @@ passed all 10 checks. The test command does not retry. CI at commit 0e6dc81 fail
 output folder and the first removed it under the second; commit 761cbdf
 gives each its own folder. Release 1.0's checkout (tag `v1.0`) still has
 that race: its test command passed all 10 checks in a fresh clone at
-commit 00ff500 with an empty home on 2026-12-21, and can fail on it.
+commit 00ff500 with an empty home on 2026-12-21, and can fail on it. The
+four-state reset check judges the control outputs and that each burst of
+traffic after a reset is taken and returned in full. Of the final's own
+registers, removing the reset of the wait FIFO's `fill_fault` fails it (a
+bad input of the test command), and removing that of `read_bypass` in the
+bank's texel select passes it: that register loads at every edge, so it is
+known from the first edge after reset, before any pop, and its unknown
+reaches only the clock gate of the texel words in that cycle.
 
 ## Release
 
@@ -270,8 +288,10 @@ The test command, which CI runs:
 
 It runs the model's self-checks, the sign-off's function checks of both
 levels (bench, coverage and mutants), the final revision's bench at both
-levels, the four-state reset check and its bad input, the final's fill bus
-hold check and its bad input (the base's fill queue), the bank flow through detailed placement with its
+levels, the four-state reset check on the source of each revision with its
+bad inputs (the base's case on both revisions, and a case of the final's
+own state on the final), the final's fill bus hold check and its bad input
+(the base's fill queue), the bank flow through detailed placement with its
 constraint, macro and supply checks and their bad-input cases, equivalence
 of the placed bank netlist with the RTL, the floorplan check, and the early
 sign-off of both levels.
@@ -306,6 +326,13 @@ and `make signoff-final`, the final's part of `make signoff`. Hand-off views: `m
 abstracts, Liberty at SS, TT and FF, netlists with scan, SPEF and the SDC
 of each mode into `build/handoff/base` (`make handoff-final` for the final);
 the section above lists them.
+`tools/xcheck.sh` runs the four-state reset check on the base's source and
+`tools/xcheck.sh --final` on the final's (the base's RTL with
+eco/final_rtl.patch applied to a copy); a patch from tests/cases/ as the
+last argument is a bad input, which must fail. After each reset the bench
+idles its inputs, then writes a descriptor on the ring, offers footprints
+that miss and answers the misses as an L2, and every control output must be
+known throughout.
 `scripts/release_figures.py BUILD [NAME ...]` prints the figures of the
 records' tables (insertion, skew, hold buffers, cells, power, static drop,
 slack) from a build folder after `make signoff`, and stops on any that is
